@@ -41,6 +41,25 @@ proc violations {} {
 utl::info FLW 70 [format "routed: setup %.1f ps, total %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow, slew and capacitance violations %s" \
   [slack slow max] [negative_slack slow max] [slack fast min] [slack slow min] [violations]]
 
+# nothing to repair
+# A routed database that meets setup and hold at both corners, with no slew
+# or capacitance violation and no register clock pin over 60 ps at SS, is
+# kept as it is: every form of the repair below routes every net again.
+set slow_clock_pins 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > 60.0} { incr slow_clock_pins }
+}
+if {[slack slow max] >= 0 && [slack fast min] >= 0 && [slack slow min] >= 0
+    && [violations] eq {0 0} && $slow_clock_pins == 0} {
+  file copy -force build/tmu_slice/route.spef build/tmu_slice/eco.spef
+  file copy -force build/tmu_slice/route_timing.rpt build/tmu_slice/eco_timing.rpt
+  write_db build/tmu_slice/eco.odb
+  utl::info FLW 72 [format "nothing to repair, routed database kept: setup %.1f ps, total %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow, slew and capacitance violations %s" \
+    [slack slow max] [negative_slack slow max] [slack fast min] [slack slow min] [violations]]
+  exit
+}
+utl::info FLW 84 "$slow_clock_pins clock pins over 60 ps at slow"
+
 # cells before the repair
 set before [dict create]
 foreach inst [$block getInsts] {

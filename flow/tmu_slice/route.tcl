@@ -91,6 +91,107 @@ estimate_parasitics -global_routing
 utl::info FLW 51 [format "global route: %d congested regions, setup %.1f ps, total %.1f ps at slow, hold %.1f ps at fast" \
   [overflow build/tmu_slice/route_congestion.rpt] [slack slow max] [negative_slack slow max] [slack fast min]]
 
+# split clock leaves whose far sinks see too much slew
+# Run 5 routed with 10 register clock pins over the specification's 60 ps at
+# TT (66.1 ps, 71.8 ps at SS): leaves of the ungated branch beside the
+# wildcard column and per-communicator leaves whose buffers stand beside their
+# gates, 18 to 45 um from most of their registers. A leaf net with a sink over
+# 50 ps at SS on the global routes (about 46 ps at TT, which leaves room for
+# the routed wires) gets a twin of its buffer, driven from the same net and
+# placed at the centre of the farther half of its sinks, which move to it.
+# The twin adds no stage; the branch balance below follows it.
+proc cluster_sinks {points} {
+  # two-means on sink locations, seeded with the two sinks farthest apart
+  set seed_a [lindex $points 0]
+  set seed_b [lindex $points 0]
+  set far -1
+  foreach p $points {
+    foreach q $points {
+      set d [expr {abs([lindex $p 1] - [lindex $q 1]) + abs([lindex $p 2] - [lindex $q 2])}]
+      if {$d > $far} { set far $d; set seed_a $p; set seed_b $q }
+    }
+  }
+  set centres [list [lrange $seed_a 1 2] [lrange $seed_b 1 2]]
+  for {set round 0} {$round < 10} {incr round} {
+    set groups [list {} {}]
+    foreach p $points {
+      set best 0
+      set best_d {}
+      foreach c $centres index {0 1} {
+        set d [expr {abs([lindex $p 1] - [lindex $c 0]) + abs([lindex $p 2] - [lindex $c 1])}]
+        if {$best_d eq {} || $d < $best_d} { set best_d $d; set best $index }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $p]]
+    }
+    set centres {}
+    foreach g $groups {
+      set sx 0; set sy 0
+      foreach p $g { set sx [expr {$sx + [lindex $p 1]}]; set sy [expr {$sy + [lindex $p 2]}] }
+      set n [expr {max(1, [llength $g])}]
+      lappend centres [list [expr {$sx / $n}] [expr {$sy / $n}]]
+    }
+  }
+  return [list $groups $centres]
+}
+set leaves [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > 50.0} {
+    set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set leaves [$db_net getName] $db_net
+  }
+}
+global_route -start_incremental
+set twins 0
+dict for {name net} $leaves {
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength $sinks] < 4} {
+    utl::warn FLW 57 "clock leaf $name has no buffer driver or under four sinks; left as it is"
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set driver_master [$driver_inst getMaster]
+  lassign [cluster_sinks $sinks] groups centres
+  set origin [$driver_inst getLocation]
+  set distance {}
+  foreach c $centres {
+    lappend distance [expr {abs([lindex $c 0] - [lindex $origin 0]) + abs([lindex $c 1] - [lindex $origin 1])}]
+  }
+  set far [expr {[lindex $distance 1] > [lindex $distance 0] ? 1 : 0}]
+  set moved [lindex $groups $far]
+  if {[llength $moved] == 0 || [llength $moved] == [llength $sinks]} { continue }
+  set input [[$driver_inst findITerm A] getNet]
+  set twin [odb::dbInst_create $block $driver_master "[$driver_inst getName]_twin"]
+  set twin_net [odb::dbNet_create $block "${name}_twin"]
+  $twin_net setSigType CLOCK
+  lassign [lindex $centres $far] x y
+  $twin setLocation [expr {int($x - [$driver_master getWidth] / 2)}] [expr {int($y - [$driver_master getHeight] / 2)}]
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect $input
+  [$twin findITerm Y] connect $twin_net
+  foreach p $moved {
+    set iterm [lindex $p 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  incr twins
+  utl::info FLW 58 "clock leaf $name: [llength $moved] of [llength $sinks] sinks moved to a twin buffer at ([format %.1f [expr {$x / double([$block getDbUnitsPerMicron])}]], [format %.1f [expr {$y / double([$block getDbUnitsPerMicron])}]]) um"
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+utl::info FLW 59 [format "%d clock leaves split, setup %.1f ps at slow, hold %.1f ps at fast" \
+  $twins [slack slow max] [slack fast min]]
+
 # branch balance on global routes
 # The tree stage balanced the gated branches on its wire estimate. Each gate
 # whose registers now come early on average, on the global routes at the
@@ -160,11 +261,18 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 utl::info FLW 56 [format "branch balance: %d delay stages, setup %.1f ps at slow, hold %.1f ps at fast" \
   $stages [slack slow max] [slack fast min]]
+# The global routes read long nets short: net5064 of run 5, a BUFx5 with 29
+# loads on both sides of a bank column over 165 um of wire, met setup here
+# and lost 266 ps in its wire after detailed routing, where the slice missed
+# setup by 57.7 ps and left 69 pins over the slew limit. So every net longer
+# than 100 um is buffered, slew and capacitance are repaired 20% inside their
+# limits, and setup is repaired to 30 ps of margin. scan_en is freed for the
+# slew repair, as at placement.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length 100 -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 30 -repair_tns 100
 set_clock_uncertainty -hold 28 $bank_clock_pins
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
