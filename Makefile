@@ -130,13 +130,24 @@ flat-synth: slice-synth top-synth
 		FLAT_SLICE_NETLIST=build/tmu_slice/synth.v FLAT_TOP_NETLIST=build/tmu_top/synth.v
 
 # every level from its sources to GDS, the whole sign-off of each level, then
-# the project's own checks on the final netlists; each step runs, and the
-# target fails if any of them failed
+# the project's own checks on the final netlists; then the late change: the
+# ECO slice on the frozen slice, the ECO top on the frozen top, the whole
+# sign-off of both, flat timing of the changed subsystem and the scan shift
+# and four-state simulations of its netlists. Each step runs, and the target
+# fails if any of them failed.
 SLICE_FINAL_NETLIST := build/signoff/tmu_slice/layout/final.v
 TOP_FINAL_NETLIST := build/signoff/tmu_top/layout/final.v
+ECO_SLICE_FINAL_NETLIST := build/signoff/tmu_slice_eco/layout/final.v
+ECO_TOP_FINAL_NETLIST := build/signoff/tmu_top_eco/layout/final.v
 
-.PHONY: signoff handoff
+.PHONY: signoff signoff-frozen signoff-eco handoff
 signoff:
+	@status=0; \
+	$(MAKE) signoff-frozen || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-frozen:
 	$(MAKE) slice-final slice-views top-final
 	@status=0; \
 	signoff run signoff/tmu_slice.toml --record -j $(SIGNOFF_CORES) || status=1; \
@@ -144,6 +155,21 @@ signoff:
 	$(MAKE) flat || status=1; \
 	$(MAKE) four-state scan-check SLICE_CHECK_NETLIST=$(SLICE_FINAL_NETLIST) TOP_CHECK_NETLIST=$(TOP_FINAL_NETLIST) || status=1; \
 	$(MAKE) slice-check top-check || status=1; \
+	exit $$status
+
+signoff-eco:
+	$(MAKE) eco-sources eco-slice
+	@status=0; \
+	signoff run signoff/tmu_slice_eco.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) eco-top || status=1; \
+	signoff run signoff/tmu_top_eco.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) flat FLAT_SLICE_RUN=build/signoff/tmu_slice_eco FLAT_TOP_RUN=build/signoff/tmu_top_eco \
+		FLAT_OUT=build/flat/eco || status=1; \
+	$(MAKE) eco-scan-shift eco-four-state ECO_CHECK_NETLIST=$(ECO_SLICE_FINAL_NETLIST) || status=1; \
+	$(FLOW_PYTHON) scripts/scan_shift/scan_shift.py --top tmu_top --out $(ECO_CHECKS)/scan_shift/tmu_top \
+		$(ECO_TOP_FINAL_NETLIST) $(ECO_SLICE_FINAL_NETLIST) || status=1; \
+	$(FLOW_PYTHON) scripts/four_state/four_state.py --top tmu_top --state $(COMM_STATE) \
+		--out $(ECO_CHECKS)/four_state/tmu_top $(ECO_TOP_FINAL_NETLIST) $(ECO_SLICE_FINAL_NETLIST) || status=1; \
 	exit $$status
 
 # hand-off views of the changed subsystem: the ECO slice's views, and the ECO
