@@ -140,7 +140,6 @@ foreach pin [get_pins -hierarchical */CLK] {
     dict set leaves [$db_net getName] $db_net
   }
 }
-global_route -start_incremental
 set twins 0
 dict for {name net} $leaves {
   set driver NULL
@@ -186,8 +185,14 @@ dict for {name net} $leaves {
   incr twins
   utl::info FLW 58 "clock leaf $name: [llength $moved] of [llength $sinks] sinks moved to a twin buffer at ([format %.1f [expr {$x / double([$block getDbUnitsPerMicron])}]], [format %.1f [expr {$y / double([$block getDbUnitsPerMicron])}]]) um"
 }
+# The twins are made outside an incremental global route and the design is
+# routed globally again: made inside one, the branch balance's first
+# insert_buffer stopped with EST-0104 (inconsistent parasitics state).
 detailed_placement
-global_route -end_incremental
+if {$twins > 0} {
+  global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file build/tmu_slice/route_congestion.rpt
+}
 estimate_parasitics -global_routing
 utl::info FLW 59 [format "%d clock leaves split, setup %.1f ps at slow, hold %.1f ps at fast" \
   $twins [slack slow max] [slack fast min]]
