@@ -1,4 +1,4 @@
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_OPENROAD = openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
 TOP_SETTINGS = $(TOP_THREADS) $(shell openroad -version)
 TOP_SDC = constraints/tmu_top_func.sdc /opt/signoff/sdc.tcl
