@@ -75,31 +75,19 @@ foreach net [$block getNets] {
   }
 }
 
-# global route
-file delete -force build/tmu_slice/route_congestion_repair.rpt
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-  -congestion_report_file build/tmu_slice/route_congestion.rpt
-utl::info FLW 50 "global route: [overflow build/tmu_slice/route_congestion.rpt] congested regions"
-
-# repair on global route parasitics
-# Slew, capacitance, setup and hold are repaired on the global routes, since
-# detailed routing mends none of them. scan_en is freed for the slew repair,
-# as at placement. Hold gets 10 ps of margin, because a slice's own hold reads
-# a few ps worse in flat timing than alone, and the bank inputs get the margin
-# of the tree stage on top.
-estimate_parasitics -global_routing
-utl::info FLW 51 [format "global route: %d congested regions, setup %.1f ps, total %.1f ps at slow, hold %.1f ps at fast" \
-  [overflow build/tmu_slice/route_congestion.rpt] [slack slow max] [negative_slack slow max] [slack fast min]]
-
 # split clock leaves whose far sinks see too much slew
 # Run 5 routed with 10 register clock pins over the specification's 60 ps at
 # TT (66.1 ps, 71.8 ps at SS): leaves of the ungated branch beside the
 # wildcard column and per-communicator leaves whose buffers stand beside their
 # gates, 18 to 45 um from most of their registers. A leaf net with a sink over
-# 50 ps at SS on the global routes (about 46 ps at TT, which leaves room for
-# the routed wires) gets a twin of its buffer, driven from the same net and
+# 50 ps at SS on a trial global route (about 46 ps at TT, which leaves room
+# for the routed wires; flow/tmu_slice/route_leaves.tcl) gets a twin of its buffer, driven from the same net and
 # placed at the centre of the farther half of its sinks, which move to it.
-# The twin adds no stage; the branch balance below follows it.
+# The twin adds no stage; the branch balance below follows it. The twins are
+# made before the global route: made between two global routes of one
+# session, the branch balance's first insert_buffer stopped with EST-0104
+# (inconsistent parasitics state), and a second full global route put 109
+# branches early and hold at -134 ps.
 proc cluster_sinks {points} {
   # two-means on sink locations, seeded with the two sinks farthest apart
   set seed_a [lindex $points 0]
@@ -134,12 +122,15 @@ proc cluster_sinks {points} {
   return [list $groups $centres]
 }
 set leaves [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > 50.0} {
-    set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    dict set leaves [$db_net getName] $db_net
+set channel [open build/tmu_slice/route_leaves.txt]
+foreach name [split [string trim [read $channel]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 60 "clock leaf $name of the trial global route is not in the database"
   }
+  dict set leaves $name $net
 }
+close $channel
 set twins 0
 dict for {name net} $leaves {
   set driver NULL
@@ -185,17 +176,24 @@ dict for {name net} $leaves {
   incr twins
   utl::info FLW 58 "clock leaf $name: [llength $moved] of [llength $sinks] sinks moved to a twin buffer at ([format %.1f [expr {$x / double([$block getDbUnitsPerMicron])}]], [format %.1f [expr {$y / double([$block getDbUnitsPerMicron])}]]) um"
 }
-# The twins are made outside an incremental global route and the design is
-# routed globally again: made inside one, the branch balance's first
-# insert_buffer stopped with EST-0104 (inconsistent parasitics state).
 detailed_placement
-if {$twins > 0} {
-  global_route -congestion_iterations 30 -allow_congestion -verbose \
-    -congestion_report_file build/tmu_slice/route_congestion.rpt
-}
+utl::info FLW 59 "$twins clock leaves split"
+
+# global route
+file delete -force build/tmu_slice/route_congestion_repair.rpt
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file build/tmu_slice/route_congestion.rpt
+utl::info FLW 50 "global route: [overflow build/tmu_slice/route_congestion.rpt] congested regions"
+
+# repair on global route parasitics
+# Slew, capacitance, setup and hold are repaired on the global routes, since
+# detailed routing mends none of them. scan_en is freed for the slew repair,
+# as at placement. Hold gets 10 ps of margin, because a slice's own hold reads
+# a few ps worse in flat timing than alone, and the bank inputs get the margin
+# of the tree stage on top.
 estimate_parasitics -global_routing
-utl::info FLW 59 [format "%d clock leaves split, setup %.1f ps at slow, hold %.1f ps at fast" \
-  $twins [slack slow max] [slack fast min]]
+utl::info FLW 51 [format "global route: %d congested regions, setup %.1f ps, total %.1f ps at slow, hold %.1f ps at fast" \
+  [overflow build/tmu_slice/route_congestion.rpt] [slack slow max] [negative_slack slow max] [slack fast min]]
 
 # branch balance on global routes
 # The tree stage balanced the gated branches on its wire estimate. Each gate
