@@ -8,7 +8,7 @@ SLICE_VIEWS := $(SLICE_BUILD)/views
 $(eval $(call flow_hash,$(SLICE_BUILD)/cts.hash,$(SLICE_BUILD)/place.odb \
 	flow/tmu_slice/cts.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
 $(eval $(call flow_hash,$(SLICE_BUILD)/route.hash,$(SLICE_BUILD)/cts.odb \
-	flow/tmu_slice/route_leaves.tcl flow/tmu_slice/route.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
+	flow/tmu_slice/route.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
 $(eval $(call flow_hash,$(SLICE_BUILD)/eco.hash,$(SLICE_BUILD)/route.odb \
 	flow/tmu_slice/eco.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
 SLICE_FINISH_DB ?= $(SLICE_BUILD)/eco.odb
@@ -22,12 +22,9 @@ slice-cts: $(SLICE_BUILD)/cts.odb
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/cts.hash
 	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/cts.log flow/tmu_slice/cts.tcl || { rm -f $@; exit 1; }
 
-# a trial global route for the clock leaves to split, then global and
-# detailed routing and fill
+# global and detailed routing, fill
 slice-route: $(SLICE_BUILD)/route.odb
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/route.hash
-	rm -f $(SLICE_BUILD)/route_leaves.txt
-	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/route_leaves.log flow/tmu_slice/route_leaves.tcl || { rm -f $@; exit 1; }
 	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/route.log flow/tmu_slice/route.tcl || { rm -f $@; exit 1; }
 
 # timing repair on the routed database
