@@ -179,3 +179,12 @@ run did not reach the stage that gives the figure.
      - -
      - -
      - -
+   * - ``slice_closure`` (run 6)
+     - ``tmu_slice``
+     - detailed route with repair to margins at global route, whole sign-off run (recorded, SIGNOFF OPEN), commit 1349922
+     - -33.2
+     - -315
+     - +3.5 (FF)
+     - 0 (global route)
+     - 0 (router), 0 (deck, 44 of 216 windows)
+     - 19,903 um2 die, 7,073 um2 of cells

@@ -334,6 +334,100 @@ end of this work, and no result of it is recorded. The log and the last
 marker report were kept (build/logs/eco8_rounds_form.log,
 build/logs/eco8_drc_round3.rpt).
 
+Run 6: repair at global route with margins
+------------------------------------------
+
+Run 6 took the slice from its sources again on a new machine with an empty
+build folder (``make slice-route`` at commit 1349922, 8 threads). Synthesis,
+floorplan, scan, placement and the tree stage repeated run 5 (tree stage:
+setup +119.1 ps at SS, hold +1.7 ps at FF after repair), and so did the
+route stage up to its repair: global route with setup -81.1 ps and hold
+-16.2 ps before repair, 49 delay stages of branch balance in four rounds (35,
+10, 3 and 1). The repair after global routing now does at that stage what the
+seventh ECO form did on the routed database: every net longer than 100 um is
+buffered (308 long wires found), slew and capacitance are repaired 20% inside
+their limits, and setup is repaired to 30 ps of margin, since run 5's
+global routes read its worst path 69 ps better than its extraction did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 5
+     - run 6
+   * - global route after repair: setup at SS, hold at FF
+     - +11.2 ps, +3.4 ps
+     - +37.0 ps, +7.0 ps (429 buffers in 322 nets, 30 resized, 11 hold buffers)
+   * - router
+     - 0 violations
+     - 0 violations after 21 iterations, 40 minutes
+   * - routed, flow's own STA on the extraction: setup at SS
+     - -57.7 ps
+     - -33.2 ps, total -314.8 ps
+   * - routed: hold at FF, at SS
+     - +3.3 ps, +9.5 ps
+     - +3.5 ps, +21.3 ps
+   * - routed: slew violations at SS (flow's own STA)
+     - 69
+     - 20, worst 468.1 ps
+   * - design area after routing (flow's report)
+     - not kept
+     - 12,617 um2, 64% of the core
+
+The worst path is still the one of runs 4 and 5, from ``u_forward.write_valid``
+to ``u_match.p3_wildcard_counter[14]``. Its data path reads 1,105.5 ps on the
+global routes and 1,173.6 ps extracted: every stage is a few per cent slower,
+and ``wire11353`` (a BUFx16f with 27 loads) reaches ``_52854_`` in 168.0 ps
+against 140.2 ps. With 44.3 ps of clock skew against it, the 30 ps of margin
+fell 70 ps short, as in run 5. Thirteen of the 20 slew violations are on
+``net5129``, a BUFx5 (``place5130``) with 29 loads, at 468 ps against 320:
+its global route read it inside 256 ps (the repair's margin), so its routed
+wire is much longer than its global route. Both nets serve loads on both
+sides of a bank column.
+
+The whole sign-off run (``signoff run signoff/tmu_slice.toml --record -j 3``
+at commit 1349922, build/signoff/tmu_slice, recorded in ``runs/signoff.csv``)
+ends SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical are open
+on their pending rows. Setup -33.2 ps at SS (19 of 19,660 endpoints, -314.8 ps
+in all), hold +3.5 ps at FF and +22.8 ps at SS, port skew 18.6 ps at SS,
+clock pin slew 65.2 ps at TT on 12 of 8,969 pins (the per-communicator
+branches, worst ``g_comm[58]``), signal slew 20 pins over at SS and 14 at TT
+and FF, static drop 0.396% on VDD and 0.368% on VSS, power 80.81 mW, DRC 0
+markers on 44 of the die's 216 windows (19,705 markers of the rules that
+stock blocks break), routing, lvs, equiv, gatesim (24 of 24)
+and mutants pass.
+
+The timing ECO stage now keeps the routed database when nothing is left to
+repair. Run 6 left setup, signal slew and clock pins over 60 ps at SS, so the
+stage would have routed every net again; the finish stage took the routed
+database instead (``make SLICE_FINISH_DB=build/tmu_slice/route.odb
+slice-final slice-views``), as in run 5.
+
+Clock leaf twins at global route (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before run 6, the seventh ECO form's clock leaf twins were tried in the route
+stage, on leaves with a register clock pin over 50 ps at SS on the global
+routes (35 leaves, 315 sinks moved, nearly all of them per-communicator
+leaves). Three forms were started and stopped:
+
+* Made inside an incremental global route (commit 7d78d05), the twins read
+  setup -87.9 ps and hold -16.2 ps, but the branch balance's first
+  ``insert_buffer`` stopped with ``[ERROR EST-0104] inconsistent parasitics
+  state``.
+* Made outside it, with the design routed globally a second time (commit
+  49302c2), hold read -134.3 ps at FF and 109 branches came early. The run was
+  stopped in its branch balance.
+* Chosen on a trial global route in a session of its own and made before the
+  stage's global route (commit 4491775), hold read -135.9 ps at FF on the
+  global routes. The worst hold path's capture clock passes
+  ``delaybuf_58_clk``, a delay buffer of the main tree, whose net read 55.7 fF
+  and 157.8 ps to the leaf buffer ``clkbuf_leaf_37_clk``; on the same global
+  route without twins that net reads 24.7 fF and 27.8 ps. No twin hangs on
+  that net, so the twins changed the global route of a clock net that they do
+  not touch. The cause was not found, and the twins were taken out of the
+  route stage again (commit 1349922). Clock pin slew stays open.
+
 Failed and stopped runs
 -----------------------
 
