@@ -188,3 +188,12 @@ run did not reach the stage that gives the figure.
      - 0 (global route)
      - 0 (router), 0 (deck, 44 of 216 windows)
      - 19,903 um2 die, 7,073 um2 of cells
+   * - ``top_closure``, on run 6's views
+     - ``tmu_top``
+     - GDS from an empty build folder on the views of run 6 of ``slice_closure``, whole sign-off run (recorded, OPEN on ``levels``), commit e10d3b4
+     - +62.8
+     - 0
+     - +12.5 (FF)
+     - 0 (global route)
+     - 0 (router), 0 (deck, 202 of 1,008 windows)
+     - 98,213 um2 die, 5,395 um2 of spine cells

@@ -17,15 +17,15 @@ tmu_slice,wire_length_um,423023
 tmu_top,bench_bucket_interval_cycles,2
 tmu_top,bench_idle_latency_cycles,12
 tmu_top,bench_ingress_mops,800
-tmu_top,cell_area_um2,5412.62
+tmu_top,cell_area_um2,5394.83
 tmu_top,core_area_um2,97813
 tmu_top,die_area_um2,98213.3
 tmu_top,excepted_endpoints,0
 tmu_top,exceptions,3
-tmu_top,hold_slack_ns,0.013929
+tmu_top,hold_slack_ns,0.012547
 tmu_top,period_ns,1.25
-tmu_top,power_mw,327.924
-tmu_top,setup_slack_ns,0.093537
+tmu_top,power_mw,328.022
+tmu_top,setup_slack_ns,0.062821
 tmu_top,synth_cells,19832
 tmu_top,timed_endpoints,33150
-tmu_top,wire_length_um,234623
+tmu_top,wire_length_um,231390

@@ -392,3 +392,70 @@ build/signoff/tmu_slice/layout/final.v)::
 The scan shift passed on all 20 chains (43,861 scan flops, about 30 minutes in
 Icarus), and the four-state check passed after a reset of two edges, with
 both readies first high 140 cycles after it.
+
+On run 6's views, from an empty build folder
+--------------------------------------------
+
+The top was built again on the views of run 6 of ``slice_closure`` (make
+``top-final`` with ``SLICE_FINISH_DB=build/tmu_slice/route.odb``, stage
+scripts of commit 1349922, 8 threads; the build folder of this machine was
+empty, so synthesis and every stage ran from the committed files). Floorplan
+to GDS took 38 minutes, the detailed route 22 of them at 17.1 GB. The flow's
+own figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - tree
+     - 75 balance points, 42 of them delayed by 50 stages; spine registers
+       within 23.2 ps of the slices' mean register arrival; setup +57.4 ps at
+       SS, hold +16.1 ps at FF after repair
+   * - global route
+     - no late balance point loses a delay stage; spine registers within
+       22.7 ps; after repair setup +38.7 ps, hold +19.9 ps at FF
+   * - routed, own extraction
+     - spine registers within 26.7 ps (30 ps in the specification); setup
+       +62.8 ps, hold +12.5 ps at FF and +33.9 ps at SS
+
+Its whole run (``signoff run signoff/tmu_top.toml --record -j 4`` at commit
+e10d3b4, build/signoff/tmu_top, recorded in ``runs/signoff.csv``) took 58
+minutes and ends SIGNOFF OPEN with 28 checks passed and ``levels`` open
+alone, since the slice's run 6 is OPEN:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - on run 5's views, with the trim (b18a9ca, not recorded)
+     - on run 6's views (e10d3b4, recorded)
+   * - setup at SS
+     - +94.0 ps
+     - +62.8 ps (``u_command_port.first_data[7]`` to a queue entry's clock gate enable)
+   * - hold at FF
+     - +10.9 ps
+     - +12.5 ps (``u_slice2/ref_data[16]`` to a referral buffer entry)
+   * - hold at SS
+     - +38.7 ps
+     - +33.9 ps
+   * - port registers from their mean at SS (limit 62.5 ps)
+     - 40.3 ps
+     - 33.7 ps
+   * - clock pin slew at TT
+     - 44.8 ps
+     - 40.5 ps
+   * - static drop VDD, VSS
+     - 1.233%, 0.705%
+     - 1.233%, 0.705%
+   * - power
+     - 327.9 mW
+     - 328.0 mW
+   * - DRC, 202 of 1,008 windows
+     - 0 markers judged
+     - 0 markers judged
+
+The setup slack is 31 ps lower than on run 5's views: its worst path now ends
+at a clock gate's enable in the queues, not at the command port. The layout
+picture is ``runs/top_run6_views.png``.
+
