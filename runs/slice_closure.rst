@@ -428,6 +428,43 @@ leaves). Three forms were started and stopped:
   not touch. The cause was not found, and the twins were taken out of the
   route stage again (commit 1349922). Clock pin slew stays open.
 
+Ninth form of the timing ECO, on run 6
+--------------------------------------
+
+The timing ECO stage of commit bf3bb2b (unchanged since, ``make slice-eco``
+at commit e10d3b4, 8 threads) ran on run 6's routed database. A first start,
+made by a make target that depended on the final database, was stopped in
+its first router iteration; the second ran to the end in 35 minutes::
+
+  [INFO FLW-0070] routed: setup -33.2 ps, total -314.8 ps at slow, hold 3.5 ps at fast, 22.8 ps at slow, slew and capacitance violations 20 0
+  [INFO FLW-0084] 37 clock pins over 60 ps at slow
+  [INFO FLW-0077] 10 clock leaves split
+  [INFO RSZ-0038] Inserted 30 buffers in 37 nets.
+  [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+  [INFO RSZ-0032] Inserted 198 hold buffers.
+  [INFO FLW-0078] repaired, on extracted and estimated parasitics: setup 50.8 ps, hold 10.0 ps at fast, slew and capacitance violations 0 0
+  [INFO FLW-0071] 246 cells new or resized, 0 of them moved, 0 removed, 504 nets touched
+  [INFO FLW-0073] 46968 nets lose their wires
+  [INFO FLW-0072] after the timing ECO: setup -26.5 ps, total -410.1 ps at slow, hold 7.6 ps at fast, 21.4 ps at slow, slew and capacitance violations 5 0
+
+The router went from 16,307 markers after its first iteration to none after
+its sixteenth, in its first round, so no marker's nets had to be routed
+again. The ten clock leaves split are per-communicator leaves. The setup
+repair found 29 endpoints under its 20 ps of margin and changed one cell:
+the long nets that the slew repair buffered were then timed on their
+placement estimates, which put the worst slack 77 ps above the figure
+that the extraction after routing gave. The worst path is now
+``u_forward.history_queue[3]`` to ``u_match.p3_posted_handle[8]``, launched
+at 375.0 ps and captured at 300.4 ps, with 132 ps in ``wire14578`` (a
+BUFx16f with 18 loads).
+
+A check of the routed database of this stage, finished in a folder of its own
+(``signoff run --only clocks,slack,electrical,parasitics``, build/signoff/tmu_slice_eco9,
+not recorded), read clock pin slew within 60 ps at TT on every pin (the
+pending row had nothing left under it), setup -26.5 ps at SS on 31 endpoints
+(-410.1 ps in all) and 5 slew violations at SS only, worst 406.3 ps on
+``place6028/A``.
+
 Failed and stopped runs
 -----------------------
 
