@@ -197,3 +197,30 @@ run did not reach the stage that gives the figure.
      - 0 (global route)
      - 0 (router), 0 (deck, 202 of 1,008 windows)
      - 98,213 um2 die, 5,395 um2 of spine cells
+   * - ``slice_closure`` run 6, ECO ninth form
+     - ``tmu_slice``
+     - timing ECO on run 6's routed slice, routed clean in one round, whole sign-off run (recorded, SIGNOFF OPEN), commit b52130e
+     - -26.5
+     - -410
+     - +7.6 (FF)
+     - -
+     - 0 (router), 0 (deck, 44 of 216 windows)
+     - 19,903 um2 die, 7,103 um2 of cells, 246 cells new or resized, 0 moved
+   * - ``flat_run6``
+     - both levels, flat
+     - ``make flat`` on run 6's slice and the top built on its views
+     - -28.8
+     - -929
+     - -0.5 (FF, across the slice edges)
+     - -
+     - -
+     - -
+   * - ``flat_run6_eco``
+     - both levels, flat
+     - ``make flat`` on run 6's slice with the timing ECO and the top built on run 6's views
+     - -26.5
+     - -1,590
+     - +0.1 (FF, across the slice edges)
+     - -
+     - -
+     - -

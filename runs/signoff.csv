@@ -2,18 +2,18 @@ name,figure,value
 tmu_slice,bench_bucket_interval_cycles,2
 tmu_slice,bench_idle_latency_cycles,12
 tmu_slice,bench_ingress_mops,800
-tmu_slice,cell_area_um2,7073.14
+tmu_slice,cell_area_um2,7102.53
 tmu_slice,core_area_um2,19748.2
 tmu_slice,die_area_um2,19903.4
 tmu_slice,excepted_endpoints,0
 tmu_slice,exceptions,2
-tmu_slice,hold_slack_ns,0.003493
+tmu_slice,hold_slack_ns,0.007636
 tmu_slice,period_ns,1.25
-tmu_slice,power_mw,80.8078
-tmu_slice,setup_slack_ns,-0.033196
+tmu_slice,power_mw,80.8343
+tmu_slice,setup_slack_ns,-0.026483
 tmu_slice,synth_cells,35771
 tmu_slice,timed_endpoints,39594
-tmu_slice,wire_length_um,423023
+tmu_slice,wire_length_um,424074
 tmu_top,bench_bucket_interval_cycles,2
 tmu_top,bench_idle_latency_cycles,12
 tmu_top,bench_ingress_mops,800

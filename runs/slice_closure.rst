@@ -465,6 +465,19 @@ pending row had nothing left under it), setup -26.5 ps at SS on 31 endpoints
 (-410.1 ps in all) and 5 slew violations at SS only, worst 406.3 ps on
 ``place6028/A``.
 
+The finish stage then took the ECO database (``make slice-final
+slice-views``), and its whole run (``signoff run signoff/tmu_slice.toml
+--record -j 6`` at commit b52130e, build/signoff/tmu_slice, recorded in
+``runs/signoff.csv``, 17 minutes) ends SIGNOFF OPEN with 26 checks passed:
+setup -26.5 ps at SS (31 of 19,660 endpoints, -410.1 ps in all), hold +7.6 ps
+at FF and +23.3 ps at SS, port skew 18.9 ps, clock pin slew 57.3 ps at TT (0 of
+8,969 pins over), signal slew 5 pins over at SS and none at TT and FF, static
+drop 0.396% on VDD and 0.368% on VSS, power 80.83 mW, DRC 0 markers on 44 of
+216 windows, and lvs, equiv, gatesim (24 of 24) and mutants (30 of 30, control
+20 of 20) pass. Its first whole run, at commit f48dc69, had ended SIGNOFF FAIL
+on the pending row of clock slew alone, which had nothing left under it and
+was removed (b52130e).
+
 Failed and stopped runs
 -----------------------
 

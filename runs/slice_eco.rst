@@ -203,6 +203,17 @@ Failed and stopped runs
   round was waiting for 20 GB of free memory beside the slice's timing ECO
   when this record was written, so it has no result here.
 
+* On run 6's final database before the timing ECO (this machine's build
+  from an empty folder; ``make SLICE_FINISH_DB=build/tmu_slice/route.odb
+  eco-slice`` at commit e10d3b4, 4 threads), the fold was placed as before (34
+  cells, 7 load pins moved, no frozen cell moved, the new cells at most
+  1.86 um from their targets). A first start was ended by the machine's
+  out-of-memory killer in its detailed route, beside the slice's timing ECO
+  and a route trial. The second met no DRT-1231: its first round left 8
+  markers and its second 9, 15 nets losing their wires after each, and its
+  third round was waiting for 20 GB of free memory when this record was
+  written, so it has no result here.
+
 Not run
 -------
 

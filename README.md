@@ -8,57 +8,69 @@ partition with twenty SRAM banks that is placed four times in mirrored
 orientations, and `tmu_top`, which holds the spine (ingress, dispatch, queues,
 result and referral merges) and the four slices.
 
-<img src="runs/slice_closure.png" width="300" alt="routed tmu_slice: five bank columns in the west between logic channels, M6 over the banks between the reserved bands, pins on the east edge">
+<img src="runs/slice_run6.png" width="300" alt="routed tmu_slice: five bank columns in the west between logic channels, M6 over the banks between the reserved bands, pins on the east edge">
 
-The routed slice (run 5 of `slice_closure`): five columns of banks in the west
+The routed slice (run 6 of `slice_closure`): five columns of banks in the west
 with logic channels between facing columns, M6 carrying the row buses east
 over the banks between the reserved bands, which stay open, and the pins on the
-east edge. The top (`runs/top_run5_views.png`) places four copies of it around a
+east edge. The top (`runs/top_run6_views.png`) places four copies of it around a
 40 um spine.
 
 ## Status
 
-The design is not signed off. Both levels have been taken once from the RTL to
-a routed database and a GDS, and each has had a whole `signoff` run. The runs
-end SIGNOFF FAIL: what they leave open stands in `signoff/pending`, one row
-for each miss, with its figure and cause.
+The design is not signed off. Both levels were built again from the
+committed files into an empty build folder (runs `slice_closure` run 6 and
+`top_closure` on run 6's views), and each has had a whole `signoff` run. The
+slice's run misses setup and signal slew, so the top's `levels` check stays
+open: what is open stands in `signoff/pending`, one row for each miss, with
+its figure and cause.
 
-The slice's latest whole run is run 5 of `slice_closure` (commit ce87dd0,
-recorded in `runs/signoff.csv`): local, balanced gated clock branches, clocks
-routed on M5 and M6, branch balance on global routes, bank supply straps and
-repair after global routing. It passes hold (+3.3 ps at FF), port skew,
-static drop (0.396%), routing, drc, lvs, equiv and gatesim, and misses setup
-(-57.7 ps at SS on 30 endpoints), clock pin slew at TT (66.1 ps on 10 pins)
-and signal slew (69 pins at SS). The timing ECO stage's sixth form (50ce34b)
-routed clean on run 5 but read setup -131.3 ps, worse than the routed database, so
-run 5 was finished from its routed database. Its seventh form (commit fa9f6da: twin buffers
-for slow clock leaves, long nets buffered, routing along kept guides)
-repaired to +25.5 ps on estimates, but its router held three or four markers for hours
-and was stopped, so it has no routed database. The eighth form (94e0dd8) held
-the router to rounds and routed the markers' nets again, which left 4, then 11,
-then 18 markers, and stopped without a database (`runs/slice_closure.rst`, run at 94e0dd8).
+The slice's route stage now repairs on its global routes what the timing ECO
+stage used to repair after routing: nets over 100 um buffered, slew and
+capacitance 20% inside their limits, setup to 30 ps of margin (commit
+1349922). Run 6 routed clean in 40 minutes with setup -33.2 ps at SS (run 5:
+-57.7 ps) and 20 slew violations (69). The timing ECO stage, unchanged since
+bf3bb2b, then routed every net again in its first round, clean in 35 minutes,
+and split ten clock leaves: setup -26.5 ps at SS on 31 endpoints, hold +7.6 ps
+at FF, 5 slew violations at SS, and every register clock pin within 60 ps at
+TT (`runs/slice_closure.rst`, "Run 6" and "Ninth form of the timing ECO, on
+run 6"). The worst paths run from `u_forward` to `u_match` across a bank
+column, on nets whose routed wire is much longer than their global route or
+placement estimate, so each repair reads them 70 to 77 ps better than the
+extraction does.
 
-The top was rebuilt with pins clear of the M5 strap ends, hold repaired to
-20 ps, spine registers balanced to the slice's mean arrival and bump pads on
-its M9 grid (`runs/top_closure.rst`), and then built again on run 5's slice
-views. Its whole run on those views (commit fa9f6da, recorded in
-`runs/signoff.csv`) passes every check but `levels`, which stays open while
-the slice's run is FAIL: setup +93.5 ps, hold +13.9 ps, static drop 1.233%,
-clock slew 47.8 ps, DRC and power 327.9 mW. The sum of the two levels' static
-drops is 0.396% + 1.233% = 1.63% on VDD, within the 2% budget, from the
-recorded runs of both levels on the same slice (ce87dd0 and fa9f6da). Flat timing of that pair
-(`runs/flat_run5_top.rst`, run `flat_run5_top` at fa9f6da) passes hold in both modes, across the slice edges
-too, and fails setup (-53.3 ps at SS) only on the slice's own paths. The route
-stage now removes a delay stage from late spine balance points at global
-route (893ce61). Built again with it on run 5's views, the top has every spine
-register at a slice port within 24.2 ps of that slice's mean at SS and FF
-(39.2 ps before, 30 ps in the specification; run `top_closure`, balance
-trim, stage scripts of 893ce61), and its whole run (not recorded,
-build/signoff/tmu_top_trim, commit b18a9ca) ends SIGNOFF OPEN with only
-`levels` open: setup +94.0 ps, hold +10.9 ps at FF (`runs/top_closure.rst`,
-picture `runs/top_trim_views.png`). Flat timing on it (`flat_run5_top`,
-balance trim, bf3bb2b) reads the same setup miss and hold +3.3 ps at FF. The late
-change's ECO is written for both levels, but the slice's has not yet routed
+The slice's whole run on the ECO database (commit b52130e, recorded in
+`runs/signoff.csv`) ends SIGNOFF OPEN with 26 checks passed: hold +7.6 ps at
+FF, port skew 18.9 ps, clock pin slew 57.3 ps at TT, static drop 0.396%,
+power 80.83 mW, routing, DRC, lvs, equiv, gatesim and mutants pass; setup
+(-26.5 ps at SS on 31 endpoints) and signal slew (5 pins at SS) stay open.
+The scan shift (4 chains) and four-state simulations pass on run 6's final
+netlist before the ECO; they were not run on the ECO netlist.
+
+The top was built on run 6's views in 38 minutes at 8 threads. Its whole run
+(commit e10d3b4, recorded in `runs/signoff.csv`) passes every check but
+`levels`: setup +62.8 ps, hold +12.5 ps at FF, port skew 33.7 ps, clock slew
+40.5 ps, static drop 1.233% on VDD, DRC (202 of 1,008 windows) and power
+328.0 mW, with the spine's port registers within 26.7 ps of the slices' mean
+arrival (30 ps in the specification). The sum of the two levels' static drops
+is 0.396% + 1.233% = 1.63% on VDD, within the 2% budget. The scan shift (20
+chains) and four-state simulations pass on the final netlists of run 6 and
+this top.
+
+Flat timing (`runs/flat_run6.rst`) of the ECO slice's netlist and
+parasitics in that top fails setup only on the slice's own paths (-26.5 ps
+at SS) and passes hold in both modes, across the slice edges by +0.1 ps at
+FF (-0.5 ps with run 6's slice before the ECO). That edge, from a slice's
+referral outputs to the top's referral buffer, passes by a hair and is
+listed as a weakness: the top was not built again on the ECO slice's views,
+and its own run reads the edge 12 ps better through the slice's timing
+view than flat timing does.
+
+The late change's ECO is written for both levels. The slice's ran on run 6's
+final database before the timing ECO (`make eco-slice`, the 34 cells of the
+fold placed, no frozen cell moved); its router met no DRT-1231 this time, but
+left 8 and then 9 markers in its first two rounds, and had not ended when
+this work landed, so there is no ECO slice, ECO top or ECO sign-off yet
 (`runs/slice_eco.rst`).
 
 The RTL is frozen at c204ad5, the last change that a run called for: the
@@ -71,20 +83,20 @@ needs a reason from a report, a review or a failing test.
 | ingress rate, lower of the two streams | at least 800 M/s | 800 M/s | bench `test=workload` | c204ad5 |
 | latency, idle, ingress to result | at most 14 cycles | 12 cycles | bench `test=idle` | c204ad5 |
 | same-bucket operation interval | at most 2 cycles | 2 cycles | bench `test=bucket` | c204ad5 |
-| slice setup slack at SS, routed, extracted | at least 0 | -57.7 ps (30 endpoints) | `slice_closure` run 5, whole run | ce87dd0 |
-| slice hold slack at FF, routed, extracted | at least 0 | +3.3 ps | `slice_closure` run 5, whole run | ce87dd0 |
-| slice port registers from their mean clock arrival | at most 62.5 ps | 18.3 ps at SS | `slice_closure` run 5, whole run | ce87dd0 |
-| top setup slack at SS, routed, slices by their views | at least 0 | +93.5 ps (views of run 5) | `top_closure` on run 5's views, whole run | fa9f6da |
-| top hold slack at FF, routed, slices by their views | at least 0 | +13.9 ps (views of run 5) | `top_closure` on run 5's views, whole run | fa9f6da |
-| spine port registers from the slice's mean arrival | at most 30 ps | 24.0 ps at SS, 24.2 ps at FF (flow report `route_clock.rpt`, views of run 5, with the balance trim) | `top_closure` on run 5's views, balance trim | 893ce61 |
-| flat timing across both levels, SS setup, FF hold | at least 0 | setup -53.3 ps at SS (the slice's own paths); hold +3.3 ps at FF, across the slice edges +4.6 ps at FF and +13.0 ps at SS (slice of run 5 with the top built on its views) | `flat_run5_top` | fa9f6da |
-| slice clock pin slew at TT, registers | at most 60 ps | 66.1 ps (10 of 8,969 pins) | `slice_closure` run 5, whole run | ce87dd0 |
+| slice setup slack at SS, routed, extracted | at least 0 | -26.5 ps (31 endpoints) | `slice_closure` run 6 with the timing ECO, whole run | b52130e |
+| slice hold slack at FF, routed, extracted | at least 0 | +7.6 ps | `slice_closure` run 6 with the timing ECO, whole run | b52130e |
+| slice port registers from their mean clock arrival | at most 62.5 ps | 18.9 ps at SS | `slice_closure` run 6 with the timing ECO, whole run | b52130e |
+| top setup slack at SS, routed, slices by their views | at least 0 | +62.8 ps (views of run 6) | `top_closure` on run 6's views, whole run | e10d3b4 |
+| top hold slack at FF, routed, slices by their views | at least 0 | +12.5 ps (views of run 6) | `top_closure` on run 6's views, whole run | e10d3b4 |
+| spine port registers from the slice's mean arrival | at most 30 ps | 26.7 ps (flow report of the route stage, views of run 6) | `top_closure` on run 6's views | 1349922 |
+| flat timing across both levels, SS setup, FF hold | at least 0 | setup -26.5 ps at SS (the slice's own paths); hold passes, across the slice edges +0.1 ps at FF and +11.7 ps at SS (the slice of run 6 with the timing ECO in the top built on run 6's views) | `flat_run6_eco` | b52130e |
+| slice clock pin slew at TT, registers | at most 60 ps | 57.3 ps (0 of 8,969 pins over) | `slice_closure` run 6 with the timing ECO, whole run | b52130e |
 | slice clock pin slew at TT, banks (own script, `scripts/clock_arrival.tcl`) | at most 60 ps | none over 60 ps | `slice_closure` run 5 | ce87dd0 |
-| slice signal slew | at most 320 ps | 496 ps (69 pins at SS) | `slice_closure` run 5, whole run | ce87dd0 |
-| static IR drop, slice | at most 0.6% | 0.396% (VDD), 0.368% (VSS) | `slice_closure` run 5, whole run | ce87dd0 |
-| static IR drop, top | at most 1.4% | 1.233% (VDD), 0.705% (VSS), 16 um pads at 35 um a rail, each slice at 80.78 mW | `top_closure` on run 5's views, whole run | fa9f6da |
-| power, top | measured | 327.9 mW | `top_closure` on run 5's views, whole run | fa9f6da |
-| DRC, windows that sign-off draws | no marker outside the rules that stock blocks break | slice 0 (44 of 216 windows); top 0 (202 of 1,008 windows) | `slice_closure` run 5; `top_closure` on run 5's views | ce87dd0; fa9f6da |
+| slice signal slew | at most 320 ps | 406 ps (5 pins at SS, none at TT and FF) | `slice_closure` run 6 with the timing ECO, whole run | b52130e |
+| static IR drop, slice | at most 0.6% | 0.396% (VDD), 0.368% (VSS) | `slice_closure` run 6 with the timing ECO, whole run | b52130e |
+| static IR drop, top | at most 1.4% | 1.233% (VDD), 0.705% (VSS), 16 um pads at 35 um a rail, each slice at 80.81 mW | `top_closure` on run 6's views, whole run | e10d3b4 |
+| power, top | measured | 328.0 mW | `top_closure` on run 6's views, whole run | e10d3b4 |
+| DRC, windows that sign-off draws | no marker outside the rules that stock blocks break | slice 0 (44 of 216 windows); top 0 (202 of 1,008 windows) | `slice_closure` run 6 with the timing ECO; `top_closure` on run 6's views | b52130e; e10d3b4 |
 | slice utilization at the floorplan | 53% | 52.96% | `slice_first_route` | 33d12b1 |
 | reserved M6 share, slice and across the top | one third | 33.3% over each slice, 34.6% of the top's height | `top_first_layout` | 9ec41b2 |
 | plain channel between slices | at most 10 um | 8.712 um | `top_first_layout` | 9ec41b2 |
@@ -175,7 +187,7 @@ an 8-thread routing job.
 
 The top's power and static drop are measured since the locked limits count
 each slice copy at its own whole run's power. With bump pads of 16 um on a
-35 um lattice a rail, the top's drop is 1.232% against its 1.4%
-(`top_closure`), and the sum with the slice's 0.396% (run 5 of
-`slice_closure`) is 1.63% against 2%. The NIC's grid must give the top those
+35 um lattice a rail, the top's drop is 1.233% against its 1.4%
+(`top_closure` on run 6's views), and the sum with the slice's 0.396% (run 6
+of `slice_closure`) is 1.63% against 2%. The NIC's grid must give the top those
 pads at that pitch.
