@@ -478,6 +478,22 @@ drop 0.396% on VDD and 0.368% on VSS, power 80.83 mW, DRC 0 markers on 44 of
 on the pending row of clock slew alone, which had nothing left under it and
 was removed (b52130e).
 
+The routed lengths of the final database (OpenROAD's Python API on
+build/tmu_slice/final.odb, signal nets only) show why the repairs fall
+short: 283 nets route over 100 um and 23 over 150 um, although both the
+route stage and the ECO buffer every net over 100 um on their estimates. The
+longest are placement's fanout buffers with 19 to 33 loads, such as
+``net5123`` (201.3 um routed for a pin box of 95.5 um, 19 pins) and
+``net5974`` (170.5 um for 86.1 um, 33 pins); some short nets route four to
+six times their pin box (``net11292``, 122.0 um for 20.6 um). A repair that
+reads routed lengths, or splits such nets by the bank columns that they
+cross, is the next change; it has not been tried.
+
+The project's scan shift and four-state checks ran on the final netlists of
+run 6 before the ECO (build/keep/run6/slice_final.v, a copy of that whole
+run's netlist) and after it (build/signoff/tmu_slice/layout/final.v): SCAN
+PASS on all four chains (8,969 scan flops) and FOUR-STATE PASS, both times.
+
 Failed and stopped runs
 -----------------------
 

@@ -459,3 +459,8 @@ The setup slack is 31 ps lower than on run 5's views: its worst path now ends
 at a clock gate's enable in the queues, not at the command port. The layout
 picture is ``runs/top_run6_views.png``.
 
+The scan shift (all 20 chains) and the four-state check passed on this run's
+final netlist with run 6's slice before its timing ECO
+(build/checks/scan_shift/tmu_top, build/checks/four_state/top). The top was
+not built again on the views of the slice after the ECO.
+

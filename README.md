@@ -44,8 +44,8 @@ The slice's whole run on the ECO database (commit b52130e, recorded in
 FF, port skew 18.9 ps, clock pin slew 57.3 ps at TT, static drop 0.396%,
 power 80.83 mW, routing, DRC, lvs, equiv, gatesim and mutants pass; setup
 (-26.5 ps at SS on 31 endpoints) and signal slew (5 pins at SS) stay open.
-The scan shift (4 chains) and four-state simulations pass on run 6's final
-netlist before the ECO; they were not run on the ECO netlist.
+The scan shift (4 chains, 8,969 scan flops) and four-state simulations pass
+on the final netlists of run 6, before and after the timing ECO.
 
 The top was built on run 6's views in 38 minutes at 8 threads. Its whole run
 (commit e10d3b4, recorded in `runs/signoff.csv`) passes every check but
@@ -105,8 +105,8 @@ needs a reason from a report, a review or a failing test.
 | cells, spine (plan about 14,000) | at most 42,000 (1.5 times 28,000) | 19,832 synthesized | `top_first_layout` | 9ec41b2 |
 | line and branch coverage | at least 90% | slice 100% and 99.1%, top 100% and 99.3% | `slice_first_route`, `top_first_layout` | fbe6508 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (top) | `function_first` | 4be07ba |
-| scan shift through every chain, final netlists | every chain | pass: 20 chains of the final top and slice netlists (2,243 or 2,240 flops a slice chain, 1,997 or 1,994 a spine chain); pass on the 4 chains of run 5's slice, and on all 20 chains of the top with the balance trim on run 5's views | `top_first_layout`; `slice_closure` run 5; `top_closure`, balance trim | 9ec41b2; 50ce34b; 893ce61 |
-| four-state simulation, final netlists | no unknown control output | pass: slice and top, no unknown control output or per-communicator register after a 2-edge reset; pass on run 5's slice and on the top with the balance trim | `top_first_layout`; `slice_closure` run 5; `top_closure`, balance trim | 9ec41b2; 50ce34b; 893ce61 |
+| scan shift through every chain, final netlists | every chain | pass: the 4 chains of the slice of run 6 with the timing ECO (8,969 scan flops) and of run 6 before it; all 20 chains of the top on run 6's views with run 6's slice (2,243 or 2,240 flops a slice chain, 1,997 or 1,994 a spine chain) | `slice_closure` run 6; `top_closure` on run 6's views | b52130e; e10d3b4 |
+| four-state simulation, final netlists | no unknown control output | pass: the slice of run 6 with the timing ECO and before it, and the top on run 6's views with run 6's slice; no unknown control output or per-communicator register after a 2-edge reset | `slice_closure` run 6; `top_closure` on run 6's views | b52130e; e10d3b4 |
 
 Slice mutant 94 (the wildcard restore term of `older_adds_wildcard` stuck at
 1) is caught since 2a5aa48 by the idle run, which now checks the latency of an
