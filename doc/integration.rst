@@ -196,27 +196,31 @@ constraints are ``constraints/tmu_top_func.sdc`` and
 ``shift``, where 7.46 ns remain inside each port. Hold uncertainty is 8 ps in
 both modes. Cell and net delays carry 5% derates, and the bank macros 10%.
 
-The whole sign-off run of ``top_closure`` on run 5's views, with the slices
+The whole sign-off run of ``top_closure`` on run 6's views, with the slices
 timed by their Liberty, reads these worst slacks over every path of the top:
 
 =========  ======  ===========  ========
 mode       corner  setup        hold
 =========  ======  ===========  ========
-``func``   SS      +93.5 ps     +38.0 ps
-``func``   TT      +237.5 ps    +25.7 ps
-``func``   FF      +317.9 ps    +13.9 ps
-``shift``  SS      +6,928.6 ps  +38.0 ps
-``shift``  TT      +7,063.7 ps  +25.7 ps
-``shift``  FF      +7,147.5 ps  +13.9 ps
+``func``   SS      +62.8 ps     +33.9 ps
+``func``   TT      +258.6 ps    +24.0 ps
+``func``   FF      +323.2 ps    +12.5 ps
+``shift``  SS      +6,903.5 ps  +33.9 ps
+``shift``  TT      +7,042.1 ps  +24.0 ps
+``shift``  FF      +7,128.1 ps  +12.5 ps
 =========  ======  ===========  ========
 
-The worst setup path runs from ``cmd_data[4]`` to
-``u_command_port.port_data[4]``, and the worst hold path from ``res_ready`` to
-``u_result_merge.spare_valid``.
+The worst setup path runs from ``u_command_port.first_data[7]`` to the enable
+of a queue entry's clock gate, and the worst hold path from
+``u_slice2/ref_data[16]`` to ``g_lane[2].u_referral_buffer.g_entry[5].data[16]``.
 
-Flat timing of both levels with extracted parasitics (``flat_run5_top``)
-passes hold in both modes, +3.3 ps at FF overall and +4.6 ps across the slice
-edges, and misses setup by 53.3 ps at SS on the slice's own paths.
+Flat timing of both levels with extracted parasitics (``flat_run6_eco``: the
+slice of run 6 after its timing ECO, in the top built on run 6's views)
+passes hold in both modes, but across the slice edges by only +0.1 ps at FF,
+on that same referral path, which the top's own run reads at +12.5 ps through
+the slice's timing view; it misses setup by 26.5 ps at SS on the slice's own
+paths. The NIC should not count on hold margin at the referral edge until
+the top is balanced again.
 
 Clock
 -----
@@ -240,43 +244,44 @@ the outside delay. The arrivals below are measured from the ``clk`` pin with
      - TT
      - FF
      - run
-   * - mean arrival at the top's 275 port registers
-     - 590.2 ps
-     - 442.7 ps
-     - 359.2 ps
-     - ``top_closure`` on run 5's views, sign-off
+   * - mean arrival at the top's 277 port registers
+     - 609.4 ps
+     - 458.0 ps
+     - 372.2 ps
+     - ``top_closure`` on run 6's views, sign-off
    * - worst top port register from that mean (at most 62.5 ps)
-     - 39.8 ps
-     - 27.6 ps
-     - 20.8 ps
-     - ``top_closure`` on run 5's views, sign-off
+     - 33.7 ps
+     - 24.8 ps
+     - 19.9 ps
+     - ``top_closure`` on run 6's views, sign-off
    * - mean register arrival in each slice copy, from the top's ``clk``
-     - 573.4 to 598.4 ps
+     - 606.6 to 611.3 ps
      - not measured
-     - 355.5 to 371.3 ps
-     - ``top_closure`` on run 5's views, route stage report
+     - 376.9 to 380.3 ps
+     - ``top_closure`` on run 6's views, route stage report
    * - 1,131 spine registers at each slice's ports, from that slice's mean
        (at most 30 ps)
-     - -23.3 to +24.0 ps
+     - -13.9 to +26.7 ps
      - not measured
-     - -24.2 to +8.9 ps
-     - ``top_closure``, balance trim on run 5's views, route stage report
+     - -17.8 to +10.6 ps
+     - ``top_closure`` on run 6's views, route stage report
    * - mean arrival at the slice's 469 port registers, from its own ``clk``
-     - 332.0 ps
-     - 246.6 ps
-     - 198.3 ps
-     - ``slice_closure`` run 5, sign-off
+     - 332.1 ps
+     - 246.7 ps
+     - 198.4 ps
+     - ``slice_closure`` run 6 with the timing ECO, sign-off
    * - worst slice port register from that mean (at most 62.5 ps)
-     - 18.3 ps
-     - 15.1 ps
-     - 13.9 ps
-     - ``slice_closure`` run 5, sign-off
+     - 18.9 ps
+     - 15.8 ps
+     - 14.4 ps
+     - ``slice_closure`` run 6 with the timing ECO, sign-off
 
 The route stage removes the last delay stage of a spine balance point that
 global routing reads more than 25 ps after its slice's mean (commit 893ce61).
 Without it, two single-register balance points ended 37.0 and 39.2 ps late
-after routing. Hold across the slice edges passes in flat timing
-(``flat_run5_top``, +4.6 ps at FF, and +13.7 ps at SS with the trim).
+after routing. Hold across the slice edges passes in flat timing by +0.1 ps
+at FF and +11.7 ps at SS (``flat_run6_eco``); with the trimmed top on run 5's
+views it read +4.6 ps at FF (``flat_run5_top``).
 
 Reserved M6 bands
 -----------------
@@ -348,18 +353,20 @@ Sign-off reads the drop against the nominal 0.70 V.
 =================================  =====  =======  =======  =======================================
 level                              limit  VDD      VSS      run
 =================================  =====  =======  =======  =======================================
-``tmu_slice``, from its M6 pins    0.6%   0.396%   0.368%   ``slice_closure`` run 5
-``tmu_top``, from the pads         1.4%   1.233%   0.705%   ``top_closure`` on run 5's views
+``tmu_slice``, from its M6 pins    0.6%   0.396%   0.368%   ``slice_closure`` run 6
+``tmu_top``, from the pads         1.4%   1.233%   0.705%   ``top_closure`` on run 6's views
 sum                                2%     1.63%    1.07%    both, on the same slice
 =================================  =====  =======  =======  =======================================
 
 The slice's worst point is at ``g_wildcard_bank[1]``, and the top's at
 u_slice2 (214.693, 269.162 um) on VDD. The top's run draws each slice copy at
-the 80.78 mW that the slice's run measured.
+the 80.81 mW that run 6's whole run measured before its timing ECO (80.83 mW
+after it).
 
-On the sustained workload at TT the slice draws 80.78 mW (``slice_closure``
-run 5) and the top 327.9 mW (``top_closure`` on run 5's views), of which
-323.1 mW is in the four slices. That is about 0.47 A at 0.70 V. The activity
+On the sustained workload at TT the slice draws 80.83 mW (``slice_closure``
+run 6 with the timing ECO) and the top 328.0 mW (``top_closure`` on run 6's
+views, with each slice at run 6's 80.81 mW before the ECO), of which
+323.2 mW is in the four slices. That is about 0.47 A at 0.70 V. The activity
 comes from a simulation without cell delays, so glitch power is left out.
 
 Scan
