@@ -165,8 +165,8 @@ threads (which stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the floorplan and scan
 check `scripts/check_floorplan.py`, `signoff run --early` on the placed slice
 and on the top's synthesized netlist, and the reference model's cases. From
-a clean checkout at a4cf9a6, with an empty HOME, it took 13 minutes beside
-an 8-thread routing job.
+a clean clone at 77fdf03, with an empty HOME, it took 9 minutes 49 seconds
+beside one scan shift simulation.
 
 ## Other targets
 
