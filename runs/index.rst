@@ -224,3 +224,12 @@ run did not reach the stage that gives the figure.
      - -
      - -
      - -
+   * - ``slice_eco`` on run 6
+     - ``tmu_slice``, late change
+     - ECO on run 6's final database before its timing ECO, GDS and views, whole sign-off run (recorded, SIGNOFF FAIL), commit ed78518
+     - -33.2
+     - -315
+     - +3.5 (FF)
+     - -
+     - 10 (router), 1 short (sign-off)
+     - 34 cells added, 0 moved, 79 nets routed again

@@ -14,6 +14,21 @@ tmu_slice,setup_slack_ns,-0.026483
 tmu_slice,synth_cells,35771
 tmu_slice,timed_endpoints,39594
 tmu_slice,wire_length_um,424074
+tmu_slice_eco,bench_bucket_interval_cycles,2
+tmu_slice_eco,bench_idle_latency_cycles,12
+tmu_slice_eco,bench_ingress_mops,800
+tmu_slice_eco,cell_area_um2,7077.57
+tmu_slice_eco,core_area_um2,19748.2
+tmu_slice_eco,die_area_um2,19903.4
+tmu_slice_eco,excepted_endpoints,0
+tmu_slice_eco,exceptions,2
+tmu_slice_eco,hold_slack_ns,0.003493
+tmu_slice_eco,period_ns,1.25
+tmu_slice_eco,power_mw,80.9282
+tmu_slice_eco,setup_slack_ns,-0.033196
+tmu_slice_eco,synth_cells,35291
+tmu_slice_eco,timed_endpoints,39594
+tmu_slice_eco,wire_length_um,423325
 tmu_top,bench_bucket_interval_cycles,2
 tmu_top,bench_idle_latency_cycles,12
 tmu_top,bench_ingress_mops,800

@@ -211,21 +211,48 @@ Failed and stopped runs
   out-of-memory killer in its detailed route, beside the slice's timing ECO
   and a route trial. The second met no DRT-1231: its first round left 8
   markers and its second 9, 15 nets losing their wires after each, and its
-  third round was waiting for 20 GB of free memory when this record was
-  written, so it has no result here.
+  third 10 (``FLW-0094``, 79 nets routed again in all). All ten are M2
+  shorts of a few tens of nanometres, eight of them between a new net of the
+  fold (``late_change_bucket0_fold*``, ``late_change_bucket1_fold*``,
+  ``late_change_head48``) and a kept wire of a frozen net, among them the clock
+  leaf ``clknet_2_3__leaf_clk_regs``, and two between frozen nets beside the
+  new cells. The stage then wrote the database, fill (171 one-site fillers
+  under the new cells), GDS, netlist, SPEF, LEF (M6 open in 6 bands) and the
+  three timing views, each in a session of its own. Its timing on its own
+  extraction equals the frozen database's (setup -33.2 ps at SS, hold +3.5 ps
+  at FF), with +83.8 ps of setup and +77.6 ps of hold through the new cells.
+
+Whole run on run 6
+------------------
+
+The ECO slice of run 6 had its whole run (``signoff run
+signoff/tmu_slice_eco.toml -D frozen_slice=build/keep/run6/final.odb --record
+-j 8`` at commit ed78518, build/signoff/tmu_slice_eco, 11 minutes; the frozen
+database is a copy of run 6's final database from before the timing ECO,
+since build/tmu_slice/final.odb now holds the ECO'd one). It ends SIGNOFF FAIL
+with 24 checks passed:
+
+* passed: ``equiv`` (6 of 6, the netlist against the synthesized patched
+  RTL), ``frozen`` (5 of 5: pins, pin order, outline, placement, clock tree),
+  the goals (34 cells added against at most 44, 0 cells moved), the bench on
+  the patched RTL, ``gatesim`` (24 of 24), ``mutants``, ``drc`` (44 of 216
+  windows), ``ir`` and ``design``;
+* failed on the ECO: ``routing`` and ``lvs``, on one M2 short between the
+  clock leaf ``clknet_2_3__leaf_clk_regs`` and ``late_change_bucket1_fold8``
+  at (105.96, 71.47) um, one of the router's ten markers;
+* failed as the frozen database does: ``slack`` (setup -33.2 ps at SS),
+  ``clocks`` (65.2 ps at TT on 12 pins) and ``electrical`` (20 slew pins at
+  SS), since the late change ran on run 6 before its timing ECO.
+
+Each miss now has a row in ``signoff/pending``.
 
 Not run
 -------
 
-No run has reached fill, GDS or the views, so ``routing``, ``drc``, the timing
-checks, ``gatesim`` and the scan shift and four-state simulations of the ECO
-netlist have not been run, and ``equiv`` and ``frozen`` have been run only on
-the unrouted trial. The top has not been assembled with an ECO slice. The
-views' path was tried on the unrouted trial (LEF with six M6 bands open, SDC,
-netlist, SPEF, and the SS view in a session of its own), as were the fill and
-the GDS merge, whose via layers hold the frozen GDS's shapes less those of the
-unrouted nets. A routed run needs 17 GB for one to two hours, which the machine
-did not have beside the other routes.
+The ECO top (``make eco-top``), its whole run, flat timing of the changed
+subsystem and the scan shift and four-state simulations of the ECO netlists
+were not run: the ECO slice does not route clean. The late change was not
+taken on the slice after its timing ECO, which is the slice of record.
 
 Top
 ---

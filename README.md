@@ -67,11 +67,14 @@ and its own run reads the edge 12 ps better through the slice's timing
 view than flat timing does.
 
 The late change's ECO is written for both levels. The slice's ran on run 6's
-final database before the timing ECO (`make eco-slice`, the 34 cells of the
-fold placed, no frozen cell moved); its router met no DRT-1231 this time, but
-left 8 and then 9 markers in its first two rounds, and had not ended when
-this work landed, so there is no ECO slice, ECO top or ECO sign-off yet
-(`runs/slice_eco.rst`).
+final database before the timing ECO (`make eco-slice`): the 34 cells of the
+fold placed with no frozen cell moved, the router left 10 M2 markers after
+three rounds, and the stage wrote the GDS and views. Its whole run (commit
+ed78518, recorded) passes `equiv`, `frozen`, the ECO's goals, the bench on
+the patched RTL, `gatesim`, `mutants` and DRC, and fails on one M2 short
+between a clock leaf and a new net (`routing`, `lvs`) and on the frozen
+database's own setup, clock slew and signal slew (`runs/slice_eco.rst`). The
+ECO top and the hand-off views have not been built.
 
 The RTL is frozen at c204ad5, the last change that a run called for: the
 assertions are armed only after a reset held for two edges, so that gate-level
