@@ -493,9 +493,24 @@ The project's scan shift and four-state checks ran on the final netlists of
 run 6 before the ECO (build/keep/run6/slice_final.v, a copy of that whole
 run's netlist) and after it (build/signoff/tmu_slice/layout/final.v): SCAN
 PASS on all four chains (8,969 scan flops) and FOUR-STATE PASS, both times.
+``scripts/clock_arrival.tcl`` on the ECO database with sign-off's TT SPEF
+(``ARRIVAL_DB=build/tmu_slice/final.odb
+ARRIVAL_SPEF=build/signoff/tmu_slice/parasitics/TT.spef ARRIVAL_CORNER=TT``)
+read the worst clock pin slew at 57.3 ps, with 0 of 9,009 register and bank
+clock pins over 60 ps. The layout picture of the ECO database is
+``runs/slice_run6_eco.png``.
 
 Failed and stopped runs
 -----------------------
+
+* A trial of run 6's route stage with 80 ps of setup margin and 45% of slew
+  margin at global route, in a separate work tree, read setup +105.4 ps and
+  hold -1.0 ps at FF after repair (935 buffers in 522 nets, 133 cells
+  resized, RSZ-0064 on hold), and reached 37 router markers after four
+  iterations. The machine's out-of-memory killer then ended it, beside the
+  timing ECO's router and the late change, so it has no routed figure.
+* The late change's first start on run 6 was ended by the same killer
+  (``runs/slice_eco.rst``).
 
 * Run 1 stopped at the route stage with ``can't read bank_clock_pins5t_``: the
   script was edited while the stage was reading it.

@@ -8,9 +8,9 @@ partition with twenty SRAM banks that is placed four times in mirrored
 orientations, and `tmu_top`, which holds the spine (ingress, dispatch, queues,
 result and referral merges) and the four slices.
 
-<img src="runs/slice_run6.png" width="300" alt="routed tmu_slice: five bank columns in the west between logic channels, M6 over the banks between the reserved bands, pins on the east edge">
+<img src="runs/slice_run6_eco.png" width="300" alt="routed tmu_slice: five bank columns in the west between logic channels, M6 over the banks between the reserved bands, pins on the east edge">
 
-The routed slice (run 6 of `slice_closure`): five columns of banks in the west
+The routed slice (run 6 of `slice_closure` with the timing ECO): five columns of banks in the west
 with logic channels between facing columns, M6 carrying the row buses east
 over the banks between the reserved bands, which stay open, and the pins on the
 east edge. The top (`runs/top_run6_views.png`) places four copies of it around a
@@ -94,7 +94,7 @@ needs a reason from a report, a review or a failing test.
 | spine port registers from the slice's mean arrival | at most 30 ps | 26.7 ps (flow report of the route stage, views of run 6) | `top_closure` on run 6's views | 1349922 |
 | flat timing across both levels, SS setup, FF hold | at least 0 | setup -26.5 ps at SS (the slice's own paths); hold passes, across the slice edges +0.1 ps at FF and +11.7 ps at SS (the slice of run 6 with the timing ECO in the top built on run 6's views) | `flat_run6_eco` | b52130e |
 | slice clock pin slew at TT, registers | at most 60 ps | 57.3 ps (0 of 8,969 pins over) | `slice_closure` run 6 with the timing ECO, whole run | b52130e |
-| slice clock pin slew at TT, banks (own script, `scripts/clock_arrival.tcl`) | at most 60 ps | none over 60 ps | `slice_closure` run 5 | ce87dd0 |
+| slice clock pin slew at TT, banks (own script, `scripts/clock_arrival.tcl`) | at most 60 ps | none over 60 ps (0 of 9,009 register and bank clock pins, on sign-off's TT SPEF) | `slice_closure` run 6 with the timing ECO | b52130e |
 | slice signal slew | at most 320 ps | 406 ps (5 pins at SS, none at TT and FF) | `slice_closure` run 6 with the timing ECO, whole run | b52130e |
 | static IR drop, slice | at most 0.6% | 0.396% (VDD), 0.368% (VSS) | `slice_closure` run 6 with the timing ECO, whole run | b52130e |
 | static IR drop, top | at most 1.4% | 1.233% (VDD), 0.705% (VSS), 16 um pads at 35 um a rail, each slice at 80.81 mW | `top_closure` on run 6's views, whole run | e10d3b4 |
