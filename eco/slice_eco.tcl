@@ -664,30 +664,51 @@ proc route_unrouted {} {
   detailed_route -output_drc $eco/drc.rpt -verbose 1 -droute_end_iter 10
 }
 
-# nets of each router marker, signal nets ahead of clock nets
+# nets of each router marker and of every cell within 1.5 um of it
+# Rerouting only a marker's signal net left the same short against a kept
+# clock wire in each of three rounds (run 6: clknet_2_3__leaf_clk_regs
+# against late_change_bucket1_fold8), since a net that keeps its wires is
+# fixed for the router. Every net of the marker, clock nets too, and every
+# net of a cell beside it now loses its wires, as in the timing ECO stage.
 proc marker_nets {} {
   global block eco
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(1.5 * $dbu)}]
   set channel [open $eco/drc.rpt]
   set text [read $channel]
   close $channel
-  set nets {}
-  foreach {line sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
-    set signals {}
-    set clocks {}
+  set nets [dict create]
+  set boxes {}
+  foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
     foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
       set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[$net getSigType] eq "CLOCK" || [string match clknet* $name]} {
-        lappend clocks $net
-      } else {
-        lappend signals $net
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets $name $net
       }
     }
-    lappend nets {*}[expr {[llength $signals] > 0 ? $signals : $clocks}]
+    lappend boxes [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+      [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
   }
-  return [lsort -unique $nets]
+  if {[llength $boxes] == 0 && [regexp {violation type} $text]} {
+    utl::error FLW 109 "router markers without a box in $eco/drc.rpt"
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach marker $boxes {
+      lassign $marker x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  return [dict values $nets]
 }
 
 # The router stops with DRT-1231 on a pin that has lost its access points to
@@ -750,7 +771,7 @@ proc route_again {rounds} {
   }
 }
 set violations 0
-route_again 3
+route_again 4
 if {[check_antennas -report_file $eco/antenna.rpt]} {
   utl::error FLW 104 "the routed ECO breaks antenna rules, see $eco/antenna.rpt"
 }
