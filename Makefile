@@ -36,6 +36,7 @@ early: slice-place top-synth
 cases:
 	python3 model/run_cases.py
 	bash tests/cases/run_inputs.sh
+	openroad -threads 1 -no_init -no_splash -exit tests/cases/vt_shapes.tcl | grep '^VT SHAPES PASS'
 
 # proofs that the top's surviving mutants change no port; the observable
 # variant of each proof must fail, and any verdict other than the expected one

@@ -3,7 +3,7 @@ ROUTE_SETTINGS = $(FLOW_STAGE_SETTINGS)
 ROUTE_SDC = constraints/tmu_slice_func.sdc /opt/signoff/sdc.tcl
 SLICE_VIEWS := $(SLICE_BUILD)/views
 
-.PHONY: slice-cts slice-route slice-eco slice-final slice-views
+.PHONY: slice-cts slice-route slice-eco slice-vt slice-final slice-views
 
 $(eval $(call flow_hash,$(SLICE_BUILD)/cts.hash,$(SLICE_BUILD)/place.odb \
 	flow/tmu_slice/cts.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
@@ -11,7 +11,9 @@ $(eval $(call flow_hash,$(SLICE_BUILD)/route.hash,$(SLICE_BUILD)/cts.odb \
 	flow/tmu_slice/route.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
 $(eval $(call flow_hash,$(SLICE_BUILD)/eco.hash,$(SLICE_BUILD)/route.odb \
 	flow/tmu_slice/eco.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
-SLICE_FINISH_DB ?= $(SLICE_BUILD)/eco.odb
+$(eval $(call flow_hash,$(SLICE_BUILD)/vt.hash,$(SLICE_BUILD)/eco.odb $(SLICE_BUILD)/eco.spef \
+	flow/tmu_slice/vt_swap.tcl flow/tmu_slice/vt_shapes.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
+SLICE_FINISH_DB ?= $(SLICE_BUILD)/vt.odb
 $(eval $(call flow_hash,$(SLICE_BUILD)/final.hash,$(SLICE_FINISH_DB) \
 	flow/tmu_slice/finish.tcl,$$(ROUTE_SETTINGS) $$(shell klayout -v)))
 $(eval $(call flow_hash,$(SLICE_BUILD)/views.hash,$(SLICE_BUILD)/final.odb \
@@ -31,6 +33,13 @@ $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/route.hash
 slice-eco: $(SLICE_BUILD)/eco.odb
 $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.hash
 	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/eco.log flow/tmu_slice/eco.tcl || { rm -f $@; exit 1; }
+
+# faster threshold voltages on the worst paths, on the ECO's extraction; no
+# wire changes
+slice-vt: $(SLICE_BUILD)/vt.odb
+$(SLICE_BUILD)/eco.spef: $(SLICE_BUILD)/eco.odb
+$(SLICE_BUILD)/vt.odb: $(SLICE_BUILD)/vt.hash
+	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/vt.log flow/tmu_slice/vt_swap.tcl || { rm -f $@; exit 1; }
 
 # final database, DEF and GDS
 slice-final: $(SLICE_BUILD)/final.gds
