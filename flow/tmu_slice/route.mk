@@ -12,7 +12,7 @@ $(eval $(call flow_hash,$(SLICE_BUILD)/route.hash,$(SLICE_BUILD)/cts.odb \
 $(eval $(call flow_hash,$(SLICE_BUILD)/eco.hash,$(SLICE_BUILD)/route.odb \
 	flow/tmu_slice/eco.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
 $(eval $(call flow_hash,$(SLICE_BUILD)/vt.hash,$(SLICE_BUILD)/eco.odb $(SLICE_BUILD)/eco.spef \
-	flow/tmu_slice/vt_swap.tcl flow/tmu_slice/vt_shapes.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
+	flow/tmu_slice/vt_swap.tcl flow/tmu_slice/vt_apply.tcl flow/tmu_slice/vt_shapes.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
 SLICE_FINISH_DB ?= $(SLICE_BUILD)/vt.odb
 $(eval $(call flow_hash,$(SLICE_BUILD)/final.hash,$(SLICE_FINISH_DB) \
 	flow/tmu_slice/finish.tcl,$$(ROUTE_SETTINGS) $$(shell klayout -v)))
@@ -39,7 +39,9 @@ $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.hash
 slice-vt: $(SLICE_BUILD)/vt.odb
 $(SLICE_BUILD)/eco.spef: $(SLICE_BUILD)/eco.odb
 $(SLICE_BUILD)/vt.odb: $(SLICE_BUILD)/vt.hash
-	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/vt.log flow/tmu_slice/vt_swap.tcl || { rm -f $@; exit 1; }
+	rm -f $@ $(SLICE_BUILD)/vt_swaps.txt
+	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/vt.log flow/tmu_slice/vt_swap.tcl
+	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/vt_apply.log flow/tmu_slice/vt_apply.tcl || { rm -f $@; exit 1; }
 
 # final database, DEF and GDS
 slice-final: $(SLICE_BUILD)/final.gds

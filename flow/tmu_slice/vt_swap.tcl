@@ -13,6 +13,12 @@ suppress_message STA 1111
 # flavours of a cell share its outline and pin shapes, which is checked for
 # each swap here, so every wire stays as routed, the extraction still holds,
 # and the timing read after the swap is the routed one.
+#
+# This session only chooses the swaps and writes them to
+# build/tmu_slice/vt_swaps.txt: on run 6 the resizer's swaps, made with the
+# incremental global route open, left the 13 nets of the swapped cells without
+# wires. flow/tmu_slice/vt_apply.tcl makes the swaps on the ECO database in a
+# session of its own.
 
 # slow and fast corners, the banks' typical view in both
 define_corners slow fast
@@ -106,9 +112,8 @@ dict for {name cell} $drivers {
 }
 utl::info FLW 143 "slew swaps on [dict size $drivers] drivers: [summary]"
 
-# Each swap keeps the outline and every pin shape, or the stage stops.
-source flow/tmu_slice/vt_shapes.tcl
-set report [open build/tmu_slice/vt_swap.rpt w]
+# the swaps chosen
+set channel [open build/tmu_slice/vt_swaps.txt w]
 set swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -117,31 +122,13 @@ foreach inst [$block getInsts] {
   }
   set old [dict get $masters $name]
   set new [$inst getMaster]
-  if {$old eq $new} { continue }
-  if {[shapes $old] ne [shapes $new]} {
-    utl::error FLW 145 "$name: [$new getName] differs from [$old getName] in outline or pin shapes"
+  if {$old ne $new} {
+    puts $channel [list $name [$old getName] [$new getName]]
+    incr swaps
   }
-  puts $report "$name [$old getName] -> [$new getName]"
-  incr swaps
 }
+close $channel
 if {[llength [$block getInsts]] != [dict size $masters]} {
   utl::error FLW 146 "cells were removed: this stage only swaps flavours"
 }
-puts $report "[summary]"
-close $report
-utl::info FLW 147 "$swaps cells swapped to a faster flavour, no cell added, moved or removed: [summary]"
-
-if {[slack fast min] < 0 || [slack slow min] < 0} {
-  utl::warn FLW 148 "hold is violated after the swaps: [summary]"
-}
-write_db build/tmu_slice/vt.odb
-
-set report [open build/tmu_slice/vt_timing.rpt w]
-foreach {corner delay} {slow max fast min slow min} {
-  tee -variable text -quiet [list report_checks -path_delay $delay -scenes $corner -group_path_count 5 \
-    -fields {slew cap fanout} -digits 1]
-  puts $report "worst $delay paths at $corner\n$text"
-}
-tee -variable text -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-puts $report "slew, capacitance and fanout\n$text"
-close $report
+utl::info FLW 147 "$swaps swaps chosen, as read with the ECO's extraction: [summary]"
