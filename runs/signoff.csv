@@ -9,8 +9,8 @@ tmu_slice,excepted_endpoints,0
 tmu_slice,exceptions,2
 tmu_slice,hold_slack_ns,0.007636
 tmu_slice,period_ns,1.25
-tmu_slice,power_mw,80.8343
-tmu_slice,setup_slack_ns,-0.026483
+tmu_slice,power_mw,80.8348
+tmu_slice,setup_slack_ns,0.031131
 tmu_slice,synth_cells,35771
 tmu_slice,timed_endpoints,39594
 tmu_slice,wire_length_um,424074

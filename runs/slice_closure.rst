@@ -500,6 +500,92 @@ read the worst clock pin slew at 57.3 ps, with 0 of 9,009 register and bank
 clock pins over 60 ps. The layout picture of the ECO database is
 ``runs/slice_run6_eco.png``.
 
+Threshold-voltage stage on run 6
+--------------------------------
+
+Detours. ``cross.py``-style counts of the ninth form's final database
+(OpenROAD's Python API on build/tmu_slice/final.odb, signal nets, routed
+length against the box of the pins) found 289 nets that route more than
+40 um beyond their pin box. 31 of them cross the bank columns at
+x = 21.6 to 38.3 um and 65 the columns at x = 51.3 to 68.0 um, where M6 is the
+only free horizontal layer over the banks (699 and 735 nets cross there); the
+rest lie in the east field. The worst path of the ninth form runs through one
+of them: ``net11292``, from ``wire11297`` at x = 49.8 um to ``wire14578`` at
+x = 69.3 um, has a pin box of 19.8 um and routes 122.0 um (25.3 um on M2,
+53.6 um on M3, 33.0 um on M4, 10.0 um on M5), around the south end of the
+fourth column. The ECO's own slew repair had put ``wire14578`` there, on the
+east side of the column, after its repair had read the net on its
+placement estimate; the route stage's global route had taken the net across
+on M6. Every form of the ECO routes every net again, so a repair on the last
+extraction meets other detours after its own route: that is the 77 ps
+between the ninth form's repaired figure and its extraction.
+
+Trial. On the ninth form's routed database with its extraction read for
+every net (a scratch script, 2 threads, not kept), ``repair_timing -setup``
+at 20 ps of margin resized 6 cells (3 up, 3 to a faster flavour) and read
++24.3 ps; at 30 ps of margin with ``-match_cell_footprint`` 7 cells (+32.8 ps);
+and with ``-sequence vt_swap`` alone 5 cells (+31.1 ps). A swap between the
+kit's L, R and SL flavours of one cell keeps its outline and pin shapes, so
+no wire changes and the extraction stays exact. The five slew violations lie
+on two nets, both routed around a bank column: ``_11019_`` (117.5 um for a
+pin box of 29.3 um, driven by an INVx1 in R) and
+``u_bank_set.g_queue_bank[3].u_posted.write_data[24]`` (182.1 um for
+89.1 um, an INVx3 in R). Their drivers in SL left no slew violation.
+
+Stage. ``flow/tmu_slice/vt_swap.tcl`` (``make slice-vt``, commit 349be45)
+runs after the ECO stage on ``build/tmu_slice/eco.odb`` and
+``eco.spef``: ``repair_timing -setup -setup_margin 30 -repair_tns 100
+-sequence vt_swap``, then the driver of each net over its slew limit takes
+the SL flavour. It stops if a swapped cell's outline or pin shapes differ,
+or if a cell was added, moved or removed (``tests/cases/vt_shapes.tcl``
+compares all 424 pairs of flavours in the kit and must tell apart BUFx3
+from BUFx4 and a cell with one pin shape more). The finish stage now takes
+its database. On run 6 with the ninth form, at 8 threads::
+
+  [INFO FLW-0140] after the timing ECO: setup -26.5 ps, total -410.1 ps at slow, hold 7.6 ps at fast, 19.4 ps at slow, 5 slew and 0 capacitance violations
+  [INFO FLW-0141] setup swaps: setup 31.1 ps, total 0.0 ps at slow, hold 7.6 ps at fast, 19.4 ps at slow, 5 slew and 0 capacitance violations
+  [INFO FLW-0143] slew swaps on 2 drivers: setup 31.1 ps, total 0.0 ps at slow, hold 7.6 ps at fast, 19.4 ps at slow, 0 slew and 0 capacitance violations
+  [INFO FLW-0147] 7 cells swapped to a faster flavour, no cell added, moved or removed: setup 31.1 ps, total 0.0 ps at slow, hold 7.6 ps at fast, 19.4 ps at slow, 0 slew and 0 capacitance violations
+
+The seven swaps (build/tmu_slice/vt_swap.rpt)::
+
+  place5052 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL
+  _34732_ INVx1_ASAP7_75t_R -> INVx1_ASAP7_75t_SL
+  place6557 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL
+  _52854_ OA211x2_ASAP7_75t_R -> OA211x2_ASAP7_75t_SL
+  _55424_ INVx3_ASAP7_75t_R -> INVx3_ASAP7_75t_SL
+  place6145 BUFx5_ASAP7_75t_L -> BUFx5_ASAP7_75t_SL
+  wire14578 BUFx16f_ASAP7_75t_R -> BUFx16f_ASAP7_75t_SL
+
+The resizer made these swaps first inside the same session, with the
+incremental global route open, and the 13 nets of the seven cells came out
+without wires (``scripts/net_detours.py`` stopped on them: DETOURS FAIL,
+13 signal nets without wires); the whole run on that database was stopped
+before its end and not kept. The stage now writes the chosen swaps to
+build/tmu_slice/vt_swaps.txt, and ``flow/tmu_slice/vt_apply.tcl`` makes
+them in a session of its own with the database's master swap, stopping if
+any net gains or loses wires (FLW-0156; seen to stop on a copy of the
+script that destroys one wire). At commit a7d06a3::
+
+  [INFO FLW-0157] 7 cells swapped to a faster flavour, 47482 nets keep their wires
+  [INFO FLW-0158] after the swaps, on the ECO's extraction: setup 31.1 ps, total 0.0 ps at slow, hold 7.6 ps at fast, 19.4 ps at slow, 0 slew and 0 capacitance violations
+
+``scripts/net_detours.py`` on the final database then reads all 45,885
+signal nets routed, and the same 289 detours.
+
+Whole run (``make slice-final slice-views``, then ``signoff run
+signoff/tmu_slice.toml --record -j 4`` at commit a7d06a3 with the pending
+rows of setup and signal slew taken out, build/signoff/tmu_slice, recorded in
+``runs/signoff.csv``, 20 minutes beside two detailed routes): **SIGNOFF PASS
+tmu_slice**, 28 checks passed. Setup +31.1 ps at SS
+(``u_forward.write_valid`` to ``u_match.p3_wildcard_counter[14]``), +326.6 ps
+at TT, +397.3 ps at FF; hold +7.6 ps at FF, +14.3 ps at TT, +23.3 ps at SS;
+signal slew 0 pins over at every corner, worst ``_52669_/B`` at 309.7 ps at
+SS (limit 320 ps); clock pin slew 57.3 ps at TT (0 of 8,969 over); port skew
+18.9 ps at SS; static drop 0.396% on VDD and 0.368% on VSS; power 80.83 mW;
+DRC 0 markers on 44 of 216 windows; routing, lvs, equiv, gatesim (24 of 24),
+bench (15 of 15), coverage and mutants (30 of 30, control 20 of 20) pass.
+
 Failed and stopped runs
 -----------------------
 
