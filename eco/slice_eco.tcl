@@ -711,6 +711,81 @@ proc marker_nets {} {
   return [dict values $nets]
 }
 
+# New cells beside markers that a round left move two rows away
+# On run 6 with the threshold-voltage stage's slice (the frozen design), the
+# same three M2 shorts stayed after each of two rounds, each beside a new
+# XOR2x2 that stands directly above or below a frozen cell, although both nets
+# of each marker and every net of the cells beside it had been routed again.
+# A new cell within 1.5 um of such a marker is placed again two rows north
+# (in even rounds south) of where it stood, the other cells locked, and every
+# net of it and of the cells beside its new place loses its wires.
+proc move_new_cells {round} {
+  global block eco added
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(1.5 * $dbu)}]
+  set channel [open $eco/drc.rpt]
+  set text [read $channel]
+  close $channel
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+      [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+  }
+  set moving {}
+  foreach inst $added {
+    set box [$inst getBBox]
+    foreach marker $boxes {
+      lassign $marker x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        lappend moving $inst
+        break
+      }
+    }
+  }
+  if {[llength $moving] == 0} {
+    return {}
+  }
+  set step [expr {($round % 2 ? 2 : -2) * [[lindex $moving 0] getMaster] getHeight]}]
+  foreach inst $moving {
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y + $step}]
+    $inst setPlacementStatus PLACED
+    utl::info FLW 111 "round $round: [$inst getName] placed again [expr {$step > 0 ? "north" : "south"}] of ([format %.3f [expr {double($x) / $dbu}]], [format %.3f [expr {double($y) / $dbu}]]) um"
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets [dict create]
+  foreach inst $moving {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    foreach other [$block getInsts] {
+      set that [$other getBBox]
+      if {[$that xMax] >= $x0 && [$that xMin] <= $x1 && [$that yMax] >= $y0 && [$that yMin] <= $y1} {
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 # The router stops with DRT-1231 on a pin that has lost its access points to
 # a new cell beside it, on a net that kept its wires. That net loses its
 # wires too, as do the nets of markers left after a round, and the router
@@ -758,7 +833,7 @@ proc route_again {rounds} {
         utl::warn FLW 94 "$violations router violations after $rounds rounds"
         return
       }
-      set nets [marker_nets]
+      set nets [lsort -unique [concat [marker_nets] [move_new_cells $round]]]
       utl::warn FLW 106 "round $round: $violations router violations, [llength $nets] nets lose their wires"
     }
     foreach net $nets {
@@ -771,7 +846,7 @@ proc route_again {rounds} {
   }
 }
 set violations 0
-route_again 4
+route_again 5
 if {[check_antennas -report_file $eco/antenna.rpt]} {
   utl::error FLW 104 "the routed ECO breaks antenna rules, see $eco/antenna.rpt"
 }
