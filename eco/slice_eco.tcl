@@ -746,7 +746,7 @@ proc move_new_cells {round} {
   if {[llength $moving] == 0} {
     return {}
   }
-  set step [expr {($round % 2 ? 2 : -2) * [[lindex $moving 0] getMaster] getHeight]}]
+  set step [expr {($round % 2 ? 2 : -2) * [[[lindex $moving 0] getMaster] getHeight]}]
   foreach inst $moving {
     lassign [$inst getLocation] x y
     $inst setLocation $x [expr {$y + $step}]
