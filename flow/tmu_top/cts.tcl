@@ -192,6 +192,104 @@ dict for {point stages} $point_stages {
 }
 utl::info FLW 49 "[dict size $points] balance points, [dict size $point_stages] of them delayed by $count stages in all"
 
+# top port registers
+# Sign-off holds the registers at the top's own ports within 62.5 ps of the
+# mean clock arrival of all the level's registers, which the slices' registers
+# make. The tree builder leaves the port registers as it places them: the top
+# built on the slice of the threshold-voltage stage (run of commit 6de2657)
+# had them 54.4 to 5.2 ps before the slices' mean after the tree, and after
+# routing 62.4 ps before to 9.9 ps after: its header port registers missed the limit
+# by 0.3 ps at SS. Port registers more than 20 ps
+# before the slices' mean at the slow corner, and not at a slice interface,
+# take a BUFx12 stage at their own clock pins, one stage a round and one for
+# each leaf net, while the stage leaves them within 20 ps after that mean.
+proc top_port_registers {} {
+  global block
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(clk|scan_)} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$bterm getIoType] eq "INPUT" && ![$iterm isInputSignal]} continue
+      if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend registers [$inst getName]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set next [$inst findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]]
+        lappend registers {*}[port_registers $next]
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+set interface {}
+foreach inst $slices {
+  foreach register [interface_registers $inst] {
+    dict set interface $register 1
+  }
+}
+set port_registers [top_port_registers]
+if {[llength $port_registers] < 100} {
+  utl::error FLW 68 "found [llength $port_registers] top port registers"
+}
+set port_tolerance 20.0
+set port_stages 0
+worst_slack -max
+for {set round 0} {$round < 4} {incr round} {
+  set offsets {}
+  # OpenSTA passes no edge through a clock gate whose enable is held at 1,
+  # so registers behind one have no arrival here; they are left as they are.
+  set untimed 0
+  foreach register $port_registers {
+    if {[catch {clock_arrival $register/CLK slow} arrival]} {
+      incr untimed
+      continue
+    }
+    dict set offsets $register $arrival
+  }
+  if {[dict size $offsets] < 100} {
+    utl::error FLW 69 "[dict size $offsets] top port registers with a clock arrival"
+  }
+  set mean 0.0
+  foreach inst $slices {
+    set mean [expr {$mean + [slice_arrival $inst slow]}]
+  }
+  set mean [expr {$mean / [llength $slices]}]
+  set latest [expr {[tcl::mathfunc::max {*}[dict values $offsets]] - $mean}]
+  set early [dict create]
+  dict for {register arrival} $offsets {
+    set offset [expr {$arrival - $mean}]
+    if {$offset < -$port_tolerance && $offset + [dict get $stage_delay slow] < $port_tolerance
+        && ![dict exists $interface $register]} {
+      set leaf [[[[$block findInst $register] findITerm CLK] getNet] getName]
+      dict lappend early $leaf $register
+    }
+  }
+  utl::info FLW 66 [format "top port registers, round %d: %d registers (%d without an arrival), %+.1f to %+.1f ps from the slices' mean at slow, %d leaves early" \
+    $round [llength $port_registers] $untimed [expr {[tcl::mathfunc::min {*}[dict values $offsets]] - $mean}] $latest [dict size $early]]
+  if {[dict size $early] == 0} break
+  dict for {leaf registers} $early {
+    set xs {}
+    set ys {}
+    foreach register $registers {
+      lassign [[$block findInst $register] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap register $registers {sta::find_pin $register/CLK}] \
+      -location [list $x $y] -buffer_name clock_port_balance_$port_stages -net_name clock_port_balance_$port_stages
+    incr port_stages
+  }
+  estimate_parasitics -placement
+  worst_slack -max
+}
+utl::info FLW 67 "top port registers: $port_stages delay stages"
+
 # arrivals at the slice interfaces
 # The registers on both sides of a slice port must be clocked within 30 ps.
 set report [open $build/cts_clock.rpt w]
