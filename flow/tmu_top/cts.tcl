@@ -197,12 +197,12 @@ utl::info FLW 49 "[dict size $points] balance points, [dict size $point_stages] 
 # mean clock arrival of all the level's registers, which the slices' registers
 # make. The tree builder leaves the port registers as it places them: the top
 # built on the slice of the threshold-voltage stage (run of commit 6de2657)
-# had them 54.4 to 5.2 ps before the slices' mean after the tree, and after
-# routing 62.4 ps before to 9.9 ps after: its header port registers missed the limit
-# by 0.3 ps at SS. Port registers more than 20 ps
-# before the slices' mean at the slow corner, and not at a slice interface,
-# take a BUFx12 stage at their own clock pins, one stage a round and one for
-# each leaf net, while the stage leaves them within 20 ps after that mean.
+# had them 54.4 to 5.2 ps before the slices' mean after the tree, and 62.4 ps
+# before to 9.9 ps after it once routed, so that its header port registers
+# missed the limit by 0.3 ps at SS. Port registers more than 20 ps before the
+# slices' mean at the slow corner, and not at a slice interface, take a BUFx12
+# stage at their own clock pins, one stage a round and one for each leaf net,
+# while the stage leaves them within 20 ps after that mean.
 proc top_port_registers {} {
   global block
   set registers {}
