@@ -747,7 +747,13 @@ proc move_new_cells {round} {
     return {}
   }
   set step [expr {($round % 2 ? 2 : -2) * [[[lindex $moving 0] getMaster] getHeight]}]
+  # The old place is blocked while the placer legalizes, or it puts the cell
+  # back there as the nearest free site (run 6 with the threshold-voltage
+  # stage's slice).
+  set blockages {}
   foreach inst $moving {
+    set box [$inst getBBox]
+    lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     lassign [$inst getLocation] x y
     $inst setLocation $x [expr {$y + $step}]
     $inst setPlacementStatus PLACED
@@ -764,8 +770,12 @@ proc move_new_cells {round} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
   set nets [dict create]
   foreach inst $moving {
+    utl::info FLW 112 "round $round: [$inst getName] now at ([format %.3f [expr {[lindex [$inst getLocation] 0] / double($dbu)}]], [format %.3f [expr {[lindex [$inst getLocation] 1] / double($dbu)}]]) um"
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $margin}]
     set y0 [expr {[$box yMin] - $margin}]
@@ -846,7 +856,7 @@ proc route_again {rounds} {
   }
 }
 set violations 0
-route_again 5
+route_again 3
 if {[check_antennas -report_file $eco/antenna.rpt]} {
   utl::error FLW 104 "the routed ECO breaks antenna rules, see $eco/antenna.rpt"
 }
