@@ -67,8 +67,8 @@ COMM_STATE := 'u_comm_state\.g_comm'
 .PHONY: scan-check four-state check-cases top-check
 
 # floorplan targets of the routed top
-top-check: $(TOP_BUILD)/final.def
-	$(FLOW_PYTHON) scripts/check_top_floorplan.py --def $(TOP_BUILD)/final.def --slice-lef $(SLICE_VIEWS)/tmu_slice.lef
+top-check: $(TOP_BUILD)/timing_eco/final.def
+	$(FLOW_PYTHON) scripts/check_top_floorplan.py --def $(TOP_BUILD)/timing_eco/final.def --slice-lef $(SLICE_VIEWS)/tmu_slice.lef
 
 # the stitched netlist of a placed database
 $(CHECKS)/%/place.v: build/%/place.odb scripts/write_netlist.tcl
@@ -102,7 +102,7 @@ check-cases: $(CHECKS)/tmu_slice/place.v $(SLICE_BUILD)/synth.v
 	if $(FLOW_PYTHON) scripts/four_state/four_state.py --top tmu_slice --state $(COMM_STATE) --out $(CHECKS)/cases/closed_gate $(CHECKS)/cases/closed_gate.v > $(CHECKS)/cases/closed_gate.log; then exit 1; fi
 	grep -q '^STATE [1-9][0-9]* of' $(CHECKS)/cases/closed_gate.log
 	for fault in widen-channel shorten-band turn-slice move-pin; do \
-		$(FLOW_PYTHON) tests/cases/top_floorplan_faults.py $$fault $(TOP_BUILD)/final.def $(CHECKS)/cases/top_$$fault.def || exit 1; \
+		$(FLOW_PYTHON) tests/cases/top_floorplan_faults.py $$fault $(TOP_BUILD)/timing_eco/final.def $(CHECKS)/cases/top_$$fault.def || exit 1; \
 		if $(FLOW_PYTHON) scripts/check_top_floorplan.py --def $(CHECKS)/cases/top_$$fault.def \
 			--slice-lef $(SLICE_VIEWS)/tmu_slice.lef > $(CHECKS)/cases/top_$$fault.log; then exit 1; fi; \
 	done
@@ -149,7 +149,7 @@ signoff:
 	exit $$status
 
 signoff-frozen:
-	$(MAKE) slice-final slice-views top-final
+	$(MAKE) slice-final slice-views top-final top-timing-eco
 	@status=0; \
 	signoff run signoff/tmu_slice.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/tmu_top.toml --record -j $(SIGNOFF_CORES) || status=1; \

@@ -101,7 +101,7 @@ eco-four-state: $(ECO_CHECK_NETLIST) $(ECO_SRC)/patched
 
 # the top assembled again from the ECO slice's views on the frozen routed top
 ECO_TOP ?= $(ECO_BUILD)/tmu_top
-ECO_FROZEN_TOP ?= $(TOP_BUILD)/final.odb
+ECO_FROZEN_TOP ?= $(TOP_BUILD)/timing_eco/final.odb
 ECO_TOP_SLICE_VIEWS ?= $(ECO_SLICE_VIEWS)
 ECO_TOP_SLICE_GDS ?= $(ECO_SLICE)/final.gds
 ECO_TOP_VIEWS = $(ECO_TOP_SLICE_VIEWS)/tmu_slice.lef $(foreach corner,ss ff,$(ECO_TOP_SLICE_VIEWS)/tmu_slice_$(corner).lib)

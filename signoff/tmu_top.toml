@@ -10,8 +10,8 @@ slice_gds = "build/tmu_slice/final.gds"
 
 [files]
 synth = "build/tmu_top/synth.v"
-odb = "build/tmu_top/final.odb"
-gds = "build/tmu_top/final.gds"
+odb = "build/tmu_top/timing_eco/final.odb"
+gds = "build/tmu_top/timing_eco/final.gds"
 
 [[mode]]
 name = "func"

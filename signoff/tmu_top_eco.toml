@@ -7,7 +7,7 @@ patience = 4
 eco_src = "build/eco/src"
 # the frozen routed top, the ECO's own build and the ECO slice's views, as make
 # eco-top reads and writes them
-frozen_top = "build/tmu_top/final.def"
+frozen_top = "build/tmu_top/timing_eco/final.def"
 eco_top = "build/eco/tmu_top"
 slice_lef = "build/eco/tmu_slice/views/tmu_slice.lef"
 slice_views = "build/eco/tmu_slice/views"

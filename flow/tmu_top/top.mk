@@ -53,3 +53,30 @@ top-final: $(TOP_BUILD)/final.gds
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.gds
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.hash
 	$(TOP_RUN) -log $(TOP_BUILD)/finish.log flow/tmu_top/finish.tcl || { rm -f $@; exit 1; }
+
+# timing ECO on the finished top
+# The route stage repairs hold at global route, and the routed top can still
+# miss by a few ps: the top built on the threshold-voltage slice missed hold
+# by 0.9 ps at FF on one input port path (res_ready, run of commit 3544123).
+# The late change's top script (eco/top_eco.tcl) serves as the stage, on the
+# slice's own views: it extracts the finished top, and only where timing or a
+# limit is missed gives each failing register pin a delay cell and routes the
+# touched nets again, every other cell and wire kept; with nothing to repair it
+# writes the finished database again unchanged.
+TOP_ECO := $(TOP_BUILD)/timing_eco
+TOP_ECO_RUN = ECO_FROZEN_TOP=$(TOP_BUILD)/final.odb ECO_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+	ECO_SLICE_GDS=$(TOP_SLICE_GDS) ECO_TOP_BUILD=$(TOP_ECO) TOP_BUILD=$(TOP_BUILD) $(TOP_OPENROAD)
+
+.PHONY: top-timing-eco
+
+$(eval $(call flow_hash,$(TOP_ECO)/parasitics.hash,$(TOP_BUILD)/final.odb eco/top_eco.tcl,$$(TOP_SETTINGS)))
+$(eval $(call flow_hash,$(TOP_ECO)/eco.hash,$(TOP_BUILD)/final.odb $(TOP_VIEWS) $(TOP_SLICE_GDS) \
+	eco/top_eco.tcl flow/tmu_top/libraries.tcl $(TOP_SDC),$$(TOP_SETTINGS)))
+
+$(TOP_ECO)/frozen.spef: $(TOP_ECO)/parasitics.hash
+	ECO_TOP_STEP=parasitics $(TOP_ECO_RUN) -log $(TOP_ECO)/parasitics.log eco/top_eco.tcl || { rm -f $@; exit 1; }
+
+top-timing-eco: $(TOP_ECO)/final.gds
+$(TOP_ECO)/final.odb $(TOP_ECO)/final.def: $(TOP_ECO)/final.gds
+$(TOP_ECO)/final.gds: $(TOP_ECO)/eco.hash $(TOP_ECO)/frozen.spef
+	$(TOP_ECO_RUN) -log $(TOP_ECO)/eco.log eco/top_eco.tcl || { rm -f $@; exit 1; }
