@@ -196,31 +196,31 @@ constraints are ``constraints/tmu_top_func.sdc`` and
 ``shift``, where 7.46 ns remain inside each port. Hold uncertainty is 8 ps in
 both modes. Cell and net delays carry 5% derates, and the bank macros 10%.
 
-The whole sign-off run of ``top_closure`` on run 6's views, with the slices
+The whole sign-off run of the top of record (the third run of
+``signoff_clean``, commit e5d4c31, with the top's timing ECO), with the slices
 timed by their Liberty, reads these worst slacks over every path of the top:
 
 =========  ======  ===========  ========
 mode       corner  setup        hold
 =========  ======  ===========  ========
-``func``   SS      +62.8 ps     +33.9 ps
-``func``   TT      +258.6 ps    +24.0 ps
-``func``   FF      +323.2 ps    +12.5 ps
-``shift``  SS      +6,903.5 ps  +33.9 ps
-``shift``  TT      +7,042.1 ps  +24.0 ps
-``shift``  FF      +7,128.1 ps  +12.5 ps
+``func``   SS      +87.9 ps     +38.1 ps
+``func``   TT      +233.9 ps    +23.4 ps
+``func``   FF      +314.1 ps    +9.0 ps
+``shift``  SS      +6,882.9 ps  +38.1 ps
+``shift``  TT      +7,062.0 ps  +23.4 ps
+``shift``  FF      +7,145.1 ps  +9.0 ps
 =========  ======  ===========  ========
 
-The worst setup path runs from ``u_command_port.first_data[7]`` to the enable
-of a queue entry's clock gate, and the worst hold path from
-``u_slice2/ref_data[16]`` to ``g_lane[2].u_referral_buffer.g_entry[5].data[16]``.
+The worst setup path runs from the port ``cmd_data[50]`` to
+``u_command_port.port_data[50]``, and the worst hold path at FF from
+``u_command_port.port_data[0]`` to the scan input of
+``u_command_port.skid_count[1]``.
 
-Flat timing of both levels with extracted parasitics (``flat_run6_eco``: the
-slice of run 6 after its timing ECO, in the top built on run 6's views)
-passes hold in both modes, but across the slice edges by only +0.1 ps at FF,
-on that same referral path, which the top's own run reads at +12.5 ps through
-the slice's timing view; it misses setup by 26.5 ps at SS on the slice's own
-paths. The NIC should not count on hold margin at the referral edge until
-the top is balanced again.
+Flat timing of both levels with extracted parasitics, every slice copy with
+its own SPEF (``make flat`` in the same run), passes in both modes at SS and
+FF: setup +35.6 ps at SS in ``func`` (the slice's own paths), hold +12.1 ps at
+SS and +2.5 ps at FF, the worst of each across the slice edges. The NIC
+should not count on more hold margin than that at the slice edges.
 
 Clock
 -----
@@ -244,44 +244,46 @@ the outside delay. The arrivals below are measured from the ``clk`` pin with
      - TT
      - FF
      - run
-   * - mean arrival at the top's 277 port registers
-     - 609.4 ps
-     - 458.0 ps
-     - 372.2 ps
-     - ``top_closure`` on run 6's views, sign-off
+   * - mean register arrival of the whole top, which its 276 port
+       registers are held to
+     - 600.4 ps
+     - 450.3 ps
+     - 365.4 ps
+     - ``signoff_clean`` third run, sign-off
    * - worst top port register from that mean (at most 62.5 ps)
-     - 33.7 ps
-     - 24.8 ps
-     - 19.9 ps
-     - ``top_closure`` on run 6's views, sign-off
+     - 35.0 ps
+     - 26.0 ps
+     - 20.6 ps
+     - ``signoff_clean`` third run, sign-off
    * - mean register arrival in each slice copy, from the top's ``clk``
-     - 606.6 to 611.3 ps
+     - 589.2 to 619.4 ps
      - not measured
-     - 376.9 to 380.3 ps
-     - ``top_closure`` on run 6's views, route stage report
+     - 364.4 to 383.5 ps
+     - ``signoff_clean`` second and third runs, route stage report
    * - 1,131 spine registers at each slice's ports, from that slice's mean
        (at most 30 ps)
-     - -13.9 to +26.7 ps
+     - -21.9 to +21.8 ps
      - not measured
-     - -17.8 to +10.6 ps
-     - ``top_closure`` on run 6's views, route stage report
+     - -21.1 to +6.6 ps
+     - ``signoff_clean`` second and third runs, route stage report
    * - mean arrival at the slice's 469 port registers, from its own ``clk``
      - 332.1 ps
      - 246.7 ps
      - 198.4 ps
-     - ``slice_closure`` run 6 with the timing ECO, sign-off
+     - ``signoff_clean`` third run, sign-off
    * - worst slice port register from that mean (at most 62.5 ps)
      - 18.9 ps
      - 15.8 ps
      - 14.4 ps
-     - ``slice_closure`` run 6 with the timing ECO, sign-off
+     - ``signoff_clean`` third run, sign-off
 
-The route stage removes the last delay stage of a spine balance point that
+The top's own port registers take delay stages at the tree stage when they
+are more than 20 ps before the slices' mean (commit cae0b3d): the third run's
+tree gave them 20 stages. The route stage removes the last delay stage of a spine balance point that
 global routing reads more than 25 ps after its slice's mean (commit 893ce61).
 Without it, two single-register balance points ended 37.0 and 39.2 ps late
-after routing. Hold across the slice edges passes in flat timing by +0.1 ps
-at FF and +11.7 ps at SS (``flat_run6_eco``); with the trimmed top on run 5's
-views it read +4.6 ps at FF (``flat_run5_top``).
+after routing. Hold across the slice edges passes in flat timing by +2.5 ps
+at FF and +12.1 ps at SS (``signoff_clean`` third run).
 
 Reserved M6 bands
 -----------------
@@ -353,20 +355,18 @@ Sign-off reads the drop against the nominal 0.70 V.
 =================================  =====  =======  =======  =======================================
 level                              limit  VDD      VSS      run
 =================================  =====  =======  =======  =======================================
-``tmu_slice``, from its M6 pins    0.6%   0.396%   0.368%   ``slice_closure`` run 6
-``tmu_top``, from the pads         1.4%   1.233%   0.705%   ``top_closure`` on run 6's views
-sum                                2%     1.63%    1.07%    both, on the same slice
+``tmu_slice``, from its M6 pins    0.6%   0.396%   0.368%   ``signoff_clean`` third run
+``tmu_top``, from the pads         1.4%   1.234%   0.705%   ``signoff_clean`` third run
+sum                                2%     1.63%    1.07%    both, in the same run
 =================================  =====  =======  =======  =======================================
 
 The slice's worst point is at ``g_wildcard_bank[1]``, and the top's at
 u_slice2 (214.693, 269.162 um) on VDD. The top's run draws each slice copy at
-the 80.81 mW that run 6's whole run measured before its timing ECO (80.83 mW
-after it).
+the 80.83 mW of the slice's whole run in the same target.
 
-On the sustained workload at TT the slice draws 80.83 mW (``slice_closure``
-run 6 with the timing ECO) and the top 328.0 mW (``top_closure`` on run 6's
-views, with each slice at run 6's 80.81 mW before the ECO), of which
-323.2 mW is in the four slices. That is about 0.47 A at 0.70 V. The activity
+On the sustained workload at TT the slice draws 80.83 mW and the top
+328.3 mW (``signoff_clean`` third run), of which 323.3 mW is in the four
+slices. That is about 0.47 A at 0.70 V. The activity
 comes from a simulation without cell delays, so glitch power is left out.
 
 Scan
@@ -521,36 +521,25 @@ restores too, so firmware needs no change.
 Not run and open
 ----------------
 
-The design is not signed off, and these items stand open.
+These items stand open at this issue of the notes.
 
-* The slice's whole run (``slice_closure`` run 5) ends SIGNOFF FAIL. Setup
-  misses by 57.7 ps at SS on 30 endpoints, 10 register clock pins exceed 60 ps
-  of slew at TT (66.1 ps), and 69 pins exceed the 320 ps signal slew limit at
-  SS (worst 496 ps).
-* The top's whole run (``top_closure`` on run 5's views) passes every check
-  but ``levels``, which stays open while the slice's run fails, and
-  ``record``, which failed only on a pending row that has since been removed. Flat timing
-  (``flat_run5_top``) misses setup on the slice's own paths.
-* No run of ``make signoff`` from a clean checkout is recorded. The two whole
-  runs were made level by level on databases that the stage targets built.
-* The timing ECO stage's seventh and eighth forms left three and 18 router
-  markers, so neither has a routed database, and run 5 of the slice was
-  finished from its routed database.
-* The late change has not been routed. Its run 4 on the slice of
-  ``slice_first_route`` (``slice_eco``) was stopped in its second routing
-  round, and its run 5 on the slice of ``slice_closure`` run 5 stopped three
-  times on scan-enable pins without access points (``DRT-1231``). No ECO slice has reached
-  fill, GDS or views, so ``routing``, ``drc``, the timing checks, ``gatesim``
-  and the scan shift and four-state simulations of the ECO netlist have not
-  run. ``equiv`` and ``frozen`` passed only on the unrouted trial. The top has
-  not been assembled with an ECO slice.
+* Both levels of the frozen design sign off (third run of ``signoff_clean``,
+  commit e5d4c31), and flat timing passes. Hold across the slice edges is
+  +2.5 ps at FF flat, the least margin of the subsystem.
+* The late change's slice (``make eco-slice`` on the frozen slice) leaves
+  three M2 shorts after three routing rounds, between new nets of the fold and
+  kept wires of frozen nets, at the same places in every round although the
+  new cells beside them were placed again (``runs/slice_eco.rst``). The ECO
+  top, its whole run, flat timing of the changed subsystem and ``make
+  handoff`` have not run on the frozen design of record, so the hand-off
+  views of the changed subsystem do not exist yet.
 * Sign-off's DRC ran on 44 of the slice's 216 windows and on 202 of the top's
   1,008, and does not judge the markers in rules that stock blocks break too.
 * The kit has no LVS deck. The ``lvs`` check, which passed at both levels,
   traces the GDS's metal and vias to the cells' pins and extracts no device,
   and at the top it traces the slices to their pins only.
 * The kit has no antenna rules, so antennas are not checked.
-* No run of ``make handoff`` is recorded.
+* Paths through the banks rest on their typical-only views, with 10% derates.
 
 Runs cited
 ----------
@@ -562,6 +551,14 @@ Runs cited
    * - run
      - command
      - output, commit
+   * - ``signoff_clean``, third run
+     - ``make signoff-frozen`` in a clean clone (``runs/signoff_clean.rst``)
+     - build/signoff/tmu_slice, build/signoff/tmu_top, build/flat and
+       build/checks of the clone, e5d4c31
+   * - ``slice_eco`` on the frozen design of record
+     - ``make eco-sources eco-slice``, then ``signoff run
+       signoff/tmu_slice_eco.toml --record -j 8``
+     - build/eco/tmu_slice, build/signoff/tmu_slice_eco, 7a06439
    * - ``slice_closure`` run 5
      - stage targets to the routed slice, finished from the routed database,
        then ``signoff run signoff/tmu_slice.toml --record -j 8``

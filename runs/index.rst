@@ -233,3 +233,48 @@ run did not reach the stage that gives the figure.
      - -
      - 10 (router), 1 short (sign-off)
      - 34 cells added, 0 moved, 79 nets routed again
+   * - ``slice_closure`` run 6, threshold-voltage stage
+     - ``tmu_slice``
+     - 7 cells of the ECO database swapped to SL, no wire changed, whole sign-off run (recorded, SIGNOFF PASS), commit a7d06a3
+     - +31.1
+     - 0
+     - +7.6 (FF)
+     - -
+     - 0 (router), 0 (deck, 44 of 216 windows)
+     - 19,903 um2 die, 7,103 um2 of cells, 7 cells swapped
+   * - ``signoff_clean``, first run
+     - both levels and flat
+     - ``make signoff-frozen`` in a clean clone, slice from an empty build folder (e66fa01 to the ECO stage, 6de2657 after), top from synthesis; slice SIGNOFF PASS, top SIGNOFF FAIL on port skew (62.8 ps against 62.5 ps); flat, four-state, scan shift and floorplan checks pass
+     - +31.1 (slice), +90.9 (top)
+     - 0
+     - +7.6 (slice, FF), +9.2 (top, FF), +3.2 (flat, FF, across the slice edges)
+     - 0 (global route)
+     - 0 (router), 0 (deck)
+     - slice as above; top 98,213 um2 die
+   * - ``signoff_clean``, second run
+     - ``tmu_top``
+     - the same clone at 3544123, top from its tree stage with port register stages; whole run stopped after ``slack`` failed on hold (-0.9 ps at FF, one input port path), not recorded
+     - +95.1 (route stage)
+     - 0
+     - -0.9 (FF)
+     - 0 (global route)
+     - 0 (router)
+     - 20 clock stages at port registers
+   * - ``signoff_clean``, third run
+     - both levels and flat
+     - ``make signoff-frozen`` in the same clone at e5d4c31, with the top's timing ECO stage (2 delay cells); slice SIGNOFF PASS, top SIGNOFF PASS, flat timing, four-state, scan shift and floorplan checks pass (recorded)
+     - +31.1 (slice), +87.9 (top), +35.6 (flat)
+     - 0
+     - +7.6 (slice, FF), +9.0 (top, FF), +2.5 (flat, FF, across the slice edges)
+     - 0 (global route)
+     - 0 (router), 0 (deck, 44 of 216 and 202 of 1,008 windows)
+     - slice 19,903 um2 die, 7,103 um2 of cells; top 98,213 um2 die, 5,458 um2 of spine cells
+   * - ``slice_eco`` on the frozen design of record
+     - ``tmu_slice``, late change
+     - late change on the frozen slice of record (threshold-voltage stage), three routing rounds with new cells placed again, GDS and views, whole sign-off run (recorded, SIGNOFF PASS), commit 7a06439
+     - +31.4
+     - 0
+     - +7.6 (FF)
+     - -
+     - 3 (router), 0 (sign-off)
+     - 34 cells added, 0 moved, 394 nets routed again

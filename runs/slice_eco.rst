@@ -246,13 +246,76 @@ with 24 checks passed:
 
 Each miss now has a row in ``signoff/pending``.
 
+Late change on the frozen design of record
+------------------------------------------
+
+The frozen slice is now the slice of run 6 with the timing ECO and the
+threshold-voltage stage (SIGNOFF PASS; build/tmu_slice/final.odb, the same
+bytes as the clean clone's). ``make eco-sources eco-slice`` ran the late change
+on it at 4 threads, three times, as the routing rounds changed:
+
+* commit e9c8186 (on the slice before the threshold-voltage stage, a trial):
+  every net of a router marker, clock nets too, and every net of a cell within
+  1.5 um of it lose their wires after each round. The router left the same
+  three M2 shorts after the first and the second round (236 nets routed again
+  each time), and the trial was stopped in its third.
+* commit 0bf284f: new cells within 1.5 um of a marker are also placed again
+  two rows away. It stopped at the first move on a Tcl error (a missing
+  bracket around the master's height), fixed in 932c56b. In that run the
+  placer put some of the moved cells back on their old places, the nearest
+  free sites (``late_change_bucket1_xor10`` among them), the same three
+  shorts stayed after the second round, and the run was stopped in its third.
+* commit 9a646dc: a moved cell's old place is blocked while the placer
+  legalizes it, and the routing runs three rounds. The stage ran in 1 hour 17
+  minutes, with waits for memory beside the clean clone's runs::
+
+    [INFO FLW-0091] 34 cells added, 0 frozen cells moved, new cells at most 1.86 um from their targets
+    [WARNING FLW-0106] round 1: 3 router violations, 321 nets lose their wires
+    [WARNING FLW-0106] round 2: 3 router violations, 307 nets lose their wires
+    [WARNING FLW-0094] 3 router violations after 3 rounds
+    [INFO FLW-0095] 394 nets routed again, 3 router violations
+    [INFO FLW-0105] 171 fillers under new cells, 34 cells added, 0 frozen cells moved
+    [INFO FLW-0097] after the ECO: setup 31.4 ps, total 0.0 ps at slow, hold 7.6 ps at fast, 19.7 ps at slow
+    [INFO FLW-0098] through the new cells: setup slack 71.9 ps at slow
+    [INFO FLW-0098] through the new cells: hold slack 77.9 ps at fast
+
+  The five XOR2x2 cells beside the markers moved one or two rows in each
+  round, and the router's three M2 short markers stayed at the same places:
+  ``clknet_2_3__leaf_clk_regs`` against ``late_change_bucket1_fold8`` at
+  (105.86, 71.46) um, ``_04971_`` against ``late_change_bucket0_fold1`` at
+  (113.82, 76.18) um and ``net6570`` against ``_31663_`` at (110.33, 74.86) um.
+  Why they stay was not found.
+
+Its whole run (``signoff run signoff/tmu_slice_eco.toml --record -j 6`` at
+commit ec8d329, with pending rows for routing and lvs) found no short:
+``routing`` and ``lvs`` failed only on those rows, which had nothing under
+them, and every other check passed. With the rows removed, the whole run at
+commit 7a06439 (``-j 8``, 10 minutes, build/signoff/tmu_slice_eco, recorded)
+ends **SIGNOFF PASS tmu_slice_eco**, 29 checks passed: ``equiv`` (147 of 147
+outputs and 9,009 of 9,009 register next states proved against the
+synthesized patched RTL), ``frozen`` (0 changes in pins, pin order, outline,
+placement and clock tree against build/tmu_slice/final.odb), goals (34 cells
+added, at most 44; 0 moved; die 19,903 um2), setup +31.4 ps at SS, hold
++7.6 ps at FF, port skew 18.8 ps, clock slew 57.3 ps at TT, no slew violation,
+``routing`` (0 violations, 0 shorts, 0 of 47,518 nets open), ``lvs`` (0
+shorts, 0 of 47,520 nets open), DRC 0 on 44 of 216 windows, drop 0.396%,
+power 80.95 mW, bench, coverage, gatesim and mutants (30 of 30, control 20 of
+20) on the patched sources. Sign-off's DRC windows were not checked to cover
+the three places of the router's markers; they stand as a listed weakness.
+The scan shift and four-state simulations of the ECO slice's final netlist
+(``make eco-scan-shift eco-four-state
+ECO_CHECK_NETLIST=build/signoff/tmu_slice_eco/layout/final.v``) pass: SCAN
+PASS on its 4 chains, FOUR-STATE PASS on the patched RTL and on the netlist.
+
+
 Not run
 -------
 
-The ECO top (``make eco-top``), its whole run, flat timing of the changed
-subsystem and the scan shift and four-state simulations of the ECO netlists
-were not run: the ECO slice does not route clean. The late change was not
-taken on the slice after its timing ECO, which is the slice of record.
+The ECO top (``make eco-top``) on the frozen top of record, its whole run,
+flat timing of the changed subsystem, the top's scan shift and four-state
+simulations with the ECO netlists, and ``make handoff`` have not run on the
+frozen design of record. The runs above that used run 6's databases are kept
+as they were recorded.
 
 Top
 ---

@@ -10,71 +10,76 @@ result and referral merges) and the four slices.
 
 <img src="runs/slice_run6_eco.png" width="300" alt="routed tmu_slice: five bank columns in the west between logic channels, M6 over the banks between the reserved bands, pins on the east edge">
 
-The routed slice (run 6 of `slice_closure` with the timing ECO): five columns of banks in the west
+The routed slice (run 6 of `slice_closure` with the timing ECO; the threshold-voltage stage after it changes no shape but the flavour of 7 cells): five columns of banks in the west
 with logic channels between facing columns, M6 carrying the row buses east
 over the banks between the reserved bands, which stay open, and the pins on the
-east edge. The top (`runs/top_run6_views.png`) places four copies of it around a
+east edge. The top (`runs/top_signoff_clean.png`, the third run of `signoff_clean`) places four copies of it around a
 40 um spine.
 
 ## Status
 
-The design is not signed off. Both levels were built again from the
-committed files into an empty build folder (runs `slice_closure` run 6 and
-`top_closure` on run 6's views), and each has had a whole `signoff` run. The
-slice's run misses setup and signal slew, so the top's `levels` check stays
-open: what is open stands in `signoff/pending`, one row for each miss, with
-its figure and cause.
+Both levels sign off. `make signoff-frozen`, run in a clean clone with an
+empty build folder, ended with SIGNOFF PASS for `tmu_slice` and for
+`tmu_top` at commit e5d4c31 (the third run of `runs/signoff_clean.rst`,
+both whole runs recorded in `runs/signoff.csv`), and flat timing, the
+four-state and scan shift simulations and the floorplan checks passed
+(flat timing: setup +35.6 ps at SS, hold +2.5 ps at FF, both in `func`).
+The late change's slice signs off too (below). The design is not released:
+the late change's top, its whole run, flat timing of the changed subsystem
+and the hand-off views have not run, so the ECO half of `make signoff` has
+not run through. `signoff/pending` is empty, since no whole run misses a
+limit. Weaknesses stand listed: hold across the slice edges has 2.5 ps of
+margin at FF in flat timing, and the late change's router keeps three M2
+short markers that sign-off does not find in the layout.
 
-The slice's route stage now repairs on its global routes what the timing ECO
-stage used to repair after routing: nets over 100 um buffered, slew and
-capacitance 20% inside their limits, setup to 30 ps of margin (commit
-1349922). Run 6 routed clean in 40 minutes with setup -33.2 ps at SS (run 5:
--57.7 ps) and 20 slew violations (69). The timing ECO stage, unchanged since
-bf3bb2b, then routed every net again in its first round, clean in 35 minutes,
-and split ten clock leaves: setup -26.5 ps at SS on 31 endpoints, hold +7.6 ps
-at FF, 5 slew violations at SS, and every register clock pin within 60 ps at
-TT (`runs/slice_closure.rst`, "Run 6" and "Ninth form of the timing ECO, on
-run 6"). The worst paths run from `u_forward` to `u_match` across a bank
-column, on nets whose routed wire is much longer than their global route or
-placement estimate, so each repair reads them 70 to 77 ps better than the
-extraction does.
+The slice signs off. Its timing ECO stage (unchanged since bf3bb2b) routes
+every net again, and the router then takes other detours than before: 289
+signal nets route more than 40 um beyond their pin box, 96 of them across the
+bank columns, where M6 is the only free horizontal layer
+(`scripts/net_detours.py`). After it the slice missed setup by 26.5 ps and
+had 5 slew violations, all on such nets. A threshold-voltage stage now
+follows on the routed database (`make slice-vt`, commit 349be45 and
+a7d06a3): on the ECO's own extraction it gives 5 cells of the worst paths and
+the drivers of the 2 nets over their slew limit the SL flavour of the same
+cell, which keeps the outline and every pin shape (checked for each swap,
+and for all 424 pairs of flavours by `tests/cases/vt_shapes.tcl`), so no wire
+changes and the extraction still holds. The slice's whole run then ends
+SIGNOFF PASS: setup +31.1 ps at SS, hold +7.6 ps at FF, port skew 18.9 ps,
+clock pin slew 57.3 ps at TT, no slew violation (worst 309.7 ps against
+320 ps), static drop 0.396%, power 80.83 mW, DRC 0 on 44 of 216 windows
+(`runs/slice_closure.rst`, "Threshold-voltage stage on run 6").
 
-The slice's whole run on the ECO database (commit b52130e, recorded in
-`runs/signoff.csv`) ends SIGNOFF OPEN with 26 checks passed: hold +7.6 ps at
-FF, port skew 18.9 ps, clock pin slew 57.3 ps at TT, static drop 0.396%,
-power 80.83 mW, routing, DRC, lvs, equiv, gatesim and mutants pass; setup
-(-26.5 ps at SS on 31 endpoints) and signal slew (5 pins at SS) stay open.
-The scan shift (4 chains, 8,969 scan flops) and four-state simulations pass
-on the final netlists of run 6, before and after the timing ECO.
+`make signoff-frozen` has run in a clean clone with an empty build folder
+(`runs/signoff_clean.rst`). Its first run (slice stages at e66fa01 up to the
+timing ECO, the rest at 6de2657) built the slice to its views in 1 hour 31
+minutes and the top in 36 minutes, and the whole target took 3 hours 8
+minutes: slice SIGNOFF PASS, flat timing, four-state, scan shift and
+floorplan checks PASS, and the top FAIL on port skew alone, 62.8 ps against
+62.5 ps. The top's own port registers had been left where the tree builder
+put them, up to 54 ps before the slices' mean arrival that sign-off holds
+them to; the tree stage now gives them delay stages (commit cae0b3d). The
+top built with them missed hold by 0.9 ps at FF on one input port path, and
+a timing ECO stage on the finished top (`make top-timing-eco`, commit
+e5d4c31) now mends such misses with a delay cell and routes only the touched
+nets.
 
-The top was built on run 6's views in 38 minutes at 8 threads. Its whole run
-(commit e10d3b4, recorded in `runs/signoff.csv`) passes every check but
-`levels`: setup +62.8 ps, hold +12.5 ps at FF, port skew 33.7 ps, clock slew
-40.5 ps, static drop 1.233% on VDD, DRC (202 of 1,008 windows) and power
-328.0 mW, with the spine's port registers within 26.7 ps of the slices' mean
-arrival (30 ps in the specification). The sum of the two levels' static drops
-is 0.396% + 1.233% = 1.63% on VDD, within the 2% budget. The scan shift (20
-chains) and four-state simulations pass on the final netlists of run 6 and
-this top.
-
-Flat timing (`runs/flat_run6.rst`) of the ECO slice's netlist and
-parasitics in that top fails setup only on the slice's own paths (-26.5 ps
-at SS) and passes hold in both modes, across the slice edges by +0.1 ps at
-FF (-0.5 ps with run 6's slice before the ECO). That edge, from a slice's
-referral outputs to the top's referral buffer, passes by a hair and is
-listed as a weakness: the top was not built again on the ECO slice's views,
-and its own run reads the edge 12 ps better through the slice's timing
-view than flat timing does.
-
-The late change's ECO is written for both levels. The slice's ran on run 6's
-final database before the timing ECO (`make eco-slice`): the 34 cells of the
-fold placed with no frozen cell moved, the router left 10 M2 markers after
-three rounds, and the stage wrote the GDS and views. Its whole run (commit
-ed78518, recorded) passes `equiv`, `frozen`, the ECO's goals, the bench on
-the patched RTL, `gatesim`, `mutants` and DRC, and fails on one M2 short
-between a clock leaf and a new net (`routing`, `lvs`) and on the frozen
-database's own setup, clock slew and signal slew (`runs/slice_eco.rst`). The
-ECO top and the hand-off views have not been built.
+The late change (the XOR fold of the bucket index) is taken on the frozen
+slice of record by `make eco-slice` (`runs/slice_eco.rst`, "Late change on
+the frozen design of record"): 34 cells added, no frozen cell moved, 394
+nets routed again in three rounds, setup +31.4 ps at SS and hold +7.6 ps at
+FF, +71.9 ps and +77.9 ps through the new cells. The router's own report
+keeps three M2 short markers between new fold nets and kept wires, at the
+same places in every round although the new cells beside them were placed
+again; sign-off's routing and lvs checks find no short in the layout. Its whole run
+(`signoff run signoff/tmu_slice_eco.toml --record`, commit 7a06439) ends
+SIGNOFF PASS with 29 checks passed: `equiv` proves the netlist against the
+synthesized patched RTL, `frozen` finds 0 changes in pins, pin order, outline,
+placement and clock tree, 34 cells added (at most 44) and 0 moved, setup
++31.4 ps at SS, hold +7.6 ps at FF, routing and lvs with 0 shorts, DRC 0 on
+44 of 216 windows, mutants 30 of 30.
+The ECO top, its whole run, flat timing of the changed subsystem, the scan
+shift and four-state simulations of the ECO netlists and `make handoff` have
+not run on this frozen design, so release 1.0 is not made.
 
 The RTL is frozen at c204ad5, the last change that a run called for: the
 assertions are armed only after a reset held for two edges, so that gate-level
@@ -86,20 +91,21 @@ needs a reason from a report, a review or a failing test.
 | ingress rate, lower of the two streams | at least 800 M/s | 800 M/s | bench `test=workload` | c204ad5 |
 | latency, idle, ingress to result | at most 14 cycles | 12 cycles | bench `test=idle` | c204ad5 |
 | same-bucket operation interval | at most 2 cycles | 2 cycles | bench `test=bucket` | c204ad5 |
-| slice setup slack at SS, routed, extracted | at least 0 | -26.5 ps (31 endpoints) | `slice_closure` run 6 with the timing ECO, whole run | b52130e |
-| slice hold slack at FF, routed, extracted | at least 0 | +7.6 ps | `slice_closure` run 6 with the timing ECO, whole run | b52130e |
-| slice port registers from their mean clock arrival | at most 62.5 ps | 18.9 ps at SS | `slice_closure` run 6 with the timing ECO, whole run | b52130e |
-| top setup slack at SS, routed, slices by their views | at least 0 | +62.8 ps (views of run 6) | `top_closure` on run 6's views, whole run | e10d3b4 |
-| top hold slack at FF, routed, slices by their views | at least 0 | +12.5 ps (views of run 6) | `top_closure` on run 6's views, whole run | e10d3b4 |
-| spine port registers from the slice's mean arrival | at most 30 ps | 26.7 ps (flow report of the route stage, views of run 6) | `top_closure` on run 6's views | 1349922 |
-| flat timing across both levels, SS setup, FF hold | at least 0 | setup -26.5 ps at SS (the slice's own paths); hold passes, across the slice edges +0.1 ps at FF and +11.7 ps at SS (the slice of run 6 with the timing ECO in the top built on run 6's views) | `flat_run6_eco` | b52130e |
-| slice clock pin slew at TT, registers | at most 60 ps | 57.3 ps (0 of 8,969 pins over) | `slice_closure` run 6 with the timing ECO, whole run | b52130e |
-| slice clock pin slew at TT, banks (own script, `scripts/clock_arrival.tcl`) | at most 60 ps | none over 60 ps (0 of 9,009 register and bank clock pins, on sign-off's TT SPEF) | `slice_closure` run 6 with the timing ECO | b52130e |
-| slice signal slew | at most 320 ps | 406 ps (5 pins at SS, none at TT and FF) | `slice_closure` run 6 with the timing ECO, whole run | b52130e |
-| static IR drop, slice | at most 0.6% | 0.396% (VDD), 0.368% (VSS) | `slice_closure` run 6 with the timing ECO, whole run | b52130e |
-| static IR drop, top | at most 1.4% | 1.233% (VDD), 0.705% (VSS), 16 um pads at 35 um a rail, each slice at 80.81 mW | `top_closure` on run 6's views, whole run | e10d3b4 |
-| power, top | measured | 328.0 mW | `top_closure` on run 6's views, whole run | e10d3b4 |
-| DRC, windows that sign-off draws | no marker outside the rules that stock blocks break | slice 0 (44 of 216 windows); top 0 (202 of 1,008 windows) | `slice_closure` run 6 with the timing ECO; `top_closure` on run 6's views | b52130e; e10d3b4 |
+| slice setup slack at SS, routed, extracted | at least 0 | +31.1 ps | `signoff_clean`, third run (whole run, recorded) | e5d4c31 |
+| slice hold slack at FF, routed, extracted | at least 0 | +7.6 ps | `signoff_clean`, third run | e5d4c31 |
+| slice port registers from their mean clock arrival | at most 62.5 ps | 18.9 ps at SS | `signoff_clean`, third run | e5d4c31 |
+| top setup slack at SS, routed, slices by their views | at least 0 | +87.9 ps | `signoff_clean`, third run (whole run, recorded) | e5d4c31 |
+| top hold slack at FF, routed, slices by their views | at least 0 | +9.0 ps | `signoff_clean`, third run | e5d4c31 |
+| top port registers from the level's mean clock arrival | at most 62.5 ps | 35.0 ps at SS | `signoff_clean`, third run | e5d4c31 |
+| spine port registers from the slice's mean arrival | at most 30 ps | 21.9 ps (flow report of the route stage) | `signoff_clean`, second and third runs (same routed top) | 3544123 |
+| flat timing across both levels, SS setup, FF hold | at least 0 | FLAT PASS in `func` and `shift` at SS and FF: setup +35.6 ps at SS; hold +12.1 ps at SS and +2.5 ps at FF, the worst of each across the slice edges | `signoff_clean`, third run | e5d4c31 |
+| slice clock pin slew at TT, registers | at most 60 ps | 57.3 ps (0 of 8,969 pins over) | `signoff_clean`, third run | e5d4c31 |
+| slice clock pin slew at TT, banks (own script, `scripts/clock_arrival.tcl`) | at most 60 ps | none over 60 ps (0 of 9,009 register and bank clock pins, on sign-off's TT SPEF; the clock tree is unchanged since) | `slice_closure` run 6 with the timing ECO | b52130e |
+| slice signal slew | at most 320 ps | 309.7 ps at SS, no pin over at any corner | `signoff_clean`, third run | e5d4c31 |
+| static IR drop, slice | at most 0.6% | 0.396% (VDD), 0.368% (VSS) | `signoff_clean`, third run | e5d4c31 |
+| static IR drop, top | at most 1.4% | 1.234% (VDD), 0.705% (VSS), 16 um pads at 35 um a rail, each slice at its whole run's 80.83 mW | `signoff_clean`, third run | e5d4c31 |
+| power, top | measured | 328.3 mW | `signoff_clean`, third run | e5d4c31 |
+| DRC, windows that sign-off draws | no marker outside the rules that stock blocks break | slice 0 (44 of 216 windows); top 0 (202 of 1,008 windows) | `signoff_clean`, third run | e5d4c31 |
 | slice utilization at the floorplan | 53% | 52.96% | `slice_first_route` | 33d12b1 |
 | reserved M6 share, slice and across the top | one third | 33.3% over each slice, 34.6% of the top's height | `top_first_layout` | 9ec41b2 |
 | plain channel between slices | at most 10 um | 8.712 um | `top_first_layout` | 9ec41b2 |
@@ -108,8 +114,8 @@ needs a reason from a report, a review or a failing test.
 | cells, spine (plan about 14,000) | at most 42,000 (1.5 times 28,000) | 19,832 synthesized | `top_first_layout` | 9ec41b2 |
 | line and branch coverage | at least 90% | slice 100% and 99.1%, top 100% and 99.3% | `slice_first_route`, `top_first_layout` | fbe6508 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (top) | `function_first` | 4be07ba |
-| scan shift through every chain, final netlists | every chain | pass: the 4 chains of the slice of run 6 with the timing ECO (8,969 scan flops) and of run 6 before it; all 20 chains of the top on run 6's views with run 6's slice (2,243 or 2,240 flops a slice chain, 1,997 or 1,994 a spine chain) | `slice_closure` run 6; `top_closure` on run 6's views | b52130e; e10d3b4 |
-| four-state simulation, final netlists | no unknown control output | pass: the slice of run 6 with the timing ECO and before it, and the top on run 6's views with run 6's slice; no unknown control output or per-communicator register after a 2-edge reset | `slice_closure` run 6; `top_closure` on run 6's views | b52130e; e10d3b4 |
+| scan shift through every chain, final netlists | every chain | pass: the 4 chains of the slice (8,969 scan flops); the top's 20 chains with the four slice copies (43,861 scan flops) | `signoff_clean`, third run | e5d4c31 |
+| four-state simulation, final netlists | no unknown control output | pass: RTL, synthesized and final netlists of both levels; no unknown control output or per-communicator register after a 2-edge reset | `signoff_clean`, third run | e5d4c31 |
 
 Slice mutant 94 (the wildcard restore term of `older_adds_wildcard` stuck at
 1) is caught since 2a5aa48 by the idle run, which now checks the latency of an
@@ -167,7 +173,9 @@ cores), beside the slice flow through global and detailed placement at 8
 threads (which stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the floorplan and scan
 check `scripts/check_floorplan.py`, `signoff run --early` on the placed slice
-and on the top's synthesized netlist, and the reference model's cases. From
+and on the top's synthesized netlist, the reference model's cases, and the
+case of `tests/cases/vt_shapes.tcl` (the flavours of every cell share outline
+and pins, and the comparison tells apart a wrong size and an added pin shape). From
 a clean clone at 77fdf03, with an empty HOME, it took 9 minutes 49 seconds
 beside one scan shift simulation.
 
@@ -179,7 +187,8 @@ beside one scan shift simulation.
 | `make handoff` | the hand-off views of the changed subsystem in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of the ECO slice, and GDS, netlist, SPEF and SDC of the ECO top from its whole run, once `scripts/check_run_inputs.py` shows that run read the ECO top's own database |
 | `make eco-sources`, `make eco-function` | the late change's patches applied to a copy of the sources in `build/eco/src`, and the function checks of both ECO levels on it |
 | `make eco-slice`, `make eco-top` | the late change on the frozen routed slice (`eco/slice_eco.tcl`) with its views, and the frozen top assembled again on them (`eco/top_eco.tcl`) |
-| `make slice-final`, `make top-final` | one level's flow to its final database and GDS, a database after each stage (the slice's includes the timing ECO stage, `make slice-eco`) |
+| `make slice-final`, `make top-final` | one level's flow to its final database and GDS, a database after each stage (the slice's includes the timing ECO stage, `make slice-eco`, and the threshold-voltage stage, `make slice-vt`) |
+| `make top-timing-eco` | the top's timing ECO on its finished database (`eco/top_eco.tcl` on the slice's own views), whose database, DEF and GDS sign-off takes |
 | `make mutant-proofs` | the proofs that the top's surviving mutants change no port |
 | `make flat` | flat timing across both levels from their sign-off runs (`scripts/flat_timing.tcl`) |
 | `make four-state`, `make scan-check` | the four-state and scan shift simulations (`scripts/four_state/`, `scripts/scan_shift/`) |
@@ -190,7 +199,7 @@ beside one scan shift simulation.
 
 The top's power and static drop are measured since the locked limits count
 each slice copy at its own whole run's power. With bump pads of 16 um on a
-35 um lattice a rail, the top's drop is 1.233% against its 1.4%
-(`top_closure` on run 6's views), and the sum with the slice's 0.396% (run 6
-of `slice_closure`) is 1.63% against 2%. The NIC's grid must give the top those
-pads at that pitch.
+35 um lattice a rail, the top's drop is 1.234% against its 1.4%, and the sum
+with the slice's 0.396% is 1.63% against 2% (both from the third run of
+`signoff_clean`, commit e5d4c31). The NIC's grid must give the top those pads
+at that pitch.
