@@ -175,9 +175,9 @@ nothing, an illegal macro or an unconnected supply), the floorplan and scan
 check `scripts/check_floorplan.py`, `signoff run --early` on the placed slice
 and on the top's synthesized netlist, the reference model's cases, and the
 case of `tests/cases/vt_shapes.tcl` (the flavours of every cell share outline
-and pins, and the comparison tells apart a wrong size and an added pin shape). From
-a clean clone at 77fdf03, with an empty HOME, it took 9 minutes 49 seconds
-beside one scan shift simulation.
+and pins, and the comparison tells apart a wrong size and an added pin
+shape). From a clean clone at b54d4a2, with an empty HOME, it took 8 minutes
+38 seconds.
 
 ## Other targets
 
