@@ -134,6 +134,11 @@ Results, both whole runs recorded in ``runs/signoff.csv``:
 The target ended with status 0 in 68 minutes 44 seconds (20:16 to 21:25),
 beside the late change's route and its whole run in the main work tree.
 
+Stopped alongside: a build of the top in the main work tree at 3544123
+(``make top-final``) was stopped in its route stage, after its tree stage had
+shown the port register stages (the figures above), to leave memory for the
+clone's build of the same commit; it gave no routed figure.
+
 The sum of the two levels' drops is 0.396% + 1.234% = 1.63% on VDD against
 2%. Flat hold across the slice edges, +2.5 ps at FF, is the least margin of
 the subsystem and is listed as a weakness.

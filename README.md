@@ -36,8 +36,9 @@ The slice signs off. Its timing ECO stage (unchanged since bf3bb2b) routes
 every net again, and the router then takes other detours than before: 289
 signal nets route more than 40 um beyond their pin box, 96 of them across the
 bank columns, where M6 is the only free horizontal layer
-(`scripts/net_detours.py`). After it the slice missed setup by 26.5 ps and
-had 5 slew violations, all on such nets. A threshold-voltage stage now
+(`scripts/net_detours.py` on that stage's final database). After it the
+slice missed setup by 26.5 ps and had 5 slew violations, all on such nets
+(`slice_closure` run 6 with the timing ECO, whole run at b52130e). A threshold-voltage stage now
 follows on the routed database (`make slice-vt`, commit 349be45 and
 a7d06a3): on the ECO's own extraction it gives 5 cells of the worst paths and
 the drivers of the 2 nets over their slew limit the SL flavour of the same
@@ -47,7 +48,8 @@ changes and the extraction still holds. The slice's whole run then ends
 SIGNOFF PASS: setup +31.1 ps at SS, hold +7.6 ps at FF, port skew 18.9 ps,
 clock pin slew 57.3 ps at TT, no slew violation (worst 309.7 ps against
 320 ps), static drop 0.396%, power 80.83 mW, DRC 0 on 44 of 216 windows
-(`runs/slice_closure.rst`, "Threshold-voltage stage on run 6").
+(whole run at a7d06a3, `runs/slice_closure.rst`, "Threshold-voltage stage
+on run 6"; the clean clone's runs repeat these figures).
 
 `make signoff-frozen` has run in a clean clone with an empty build folder
 (`runs/signoff_clean.rst`). Its first run (slice stages at e66fa01 up to the
@@ -67,7 +69,7 @@ The late change (the XOR fold of the bucket index) is taken on the frozen
 slice of record by `make eco-slice` (`runs/slice_eco.rst`, "Late change on
 the frozen design of record"): 34 cells added, no frozen cell moved, 394
 nets routed again in three rounds, setup +31.4 ps at SS and hold +7.6 ps at
-FF, +71.9 ps and +77.9 ps through the new cells. The router's own report
+FF, +71.9 ps and +77.9 ps through the new cells (stage at 9a646dc). The router's own report
 keeps three M2 short markers between new fold nets and kept wires, at the
 same places in every round although the new cells beside them were placed
 again; sign-off's routing and lvs checks find no short in the layout. Its whole run
