@@ -75,7 +75,8 @@ ECO_SETTINGS = $(ECO_THREADS) $(shell openroad -version) $(shell klayout -v)
 $(eval $(call flow_hash,$(ECO_SLICE)/eco.hash,$(ECO_FROZEN_SLICE) $(ECO_FROZEN_SPEF) eco/slice_eco.tcl \
 	$(ROUTE_SDC),$$(ECO_SETTINGS)))
 
-eco-slice: $(ECO_SLICE)/final.gds $(foreach corner,ss tt ff,$(ECO_SLICE_VIEWS)/tmu_slice_$(corner).lib)
+# the synthesized patched slice is what sign-off proves the ECO netlist against
+eco-slice: $(ECO_SLICE)/synth.v $(ECO_SLICE)/final.gds $(foreach corner,ss tt ff,$(ECO_SLICE_VIEWS)/tmu_slice_$(corner).lib)
 $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.def $(ECO_SLICE_VIEWS)/tmu_slice.spef $(ECO_SLICE_VIEWS)/tmu_slice.v: \
 	$(ECO_SLICE)/final.gds
 $(ECO_SLICE)/final.gds: $(ECO_SLICE)/eco.hash

@@ -300,8 +300,16 @@ added, at most 44; 0 moved; die 19,903 um2), setup +31.4 ps at SS, hold
 ``routing`` (0 violations, 0 shorts, 0 of 47,518 nets open), ``lvs`` (0
 shorts, 0 of 47,520 nets open), DRC 0 on 44 of 216 windows, drop 0.396%,
 power 80.95 mW, bench, coverage, gatesim and mutants (30 of 30, control 20 of
-20) on the patched sources. Sign-off's DRC windows were not checked to cover
-the three places of the router's markers; they stand as a listed weakness.
+20) on the patched sources. Sign-off's DRC window 30 of that run (the
+extent of its V2 shapes: x 104.98 to 115.04 um, y 66.60 to 77.42 um, read
+from build/signoff/tmu_slice_eco/drc/window30.gds with klayout's Python
+module) holds all three places of the router's markers. Its report has 462
+markers and none on an M2 rule; those within 1.5 um of the three places are
+in LIG.S.4-5, GATE.ACTIVE.S.4, V1.S.4, M1.S.6, V2.M3.AUX.2, V4.M5.AUX.2 and
+V5.M6.AUX.2, rules that sign-off counts among those that stock blocks break
+(``drc_violations`` 0). So the kit's deck finds no fault
+where the router reports three shorts; why the two disagree was not found, and
+that stays a listed weakness.
 The scan shift and four-state simulations of the ECO slice's final netlist
 (``make eco-scan-shift eco-four-state
 ECO_CHECK_NETLIST=build/signoff/tmu_slice_eco/layout/final.v``) pass: SCAN

@@ -188,7 +188,7 @@ shape). From a clean clone at b54d4a2, with an empty HOME, it took 8 minutes
 | `make signoff` | `make signoff-frozen`: both levels from the sources to GDS, the whole `signoff` run of each with `--record`, flat timing, the four-state and scan shift simulations of the final netlists, and the floorplan checks of both levels; then `make signoff-eco`: the late change on the frozen slice and top, the whole run of both ECO configurations with `--record`, flat timing of the changed subsystem, and the scan shift and four-state simulations of its netlists; it fails if any step fails |
 | `make handoff` | the hand-off views of the changed subsystem in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of the ECO slice, and GDS, netlist, SPEF and SDC of the ECO top from its whole run, once `scripts/check_run_inputs.py` shows that run read the ECO top's own database |
 | `make eco-sources`, `make eco-function` | the late change's patches applied to a copy of the sources in `build/eco/src`, and the function checks of both ECO levels on it |
-| `make eco-slice`, `make eco-top` | the late change on the frozen routed slice (`eco/slice_eco.tcl`) with its views, and the frozen top assembled again on them (`eco/top_eco.tcl`) |
+| `make eco-slice`, `make eco-top` | the late change on the frozen routed slice (`eco/slice_eco.tcl`) with its views and the synthesized patched slice that sign-off proves it against, and the frozen top assembled again on them (`eco/top_eco.tcl`) |
 | `make slice-final`, `make top-final` | one level's flow to its final database and GDS, a database after each stage (the slice's includes the timing ECO stage, `make slice-eco`, and the threshold-voltage stage, `make slice-vt`) |
 | `make top-timing-eco` | the top's timing ECO on its finished database (`eco/top_eco.tcl` on the slice's own views), whose database, DEF and GDS sign-off takes |
 | `make mutant-proofs` | the proofs that the top's surviving mutants change no port |
