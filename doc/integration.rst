@@ -6,15 +6,19 @@ the spine logic and four copies of the hardened slice ``tmu_slice``, routes
 signals on M1 to M7 and carries power on M8 and M9. The NIC's receive and
 completion buses cross it on M6 in reserved bands. The ports, records and
 resets are defined in the Moncalieri-TMU interface, and the structure and
-budgets in the Moncalieri-TMU specification. The design is not signed off.
-Its open items are listed under Not run and open, and the runs that give every
-figure here under Runs cited.
+budgets in the Moncalieri-TMU specification. These notes describe release 1.0,
+which is the frozen design with the late change (Moncalieri-TMU
+specification, Late change) taken as an ECO on it. Both levels of both sign
+off in the release run (``release``, ``runs/release.rst``). What was not run,
+and the weaknesses that stand, are listed under Not run and open, and the runs
+that give every figure here under Runs cited.
 
 Hand-off views
 --------------
 
 ``make handoff`` collects the views of the changed subsystem (the late
-change's slice and top) in build/handoff/. No run of it is recorded.
+change's slice and top) in build/handoff/. It ran in the release clone after
+the release run, from the databases and whole runs of that run.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +34,8 @@ change's slice and top) in build/handoff/. No run of it is recorded.
      - abstract, with the reserved M6 bands open
      - none
    * - Liberty
-     - SS, TT and FF, each written in a session of its own, with no driving
-       cell on ``clk``
+     - SS, TT and FF, each written in a session of its own with only that
+       corner's libraries loaded, and with no driving cell on ``clk``
      - none
    * - netlist
      - Verilog without taps and fill
@@ -196,19 +200,21 @@ constraints are ``constraints/tmu_top_func.sdc`` and
 ``shift``, where 7.46 ns remain inside each port. Hold uncertainty is 8 ps in
 both modes. Cell and net delays carry 5% derates, and the bank macros 10%.
 
-The whole sign-off run of the top of record (the third run of
-``signoff_clean``, commit e5d4c31, with the top's timing ECO), with the slices
-timed by their Liberty, reads these worst slacks over every path of the top:
+The whole sign-off run of the changed subsystem's top (``tmu_top_eco`` in
+the release run, commit 9933023), with the ECO slice timed by its Liberty,
+reads these worst slacks over every path of the top. The frozen top's run in
+the same release reads the same figures, except hold at SS (+38.1 ps) and
+setup in ``shift`` at FF (+7,145.1 ps):
 
 =========  ======  ===========  ========
 mode       corner  setup        hold
 =========  ======  ===========  ========
-``func``   SS      +87.9 ps     +38.1 ps
+``func``   SS      +87.9 ps     +38.9 ps
 ``func``   TT      +233.9 ps    +23.4 ps
 ``func``   FF      +314.1 ps    +9.0 ps
-``shift``  SS      +6,882.9 ps  +38.1 ps
+``shift``  SS      +6,882.9 ps  +38.9 ps
 ``shift``  TT      +7,062.0 ps  +23.4 ps
-``shift``  FF      +7,145.1 ps  +9.0 ps
+``shift``  FF      +7,144.5 ps  +9.0 ps
 =========  ======  ===========  ========
 
 The worst setup path runs from the port ``cmd_data[50]`` to
@@ -218,9 +224,10 @@ The worst setup path runs from the port ``cmd_data[50]`` to
 
 Flat timing of both levels with extracted parasitics, every slice copy with
 its own SPEF (``make flat`` in the same run), passes in both modes at SS and
-FF: setup +35.6 ps at SS in ``func`` (the slice's own paths), hold +12.1 ps at
-SS and +2.5 ps at FF, the worst of each across the slice edges. The NIC
-should not count on more hold margin than that at the slice edges.
+FF. On the changed subsystem: setup +35.9 ps at SS in ``func``, hold +12.4 ps at SS and +3.0 ps at FF, the worst of each across the slice edges. On the frozen design: setup
++35.6 ps at SS in ``func``, hold +12.1 ps at SS and +2.5 ps at FF across the
+slice edges. The NIC should not count on more hold margin than that at the
+slice edges.
 
 Clock
 -----
@@ -249,33 +256,33 @@ the outside delay. The arrivals below are measured from the ``clk`` pin with
      - 600.4 ps
      - 450.3 ps
      - 365.4 ps
-     - ``signoff_clean`` third run, sign-off
+     - ``release``, sign-off
    * - worst top port register from that mean (at most 62.5 ps)
      - 35.0 ps
      - 26.0 ps
      - 20.6 ps
-     - ``signoff_clean`` third run, sign-off
+     - ``release``, sign-off
    * - mean register arrival in each slice copy, from the top's ``clk``
      - 589.2 to 619.4 ps
      - not measured
      - 364.4 to 383.5 ps
-     - ``signoff_clean`` second and third runs, route stage report
+     - ``release``, route stage report
    * - 1,131 spine registers at each slice's ports, from that slice's mean
        (at most 30 ps)
      - -21.9 to +21.8 ps
      - not measured
      - -21.1 to +6.6 ps
-     - ``signoff_clean`` second and third runs, route stage report
+     - ``release``, route stage report
    * - mean arrival at the slice's 469 port registers, from its own ``clk``
      - 332.1 ps
      - 246.7 ps
      - 198.4 ps
-     - ``signoff_clean`` third run, sign-off
+     - ``release``, sign-off
    * - worst slice port register from that mean (at most 62.5 ps)
      - 18.9 ps
      - 15.8 ps
      - 14.4 ps
-     - ``signoff_clean`` third run, sign-off
+     - ``release``, sign-off
 
 The top's own port registers take delay stages at the tree stage when they
 are more than 20 ps before the slices' mean (commit cae0b3d): the third run's
@@ -283,7 +290,8 @@ tree gave them 20 stages. The route stage removes the last delay stage of a spin
 global routing reads more than 25 ps after its slice's mean (commit 893ce61).
 Without it, two single-register balance points ended 37.0 and 39.2 ps late
 after routing. Hold across the slice edges passes in flat timing by +2.5 ps
-at FF and +12.1 ps at SS (``signoff_clean`` third run).
+at FF and +12.1 ps at SS on the frozen design, and by +3.0 ps at FF and
++12.4 ps at SS on the changed subsystem (``release``).
 
 Reserved M6 bands
 -----------------
@@ -355,9 +363,11 @@ Sign-off reads the drop against the nominal 0.70 V.
 =================================  =====  =======  =======  =======================================
 level                              limit  VDD      VSS      run
 =================================  =====  =======  =======  =======================================
-``tmu_slice``, from its M6 pins    0.6%   0.396%   0.368%   ``signoff_clean`` third run
-``tmu_top``, from the pads         1.4%   1.234%   0.705%   ``signoff_clean`` third run
+``tmu_slice``, from its M6 pins    0.6%   0.396%   0.368%   ``release``
+``tmu_top``, from the pads         1.4%   1.234%   0.705%   ``release``
 sum                                2%     1.63%    1.07%    both, in the same run
+changed subsystem, slice           0.6%   0.396%   0.368%   ``release``, ECO half
+changed subsystem, top             1.4%   1.235%   0.706%   ``release``, ECO half
 =================================  =====  =======  =======  =======================================
 
 The slice's worst point is at ``g_wildcard_bank[1]``, and the top's at
@@ -365,7 +375,7 @@ u_slice2 (214.693, 269.162 um) on VDD. The top's run draws each slice copy at
 the 80.83 mW of the slice's whole run in the same target.
 
 On the sustained workload at TT the slice draws 80.83 mW and the top
-328.3 mW (``signoff_clean`` third run), of which 323.3 mW is in the four
+328.3 mW (``release``, frozen half), of which 323.3 mW is in the four
 slices. That is about 0.47 A at 0.70 V. The activity
 comes from a simulation without cell delays, so glitch power is left out.
 
@@ -390,9 +400,9 @@ chains      ``scan_in``            owner     flops a chain
 ==========  =====================  ========  ====================================
 
 These lengths come from the scan shift simulation of the final netlists of
-``top_first_layout``, and the same simulation of the top with the balance
-trim on run 5's slice passed on every chain with the same lengths. Loading the
-longest chain takes 2,243 shift cycles.
+the frozen design in the release run (2,499 shift cycles, every chain passing,
+0 lockups), and the same simulation of the ECO netlists in that run passed with the same lengths.
+Loading the longest chain takes 2,243 shift cycles.
 
 In ``shift`` mode ``scan_en`` is high for the whole shift and ``clk`` runs at
 10 ns, with every port at 2.5 ns (``constraints/tmu_top_shift.sdc``, which sets
@@ -410,9 +420,10 @@ each slice. From the first edge at which it is sampled low, ``hdr_ready``,
 slice writes every bank row invalid (128 cycles), and the two readies stay low
 for about 140 cycles, until every slice has returned its input credits. The
 full rules are in the Moncalieri-TMU interface, Resets. The four-state
-simulation found no unknown control output after a two-edge reset on the final
-netlists of ``top_first_layout``, of ``slice_closure`` run 5 and of the top
-with the balance trim on run 5's views.
+simulation found no unknown control output after a two-edge reset on the RTL,
+the synthesized and the final netlists of both levels of the frozen design
+and on the patched slice RTL and the final netlists of both levels of the
+changed subsystem, all in the release run.
 
 What rests on the typical-only SRAM views
 -----------------------------------------
@@ -423,8 +434,8 @@ only typical views and no layout. Every figure below is therefore an estimate.
 * The timing of every path through a bank, at every corner and in both
   levels, with the 10% derate that the SDC gives the banks. This includes the
   slice's Liberty arcs that pass through a bank.
-* Power, since the limits take each SRAM at 3 mW. That covers the 80.78 mW of
-  the slice, the 327.9 mW of the top, the current drawn from the NIC, and both
+* Power, since the limits take each SRAM at 3 mW. That covers the 80.83 mW of
+  the slice, the 328.3 mW of the top, the current drawn from the NIC, and both
   static drops and their sum.
 * DRC and LVS inside the banks, which sign-off takes as black boxes by their
   LEF pins.
@@ -433,8 +444,10 @@ Rebuilding
 ----------
 
 Each level is built stage by stage, a database for each stage, and a stage is
-redone only when its inputs or settings change. The slice flow runs at 8
-threads and the top flow at 4.
+redone only when the content of its inputs or its settings change. Both
+levels' flows run at 8 threads and the late change's stages at 4; a stage
+repeats byte for byte at its thread count (the release run's routed slice
+equals the one built in the work tree).
 
 .. list-table::
    :header-rows: 1
@@ -444,10 +457,10 @@ threads and the top flow at 4.
      - what it does
    * - ``make slice-final``
      - slice synthesis, floorplan, scan flops, placement with the chains, clock
-       tree, routing, the timing ECO stage (``make slice-eco``), and the final
-       database and GDS. ``SLICE_FINISH_DB`` names the database to finish. It
-       is the timing ECO stage's by default, and run 5 of ``slice_closure`` was
-       finished from the routed database instead.
+       tree, routing, the timing ECO stage (``make slice-eco``), the
+       threshold-voltage stage (``make slice-vt``), and the final database and
+       GDS. ``SLICE_FINISH_DB`` names the database to finish; it is the
+       threshold-voltage stage's by default.
    * - ``make slice-views``
      - the slice's LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
    * - ``make top-final``
@@ -456,6 +469,10 @@ threads and the top flow at 4.
        its views, clock tree, routing, and the final database and GDS.
        ``TOP_SLICE_VIEWS`` and ``TOP_SLICE_GDS`` name the slice's views and
        GDS.
+   * - ``make top-timing-eco``
+     - the top's timing ECO on its finished database (``eco/top_eco.tcl`` on
+       the slice's own views); its database, DEF and GDS are the top that
+       sign-off judges
    * - ``signoff run signoff/tmu_slice.toml``, ``signoff run
        signoff/tmu_top.toml``
      - the whole sign-off run of one level
@@ -464,9 +481,13 @@ threads and the top flow at 4.
      - flat timing of both levels from their sign-off runs, the four-state and
        scan shift simulations, and the floorplan checks of the routed top
    * - ``make signoff``
-     - both levels to GDS, the slice's views, the whole sign-off run of each
-       level, flat timing, the simulations of the final netlists and the
-       floorplan checks of both levels. It does not build the late change.
+     - ``make signoff-frozen``: both levels to GDS, the slice's views, the
+       top's timing ECO, the whole sign-off run of each level with
+       ``--record``, flat timing, the simulations of the final netlists and
+       the floorplan checks of both levels; then ``make signoff-eco``: the
+       late change on both levels, the whole run of both ECO configurations
+       with ``--record``, flat timing of the changed subsystem and the
+       simulations of its netlists
    * - ``make handoff``
      - the hand-off views
 
@@ -490,7 +511,8 @@ slice. The frozen RTL and flow scripts stay as they are.
        the equivalence check
    * - ``make eco-slice``
      - ``eco/slice_eco.tcl`` on the frozen slice (``ECO_FROZEN_SLICE``,
-       ``ECO_FROZEN_SPEF``), with its GDS and views
+       ``ECO_FROZEN_SPEF``), with its GDS and views, and the synthesized
+       patched slice
    * - ``make eco-scan-shift``, ``make eco-four-state``
      - the scan shift and four-state simulations of the ECO netlist
    * - ``signoff run signoff/tmu_slice_eco.toml``
@@ -503,8 +525,9 @@ views (``eco/top_eco.tcl``). It stops if the ECO slice's LEF differs from the
 frozen master in outline, obstructions or any pin, and repairs only what the
 new views call for. ``signoff run signoff/tmu_top_eco.toml`` judges it, with
 the spine's pins, placement and clock tree kept and at most 7 added cells.
-It has run only on stand-in views of the frozen slice, where it added no
-cell.
+On the ECO slice's views the frozen top met setup and hold as it stood, so
+the stage added no cell and touched no net, and the ECO top is the frozen
+top's database with the ECO slice's views and GDS (release run).
 
 Late change
 -----------
@@ -518,28 +541,46 @@ which sources share a bucket, so a full bucket, and its referral, comes with
 other mixes of sources than before. The slice computes the bucket itself for
 restores too, so firmware needs no change.
 
+In the release run the slice's ECO added 34 cells in free sites, at most
+1.86 um from their targets, moved no frozen cell and routed 394
+nets again in three rounds (flow report; sign-off counts 349 nets with
+changed wires). Sign-off's ``frozen`` check finds no change in pins, pin
+order, outline, placement or clock tree, and ``equiv`` proves the ECO netlist
+against the synthesized patched RTL. The slice's slacks are those of the
+frozen slice, setup +31.4 ps at SS and hold +7.6 ps at FF; paths through the
+new cells have +71.9 ps of setup and +77.9 ps of hold (flow report). The top
+needed no repair on the new views (0 cells added, 0 nets touched), so the
+top's ports, budgets, clock arrivals and pads above hold for the changed
+subsystem as measured.
+
 Not run and open
 ----------------
 
-These items stand open at this issue of the notes.
+These items stand at release 1.0.
 
-* Both levels of the frozen design sign off (third run of ``signoff_clean``,
-  commit e5d4c31), and flat timing passes. Hold across the slice edges is
-  +2.5 ps at FF flat, the least margin of the subsystem.
-* The late change's slice (``make eco-slice`` on the frozen slice) leaves
-  three M2 shorts after three routing rounds, between new nets of the fold and
-  kept wires of frozen nets, at the same places in every round although the
-  new cells beside them were placed again (``runs/slice_eco.rst``). The ECO
-  top, its whole run, flat timing of the changed subsystem and ``make
-  handoff`` have not run on the frozen design of record, so the hand-off
-  views of the changed subsystem do not exist yet.
+* The release run is ``make signoff-frozen`` at commit 01a59a4 and ``make
+  signoff-eco`` at commit 9933023 in the same clone, not one ``make signoff``
+  at one commit: the first ``make signoff-eco`` stopped the ECO slice's whole
+  run on a missing synthesized netlist, which ``make eco-slice`` now builds.
+  The stages of the two commits have the same inputs, and the frozen stages
+  were kept by their checksums (``runs/release.rst``).
+* Hold across the slice edges has +3.0 ps of margin at FF in flat timing of
+  the changed subsystem, the least margin of the subsystem.
+* The late change's router keeps three M2 short markers after three routing
+  rounds, between new nets of the fold and kept wires of frozen nets, at the
+  same places in every round. Sign-off's routing and lvs checks find no short,
+  and its DRC window 30 holds all three places and has no M2 marker
+  (``runs/slice_eco.rst``). Why the router and the deck disagree was not
+  found.
 * Sign-off's DRC ran on 44 of the slice's 216 windows and on 202 of the top's
   1,008, and does not judge the markers in rules that stock blocks break too.
-* The kit has no LVS deck. The ``lvs`` check, which passed at both levels,
-  traces the GDS's metal and vias to the cells' pins and extracts no device,
-  and at the top it traces the slices to their pins only.
+* The kit has no LVS deck. The ``lvs`` check traces the GDS's metal and vias
+  to the cells' pins and extracts no device, and at the top it traces the
+  slices to their pins only.
 * The kit has no antenna rules, so antennas are not checked.
 * Paths through the banks rest on their typical-only views, with 10% derates.
+* ``lock`` is not applicable in the release clone, which has no locked copy
+  beside it; the same configurations pass it in the work tree.
 
 Runs cited
 ----------
@@ -551,6 +592,14 @@ Runs cited
    * - run
      - command
      - output, commit
+   * - ``release``
+     - ``make signoff-frozen`` at 01a59a4 and ``make signoff-eco`` at
+       9933023 in a clean clone, then ``signoff run --release`` on each
+       configuration and ``make handoff`` (``runs/release.rst``); the frozen
+       half and the ECO half are named where a figure comes from one of them
+     - build/signoff/tmu_slice, tmu_top, tmu_slice_eco and tmu_top_eco,
+       build/flat, build/flat/eco, build/checks, build/eco/checks and
+       build/handoff of the clone at /var/cache/tmu-rel, 9933023
    * - ``signoff_clean``, third run
      - ``make signoff-frozen`` in a clean clone (``runs/signoff_clean.rst``)
      - build/signoff/tmu_slice, build/signoff/tmu_top, build/flat and

@@ -278,3 +278,21 @@ run did not reach the stage that gives the figure.
      - -
      - 3 (router), 0 (sign-off)
      - 34 cells added, 0 moved, 394 nets routed again
+   * - ``top_eco`` trial in the work tree
+     - ``tmu_top``, late change
+     - ``make eco-top`` on the frozen top of record with the ECO slice's views (0 cells added, 0 nets touched), its whole run (not recorded: ``record`` failed on the missing row, every other check passed), flat timing of the changed subsystem and ``make handoff``, at 01a59a4; kept as a trial, the release run repeats it (``runs/release.rst``)
+     - +87.9 (top), +35.9 (flat)
+     - 0
+     - +9.0 (top, FF), +3.0 (flat, FF, across the slice edges)
+     - -
+     - 0 (router), 0 (deck, 202 of 1,008 windows)
+     - 0 cells added
+   * - ``release``
+     - all four configurations and flat
+     - ``make signoff-frozen`` at 01a59a4 and ``make signoff-eco`` at 9933023 in one clean clone, the ECO slice stage beside the target; every whole run recorded, SIGNOFF PASS on ``tmu_slice``, ``tmu_top``, ``tmu_slice_eco`` and ``tmu_top_eco``; flat timing, four-state, scan shift and floorplan checks pass on both; ``signoff run --release`` PASS on all four; ``make handoff``
+     - +31.1 (slice), +87.9 (top), +31.4 (ECO slice), +87.9 (ECO top), +35.9 (flat, changed subsystem)
+     - 0
+     - +7.6 (slice, FF), +9.0 (top, FF), +7.6 (ECO slice, FF), +9.0 (ECO top, FF), +3.0 (flat, changed subsystem, FF, across the slice edges)
+     - 0 (global route)
+     - 0 (router, frozen design), 3 (router, late change), 0 (deck, 44 of 216 and 202 of 1,008 windows)
+     - 34 cells added and 0 moved in the slice, 0 added in the top; slice 19,903 um2 die, top 98,213 um2

@@ -44,3 +44,18 @@ tmu_top,setup_slack_ns,0.087853
 tmu_top,synth_cells,19832
 tmu_top,timed_endpoints,33150
 tmu_top,wire_length_um,235648
+tmu_top_eco,bench_bucket_interval_cycles,2
+tmu_top_eco,bench_idle_latency_cycles,12
+tmu_top_eco,bench_ingress_mops,800
+tmu_top_eco,cell_area_um2,5457.82
+tmu_top_eco,core_area_um2,97813
+tmu_top_eco,die_area_um2,98213.3
+tmu_top_eco,excepted_endpoints,0
+tmu_top_eco,exceptions,3
+tmu_top_eco,hold_slack_ns,0.008953
+tmu_top_eco,period_ns,1.25
+tmu_top_eco,power_mw,328.749
+tmu_top_eco,setup_slack_ns,0.087853
+tmu_top_eco,synth_cells,19832
+tmu_top_eco,timed_endpoints,33150
+tmu_top_eco,wire_length_um,235648

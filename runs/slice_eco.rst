@@ -316,14 +316,38 @@ ECO_CHECK_NETLIST=build/signoff/tmu_slice_eco/layout/final.v``) pass: SCAN
 PASS on its 4 chains, FOUR-STATE PASS on the patched RTL and on the netlist.
 
 
-Not run
--------
+ECO top trial in the work tree
+------------------------------
 
-The ECO top (``make eco-top``) on the frozen top of record, its whole run,
-flat timing of the changed subsystem, the top's scan shift and four-state
-simulations with the ECO netlists, and ``make handoff`` have not run on the
-frozen design of record. The runs above that used run 6's databases are kept
-as they were recorded.
+At 01a59a4, with the frozen top of record copied into the work tree's build
+folder from the clean clone of ``signoff_clean`` (/var/cache/tmu-release) and
+the ECO slice above, ``make eco-top`` ran at 4 threads. Since the slice's
+view SPEF of the work tree carries another date in its header than the
+clone's, the top's slice clock and timing ECO stages ran again first; the
+timing ECO added the same 2 delay cells as in the clone. On the ECO slice's
+views::
+
+  [INFO FLW-0124] slice LEF: outline, obstructions and 244 pins as frozen
+  [INFO FLW-0125] frozen top on the ECO slice's views: setup 95.1 ps, total 0.0 ps at slow, hold 7.9 ps at fast, 36.6 ps at slow, 0 slew and 0 capacitance violations
+  [INFO FLW-0135] top ECO: 0 cells added, 0 resized, 0 moved, 0 nets touched, setup 95.1 ps at SS, hold 7.9 ps at FF
+
+Its whole run (``signoff run signoff/tmu_top_eco.toml -j 4``, 52 minutes
+beside the release run, not recorded) passed 30 checks and failed only
+``record``, since runs/signoff.csv had no row for ``tmu_top_eco`` yet: setup
++87.9 ps at SS, hold +9.0 ps at FF, port skew 35.0 ps, clock slew 46.3 ps,
+drop 1.235%, power 328.7 mW, DRC 0 on 202 of 1,008 windows, ``frozen`` 8 of
+8, goals 6 of 6 (0 cells added, 0 moved). Flat timing of the changed
+subsystem (``make flat FLAT_SLICE_RUN=build/signoff/tmu_slice_eco
+FLAT_TOP_RUN=build/signoff/tmu_top_eco FLAT_OUT=build/flat/eco``): FLAT PASS in
+``func`` and ``shift`` at SS and FF, setup +35.9 ps at SS, hold +12.4 ps at SS
+and +3.0 ps at FF across the slice edges. A first start of it, before the
+whole run had written its report, failed on each corner because the top's
+figures were missing, as it must. ``make handoff`` then collected the views
+(RUN INPUTS PASS on the ECO top's database and GDS): the slice's LEF keeps M6
+open in six bands of 9.6 um at y = 9.6 to 19.2 um and every 28.8 um above, and
+its Liberty views give ``res_valid`` a clock-to-output of 438, 318 and 251 ps
+at SS, TT and FF (one corner loaded in each session). The release run
+(``runs/release.rst``) repeats all of this from an empty build folder.
 
 Top
 ---

@@ -8,80 +8,85 @@ partition with twenty SRAM banks that is placed four times in mirrored
 orientations, and `tmu_top`, which holds the spine (ingress, dispatch, queues,
 result and referral merges) and the four slices.
 
-<img src="runs/slice_run6_eco.png" width="300" alt="routed tmu_slice: five bank columns in the west between logic channels, M6 over the banks between the reserved bands, pins on the east edge">
+<img src="runs/slice_run6_eco.png" width="300" alt="routed tmu_slice: five bank columns in the west between logic channels, M6 over the banks between the reserved bands, pins on the east edge"> <img src="runs/top_release.png" width="240" alt="routed tmu_top: four slice copies as abstracts with the reserved M6 bands across the die, around the routed spine">
 
-The routed slice (run 6 of `slice_closure` with the timing ECO; the threshold-voltage stage after it changes no shape but the flavour of 7 cells): five columns of banks in the west
-with logic channels between facing columns, M6 carrying the row buses east
-over the banks between the reserved bands, which stay open, and the pins on the
-east edge. The top (`runs/top_signoff_clean.png`, the third run of `signoff_clean`) places four copies of it around a
-40 um spine.
+The routed slice of release 1.0: five columns of banks in the west with logic
+channels between facing columns, M6 carrying the row buses east over the banks
+between the reserved bands, which stay open, and the pins on the east edge
+(the release run's picture of the slice is byte for byte
+`runs/slice_run6_eco.png`, the picture of the same database). The top of
+release 1.0 (`runs/top_release.png`, the release run's ECO top) places four
+copies of it around a 40 um spine; the M6 bands run across the whole die.
 
 ## Status
 
-Both levels sign off. `make signoff-frozen`, run in a clean clone with an
-empty build folder, ended with SIGNOFF PASS for `tmu_slice` and for
-`tmu_top` at commit e5d4c31 (the third run of `runs/signoff_clean.rst`,
-both whole runs recorded in `runs/signoff.csv`), and flat timing, the
-four-state and scan shift simulations and the floorplan checks passed
-(flat timing: setup +35.6 ps at SS, hold +2.5 ps at FF, both in `func`).
-The late change's slice signs off too (below). The design is not released:
-the late change's top, its whole run, flat timing of the changed subsystem
-and the hand-off views have not run, so the ECO half of `make signoff` has
-not run through. `signoff/pending` is empty, since no whole run misses a
-limit. Weaknesses stand listed: hold across the slice edges has 2.5 ps of
-margin at FF in flat timing, and the late change's router keeps three M2
-short markers that sign-off does not find in the layout.
+**Release 1.0 is commit 9933023, and it is signed off.** The release run
+built it (`runs/release.rst`): in a clone
+whose build folder began empty, `make signoff-frozen` at 01a59a4 built both
+levels from their sources to GDS and ran every check of the frozen design,
+and `make signoff-eco` at 9933023, in the same clone, took the late change as
+an ECO on it and ran every check of the changed subsystem. Both ended with
+status 0. In what they build, the two commits differ only in a prerequisite
+of `make eco-slice` (the synthesized patched slice, which the first `make
+signoff-eco` lacked); besides it only this README and a run record changed,
+so no stage's inputs changed between them. The release is therefore not one
+`make signoff` at one commit, and that is listed below.
 
-The slice signs off. Its timing ECO stage (unchanged since bf3bb2b) routes
-every net again, and the router then takes other detours than before: 289
-signal nets route more than 40 um beyond their pin box, 96 of them across the
-bank columns, where M6 is the only free horizontal layer
-(`scripts/net_detours.py` on that stage's final database). After it the
-slice missed setup by 26.5 ps and had 5 slew violations, all on such nets
-(`slice_closure` run 6 with the timing ECO, whole run at b52130e). A threshold-voltage stage now
-follows on the routed database (`make slice-vt`, commit 349be45 and
-a7d06a3): on the ECO's own extraction it gives 5 cells of the worst paths and
-the drivers of the 2 nets over their slew limit the SL flavour of the same
-cell, which keeps the outline and every pin shape (checked for each swap,
-and for all 424 pairs of flavours by `tests/cases/vt_shapes.tcl`), so no wire
-changes and the extraction still holds. The slice's whole run then ends
-SIGNOFF PASS: setup +31.1 ps at SS, hold +7.6 ps at FF, port skew 18.9 ps,
-clock pin slew 57.3 ps at TT, no slew violation (worst 309.7 ps against
-320 ps), static drop 0.396%, power 80.83 mW, DRC 0 on 44 of 216 windows
-(whole run at a7d06a3, `runs/slice_closure.rst`, "Threshold-voltage stage
-on run 6"; the clean clone's runs repeat these figures).
+| configuration | whole run (recorded) | `signoff run --release` |
+|---|---|---|
+| `tmu_slice` | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 28 checks passed (adds `record`) |
+| `tmu_top` | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed (adds `record`) |
+| `tmu_slice_eco` (late change) | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed (adds `record`) |
+| `tmu_top_eco` (late change) | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed (adds `record`) |
 
-`make signoff-frozen` has run in a clean clone with an empty build folder
-(`runs/signoff_clean.rst`). Its first run (slice stages at e66fa01 up to the
-timing ECO, the rest at 6de2657) built the slice to its views in 1 hour 31
-minutes and the top in 36 minutes, and the whole target took 3 hours 8
-minutes: slice SIGNOFF PASS, flat timing, four-state, scan shift and
-floorplan checks PASS, and the top FAIL on port skew alone, 62.8 ps against
-62.5 ps. The top's own port registers had been left where the tree builder
-put them, up to 54 ps before the slices' mean arrival that sign-off holds
-them to; the tree stage now gives them delay stages (commit cae0b3d). The
-top built with them missed hold by 0.9 ps at FF on one input port path, and
-a timing ECO stage on the finished top (`make top-timing-eco`, commit
-e5d4c31) now mends such misses with a delay cell and routes only the touched
-nets.
+Flat timing passed in `func` and `shift` at SS and FF on the frozen design
+and on the changed subsystem; the four-state, scan shift and floorplan checks
+passed on the final netlists. `make handoff` then collected the hand-off
+views of the changed subsystem (`doc/integration.rst`). In the clone `lock`
+is not applicable, since the locked copy is not beside it; in the work tree
+the same configurations pass it. `signoff/pending` is empty.
+
+Listed weaknesses and items not done:
+
+- the release run is two targets at two commits (above), not one `make
+  signoff` at one commit;
+- hold across the slice edges has +3.0 ps of margin at FF in flat timing
+  of the changed subsystem (+2.5 ps on the frozen design);
+- the late change's router keeps three M2 short markers that sign-off's
+  routing, lvs and DRC checks do not find: sign-off's DRC window 30 holds all
+  three places and has no M2 marker (`runs/slice_eco.rst`); why the router
+  and the deck disagree was not found;
+- sign-off's DRC draws 44 of the slice's 216 windows and 202 of the top's
+  1,008; the kit has no LVS deck and no antenna rules; paths through the
+  banks rest on their typical-only views.
+
+How the slice closed. Its timing ECO stage (since bf3bb2b) routes every net
+again, and the router then takes other detours than before: 289 signal nets
+route more than 40 um beyond their pin box, 96 of them across the bank
+columns, where M6 is the only free horizontal layer (`scripts/net_detours.py`).
+After it the slice missed setup by 26.5 ps with 5 slew violations, all on such
+nets (`slice_closure` run 6 with the timing ECO, b52130e). A threshold-voltage
+stage now follows on the routed database (`make slice-vt`, 349be45 and
+a7d06a3): 5 cells of the worst paths and the drivers of the 2 nets over their
+slew limit take the SL flavour of the same cell, which keeps the outline and
+every pin shape (checked for each swap, and for all 424 pairs of flavours by
+`tests/cases/vt_shapes.tcl`), so no wire changes and the extraction holds.
+
+How the top closed. The first clean-clone run failed the top's port skew by
+0.3 ps (62.8 ps): sign-off holds the port registers to the level's mean
+arrival, which the slices' registers make, and the top's own port registers
+had been left up to 54 ps before it. The tree stage now gives them delay
+stages (cae0b3d). The top built with them missed hold by 0.9 ps at FF on one
+input port path, and a timing ECO stage on the finished top (`make
+top-timing-eco`, e5d4c31) mends such misses with a delay cell and routes only
+the touched nets (`runs/signoff_clean.rst`).
 
 The late change (the XOR fold of the bucket index) is taken on the frozen
-slice of record by `make eco-slice` (`runs/slice_eco.rst`, "Late change on
-the frozen design of record"): 34 cells added, no frozen cell moved, 394
-nets routed again in three rounds, setup +31.4 ps at SS and hold +7.6 ps at
-FF, +71.9 ps and +77.9 ps through the new cells (stage at 9a646dc). The router's own report
-keeps three M2 short markers between new fold nets and kept wires, at the
-same places in every round although the new cells beside them were placed
-again; sign-off's routing and lvs checks find no short in the layout. Its whole run
-(`signoff run signoff/tmu_slice_eco.toml --record`, commit 7a06439) ends
-SIGNOFF PASS with 29 checks passed: `equiv` proves the netlist against the
-synthesized patched RTL, `frozen` finds 0 changes in pins, pin order, outline,
-placement and clock tree, 34 cells added (at most 44) and 0 moved, setup
-+31.4 ps at SS, hold +7.6 ps at FF, routing and lvs with 0 shorts, DRC 0 on
-44 of 216 windows, mutants 30 of 30.
-The ECO top, its whole run, flat timing of the changed subsystem, the scan
-shift and four-state simulations of the ECO netlists and `make handoff` have
-not run on this frozen design, so release 1.0 is not made.
+slice by `make eco-slice`: 34 cells added, no frozen cell moved, 394 nets
+routed again in three rounds, setup +31.4 ps at SS and hold +7.6 ps at FF,
++71.9 ps and +77.9 ps through the new cells. On the ECO slice's views the
+frozen top meets setup and hold as it stands, so `make eco-top` adds no cell
+and touches no net (`runs/release.rst`, `runs/slice_eco.rst`).
 
 The RTL is frozen at c204ad5, the last change that a run called for: the
 assertions are armed only after a reset held for two edges, so that gate-level
@@ -93,21 +98,21 @@ needs a reason from a report, a review or a failing test.
 | ingress rate, lower of the two streams | at least 800 M/s | 800 M/s | bench `test=workload` | c204ad5 |
 | latency, idle, ingress to result | at most 14 cycles | 12 cycles | bench `test=idle` | c204ad5 |
 | same-bucket operation interval | at most 2 cycles | 2 cycles | bench `test=bucket` | c204ad5 |
-| slice setup slack at SS, routed, extracted | at least 0 | +31.1 ps | `signoff_clean`, third run (whole run, recorded) | e5d4c31 |
-| slice hold slack at FF, routed, extracted | at least 0 | +7.6 ps | `signoff_clean`, third run | e5d4c31 |
-| slice port registers from their mean clock arrival | at most 62.5 ps | 18.9 ps at SS | `signoff_clean`, third run | e5d4c31 |
-| top setup slack at SS, routed, slices by their views | at least 0 | +87.9 ps | `signoff_clean`, third run (whole run, recorded) | e5d4c31 |
-| top hold slack at FF, routed, slices by their views | at least 0 | +9.0 ps | `signoff_clean`, third run | e5d4c31 |
-| top port registers from the level's mean clock arrival | at most 62.5 ps | 35.0 ps at SS | `signoff_clean`, third run | e5d4c31 |
-| spine port registers from the slice's mean arrival | at most 30 ps | 21.9 ps (flow report of the route stage) | `signoff_clean`, second and third runs (same routed top) | 3544123 |
-| flat timing across both levels, SS setup, FF hold | at least 0 | FLAT PASS in `func` and `shift` at SS and FF: setup +35.6 ps at SS; hold +12.1 ps at SS and +2.5 ps at FF, the worst of each across the slice edges | `signoff_clean`, third run | e5d4c31 |
-| slice clock pin slew at TT, registers | at most 60 ps | 57.3 ps (0 of 8,969 pins over) | `signoff_clean`, third run | e5d4c31 |
+| slice setup slack at SS, routed, extracted | at least 0 | +31.1 ps | `release`, frozen half (whole run, recorded) | 01a59a4 |
+| slice hold slack at FF, routed, extracted | at least 0 | +7.6 ps | `release`, frozen half | 01a59a4 |
+| slice port registers from their mean clock arrival | at most 62.5 ps | 18.9 ps at SS | `release`, frozen half | 01a59a4 |
+| top setup slack at SS, routed, slices by their views | at least 0 | +87.9 ps | `release`, frozen half (whole run, recorded) | 01a59a4 |
+| top hold slack at FF, routed, slices by their views | at least 0 | +9.0 ps | `release`, frozen half | 01a59a4 |
+| top port registers from the level's mean clock arrival | at most 62.5 ps | 35.0 ps at SS | `release`, frozen half | 01a59a4 |
+| spine port registers from the slice's mean arrival | at most 30 ps | 21.9 ps (flow report of the top's route stage) | `release`, frozen half | 01a59a4 |
+| flat timing across both levels, SS setup, FF hold | at least 0 | FLAT PASS in `func` and `shift` at SS and FF: setup +35.6 ps at SS; hold +12.1 ps at SS and +2.5 ps at FF, the worst of each across the slice edges | `release`, frozen half | 01a59a4 |
+| slice clock pin slew at TT, registers | at most 60 ps | 57.3 ps (0 of 8,969 pins over) | `release`, frozen half | 01a59a4 |
 | slice clock pin slew at TT, banks (own script, `scripts/clock_arrival.tcl`) | at most 60 ps | none over 60 ps (0 of 9,009 register and bank clock pins, on sign-off's TT SPEF; the clock tree is unchanged since) | `slice_closure` run 6 with the timing ECO | b52130e |
-| slice signal slew | at most 320 ps | 309.7 ps at SS, no pin over at any corner | `signoff_clean`, third run | e5d4c31 |
-| static IR drop, slice | at most 0.6% | 0.396% (VDD), 0.368% (VSS) | `signoff_clean`, third run | e5d4c31 |
-| static IR drop, top | at most 1.4% | 1.234% (VDD), 0.705% (VSS), 16 um pads at 35 um a rail, each slice at its whole run's 80.83 mW | `signoff_clean`, third run | e5d4c31 |
-| power, top | measured | 328.3 mW | `signoff_clean`, third run | e5d4c31 |
-| DRC, windows that sign-off draws | no marker outside the rules that stock blocks break | slice 0 (44 of 216 windows); top 0 (202 of 1,008 windows) | `signoff_clean`, third run | e5d4c31 |
+| slice signal slew | at most 320 ps | 312.1 ps at FF (309.7 ps at SS), no pin over at any corner | `release`, frozen half | 01a59a4 |
+| static IR drop, slice | at most 0.6% | 0.396% (VDD), 0.368% (VSS) | `release`, frozen half | 01a59a4 |
+| static IR drop, top | at most 1.4% | 1.234% (VDD), 0.705% (VSS), 16 um pads at 35 um a rail, each slice at its whole run's 80.83 mW | `release`, frozen half | 01a59a4 |
+| power, top | measured | 328.3 mW | `release`, frozen half | 01a59a4 |
+| DRC, windows that sign-off draws | no marker outside the rules that stock blocks break | slice 0 (44 of 216 windows); top 0 (202 of 1,008 windows) | `release`, frozen half | 01a59a4 |
 | slice utilization at the floorplan | 53% | 52.96% | `slice_first_route` | 33d12b1 |
 | reserved M6 share, slice and across the top | one third | 33.3% over each slice, 34.6% of the top's height | `top_first_layout` | 9ec41b2 |
 | plain channel between slices | at most 10 um | 8.712 um | `top_first_layout` | 9ec41b2 |
@@ -116,8 +121,16 @@ needs a reason from a report, a review or a failing test.
 | cells, spine (plan about 14,000) | at most 42,000 (1.5 times 28,000) | 19,832 synthesized | `top_first_layout` | 9ec41b2 |
 | line and branch coverage | at least 90% | slice 100% and 99.1%, top 100% and 99.3% | `slice_first_route`, `top_first_layout` | fbe6508 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (top) | `function_first` | 4be07ba |
-| scan shift through every chain, final netlists | every chain | pass: the 4 chains of the slice (8,969 scan flops); the top's 20 chains with the four slice copies (43,861 scan flops) | `signoff_clean`, third run | e5d4c31 |
-| four-state simulation, final netlists | no unknown control output | pass: RTL, synthesized and final netlists of both levels; no unknown control output or per-communicator register after a 2-edge reset | `signoff_clean`, third run | e5d4c31 |
+| scan shift through every chain, final netlists | every chain | pass: the 4 chains of the slice (8,969 scan flops); the top's 20 chains with the four slice copies (43,861 scan flops) | `release`, frozen half | 01a59a4 |
+| four-state simulation, final netlists | no unknown control output | pass: RTL, synthesized and final netlists of both levels; no unknown control output or per-communicator register after a 2-edge reset | `release`, frozen half | 01a59a4 |
+| late change, slice: cells added and frozen cells moved | at most 44 added, 0 moved | 34 added, 0 moved, 0 removed or resized; 349 nets with changed wires | `release`, ECO half (whole run of `tmu_slice_eco`, recorded) | 9933023 |
+| late change, slice: frozen pins, pin order, outline, placement, clock tree | 0 changes | 0 changes | `release`, ECO half | 9933023 |
+| late change, slice: netlist against the synthesized patched RTL | proved equivalent | `equiv` 6 of 6 | `release`, ECO half | 9933023 |
+| late change, slice setup at SS and hold at FF | at least 0 | +31.4 ps, +7.6 ps | `release`, ECO half | 9933023 |
+| late change, top: cells added and moved | at most 7 added, 0 moved | 0, 0 (no net touched) | `release`, ECO half (whole run of `tmu_top_eco`, recorded) | 9933023 |
+| late change, top setup at SS and hold at FF | at least 0 | +87.9 ps, +9.0 ps | `release`, ECO half | 9933023 |
+| late change, flat timing across both levels | at least 0 | FLAT PASS in `func` and `shift` at SS and FF: setup +35.9 ps at SS; hold +12.4 ps at SS and +3.0 ps at FF, the worst of each across the slice edges | `release`, ECO half | 9933023 |
+| late change, scan shift and four-state on the ECO netlists | every chain; no unknown control output | pass: the ECO slice's 4 chains and the top's 20 chains (43,861 scan flops); four-state on the patched slice RTL and on the final netlists of both levels | `release`, ECO half | 9933023 |
 
 Slice mutant 94 (the wildcard restore term of `older_adds_wildcard` stuck at
 1) is caught since 2a5aa48 by the idle run, which now checks the latency of an
@@ -178,8 +191,9 @@ check `scripts/check_floorplan.py`, `signoff run --early` on the placed slice
 and on the top's synthesized netlist, the reference model's cases, and the
 case of `tests/cases/vt_shapes.tcl` (the flavours of every cell share outline
 and pins, and the comparison tells apart a wrong size and an added pin
-shape). From a clean clone at b54d4a2, with an empty HOME, it took 8 minutes
-38 seconds.
+shape). From a clean clone at 9933023, with an empty HOME, it took 12 minutes
+38 seconds beside the release run's sign-off runs (8 minutes 38 seconds at
+b54d4a2 with less beside it).
 
 ## Other targets
 
@@ -202,6 +216,6 @@ shape). From a clean clone at b54d4a2, with an empty HOME, it took 8 minutes
 The top's power and static drop are measured since the locked limits count
 each slice copy at its own whole run's power. With bump pads of 16 um on a
 35 um lattice a rail, the top's drop is 1.234% against its 1.4%, and the sum
-with the slice's 0.396% is 1.63% against 2% (both from the third run of
-`signoff_clean`, commit e5d4c31). The NIC's grid must give the top those pads
+with the slice's 0.396% is 1.63% against 2% (both from the release run's
+frozen half, commit 01a59a4; the changed subsystem reads 1.235% at the top, with each slice copy at the ECO slice's 80.95 mW). The NIC's grid must give the top those pads
 at that pitch.
