@@ -280,13 +280,22 @@ run did not reach the stage that gives the figure.
      - 34 cells added, 0 moved, 394 nets routed again
    * - ``top_eco`` trial in the work tree
      - ``tmu_top``, late change
-     - ``make eco-top`` on the frozen top of record with the ECO slice's views (0 cells added, 0 nets touched), its whole run (not recorded: ``record`` failed on the missing row, every other check passed), flat timing of the changed subsystem and ``make handoff``, at 01a59a4; kept as a trial, the release run repeats it (``runs/release.rst``)
+     - ``make eco-top`` on the frozen top of record with the ECO slice's views (0 cells added, 0 nets touched), its whole run (not recorded: ``record`` failed on the missing row, every other check passed), flat timing of the changed subsystem and ``make handoff``, at 01a59a4; and ``signoff run --release`` on the ECO slice (SIGNOFF PASS, 30 checks, not recorded); kept as a trial, the release run repeats it (``runs/release.rst``)
      - +87.9 (top), +35.9 (flat)
      - 0
      - +9.0 (top, FF), +3.0 (flat, FF, across the slice edges)
      - -
      - 0 (router), 0 (deck, 202 of 1,008 windows)
      - 0 cells added
+   * - ``release``, first ECO half
+     - ``tmu_slice_eco``
+     - ``make signoff-eco`` in the release clone at 01a59a4 after the frozen half: the ECO slice's whole run failed ``size`` at once on a missing synthesized patched slice (no target built it); stopped, not recorded; fixed in 9933023
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - ``release``
      - all four configurations and flat
      - ``make signoff-frozen`` at 01a59a4 and ``make signoff-eco`` at 9933023 in one clean clone, the ECO slice stage beside the target; every whole run recorded, SIGNOFF PASS on ``tmu_slice``, ``tmu_top``, ``tmu_slice_eco`` and ``tmu_top_eco``; flat timing, four-state, scan shift and floorplan checks pass on both; ``signoff run --release`` PASS on all four; ``make handoff``

@@ -349,6 +349,16 @@ its Liberty views give ``res_valid`` a clock-to-output of 438, 318 and 251 ps
 at SS, TT and FF (one corner loaded in each session). The release run
 (``runs/release.rst``) repeats all of this from an empty build folder.
 
+Before the release, ``signoff run signoff/tmu_slice_eco.toml --release -j 3
+--out build/signoff/rel_slice_eco`` ran in the work tree at 01a59a4 on the
+ECO slice above, to learn what the release bars add (23 minutes, not
+recorded): SIGNOFF PASS, 30 checks passed, the whole run's checks and
+``record`` (17 items), which compares the run's figures with those recorded
+in runs/signoff.csv (the ECO slice's rows of 7a06439); the ECO top's whole
+run of the same trial shows that it fails where a configuration has no rows. So
+each ``--release`` of the release run follows that configuration's recorded
+whole run.
+
 Top
 ---
 

@@ -63,7 +63,8 @@ Listed weaknesses and items not done:
 How the slice closed. Its timing ECO stage (since bf3bb2b) routes every net
 again, and the router then takes other detours than before: 289 signal nets
 route more than 40 um beyond their pin box, 96 of them across the bank
-columns, where M6 is the only free horizontal layer (`scripts/net_detours.py`).
+columns, where M6 is the only free horizontal layer (`scripts/net_detours.py`
+on that stage's final database in `slice_closure` run 6, b52130e).
 After it the slice missed setup by 26.5 ps with 5 slew violations, all on such
 nets (`slice_closure` run 6 with the timing ECO, b52130e). A threshold-voltage
 stage now follows on the routed database (`make slice-vt`, 349be45 and
@@ -72,19 +73,20 @@ slew limit take the SL flavour of the same cell, which keeps the outline and
 every pin shape (checked for each swap, and for all 424 pairs of flavours by
 `tests/cases/vt_shapes.tcl`), so no wire changes and the extraction holds.
 
-How the top closed. The first clean-clone run failed the top's port skew by
-0.3 ps (62.8 ps): sign-off holds the port registers to the level's mean
+How the top closed. The first clean-clone run (`signoff_clean`, first run,
+6de2657) failed the top's port skew by 0.3 ps (62.8 ps): sign-off holds the port registers to the level's mean
 arrival, which the slices' registers make, and the top's own port registers
 had been left up to 54 ps before it. The tree stage now gives them delay
 stages (cae0b3d). The top built with them missed hold by 0.9 ps at FF on one
-input port path, and a timing ECO stage on the finished top (`make
+input port path (`signoff_clean`, second run, 3544123), and a timing ECO stage on the finished top (`make
 top-timing-eco`, e5d4c31) mends such misses with a delay cell and routes only
 the touched nets (`runs/signoff_clean.rst`).
 
 The late change (the XOR fold of the bucket index) is taken on the frozen
 slice by `make eco-slice`: 34 cells added, no frozen cell moved, 394 nets
 routed again in three rounds, setup +31.4 ps at SS and hold +7.6 ps at FF,
-+71.9 ps and +77.9 ps through the new cells. On the ECO slice's views the
++71.9 ps and +77.9 ps through the new cells (flow report of the release run,
+stage at 01a59a4). On the ECO slice's views the
 frozen top meets setup and hold as it stands, so `make eco-top` adds no cell
 and touches no net (`runs/release.rst`, `runs/slice_eco.rst`).
 
@@ -117,10 +119,10 @@ needs a reason from a report, a review or a failing test.
 | reserved M6 share, slice and across the top | one third | 33.3% over each slice, 34.6% of the top's height | `top_first_layout` | 9ec41b2 |
 | plain channel between slices | at most 10 um | 8.712 um | `top_first_layout` | 9ec41b2 |
 | SLVT share of cells | at most 32% | slice 9.3% placed, spine 13.3% routed | `slice_first_route`, `top_first_layout` | 9ec41b2 |
-| cells, slice (plan about 24,000) | at most 72,000 (1.5 times 48,000) | 35,771 synthesized | `slice_first_route` | 9b46fe4 |
-| cells, spine (plan about 14,000) | at most 42,000 (1.5 times 28,000) | 19,832 synthesized | `top_first_layout` | 9ec41b2 |
-| line and branch coverage | at least 90% | slice 100% and 99.1%, top 100% and 99.3% | `slice_first_route`, `top_first_layout` | fbe6508 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (top) | `function_first` | 4be07ba |
+| cells, slice (plan about 24,000) | at most 72,000 (1.5 times 48,000) | 35,771 synthesized (35,291 for the late change's netlist) | `release`, frozen half (ECO half) | 01a59a4 (9933023) |
+| cells, spine (plan about 14,000) | at most 42,000 (1.5 times 28,000) | 19,832 synthesized | `release`, frozen half | 01a59a4 |
+| line and branch coverage | at least 90% | slice 100% and 99.1%, top 100% and 99.3%, the same on the patched sources | `release`, both halves | 01a59a4, 9933023 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 (101 set aside by the check's rule); the same on the patched sources | `release`, both halves | 01a59a4, 9933023 |
 | scan shift through every chain, final netlists | every chain | pass: the 4 chains of the slice (8,969 scan flops); the top's 20 chains with the four slice copies (43,861 scan flops) | `release`, frozen half | 01a59a4 |
 | four-state simulation, final netlists | no unknown control output | pass: RTL, synthesized and final netlists of both levels; no unknown control output or per-communicator register after a 2-edge reset | `release`, frozen half | 01a59a4 |
 | late change, slice: cells added and frozen cells moved | at most 44 added, 0 moved | 34 added, 0 moved, 0 removed or resized; 349 nets with changed wires | `release`, ECO half (whole run of `tmu_slice_eco`, recorded) | 9933023 |
@@ -135,7 +137,7 @@ needs a reason from a report, a review or a failing test.
 Slice mutant 94 (the wildcard restore term of `older_adds_wildcard` stuck at
 1) is caught since 2a5aa48 by the idle run, which now checks the latency of an
 arrival pair behind another operation of the communicator: slice mutants 30 of
-30, control 20 of 20. The top's three survivors change no port, as SymbiYosys
+30, control 20 of 20 (release run, both halves). The top's three survivors change no port, as SymbiYosys
 proofs in `tests/cases/mutant_proofs/` show (`make mutant-proofs`, outside CI):
 16 (the header block of ingress order stuck at 0) and 20 (the early reset of
 the command port stuck at 1) over the spine, 20 only under the interface's rule
@@ -151,7 +153,8 @@ both fail, as they must. With the `scan_en` hold of the configuration, the
 check sets 101 aside by its own rule (run in build/mut101/top_eco_mutants).
 
 Die outlines: slice 115.182 x 172.800 um (19,903 um2), top 274.204 x
-358.176 um (98,214 um2).
+358.176 um (98,213 um2), as the release run's whole runs measure them
+(01a59a4).
 
 ## Layout of the repository
 
