@@ -1,9 +1,14 @@
 Release 1.1: ``make signoff`` at one commit from a clean clone
 ================================================================
 
-Release 1.1 is built by one ``make signoff`` at commit 753fec9, in a clone at
-/var/cache/tmu-r11 whose ``build/`` did not exist before the run, with
-nothing started beside it in that clone. ``make signoff`` runs the whole
+Release 1.1 is to be built by one ``make signoff`` at one commit, in a clone
+whose ``build/`` does not exist before the run, with nothing started beside
+it in that clone. Two such runs were started; neither is the release.
+
+First run, 753fec9
+------------------
+
+The first ran at commit 753fec9 in a clone at /var/cache/tmu-r11. ``make signoff`` runs the whole
 graph with ``-k`` and 5 jobs; the flow stages keep their thread counts (8 for
 both levels, 4 for the late change) and the whole runs take 3, 8, 11 and 12
 jobs. The work tree's own runs (``runs/spares.rst``) and a CI run shared the
@@ -36,10 +41,13 @@ them two shorts, each drawn in three overlapping tiles)::
         srcs: net:u_bank_set.g_queue_bank\[3\].u_posted.write_data\[60\] net:VSS
         bbox = (51.3180, 71.2320) - (51.3470, 71.2560) on Layer M4
 
-Both lie on M4 at the west edge of column D, among the pins of bank 3's
-posted macro, where the timing ECO's rounds left markers that the router's
-kept ones hid. This run therefore cannot sign off the slice, and the levels
-built on it inherit that. It was left to run on, for its other figures.
+Both lie on M4 at the west edge of bank 3's unexpected-queue macro in
+column D, where the timing ECO's first round left markers; the later rounds'
+reports repeated the router's kept markers, and these stayed (see below). This run therefore cannot sign off the slice, and the levels
+built on it inherit that. It ran on until it was stopped at 14:58: the top's
+route stage had ended at 14:53, routed setup +75.2 ps at SS and hold +5.9 ps
+at FF by the flow's report, on those slice views, and the late change's
+stages were running.
 
 A first clean clone at 91fcfb2 (started 09:45) was stopped in its slice
 route stage, once the work tree's route of the same content had failed at
@@ -50,3 +58,91 @@ slice (``build/tmu_slice/final.png``, 14:11): the five bank columns, the
 reserved M6 bands open, M6 over the banks between them and the pins on the
 east edge. The islands are too small to show at this scale. It is the
 layout that holds the two shorts above.
+
+Second run, 5bb1a0b (stopped)
+-----------------------------
+
+The second ran at commit 5bb1a0b (the router restarted with ``pin_access``
+before every later detailed route, c949e43) in a clone at /var/cache/tmu-r12,
+from 15:09:45. Its slice route stage ended at 16:03 with a database equal
+byte for byte to the first run's. It was stopped at about 16:20 in the slice's
+timing ECO stage, after a run of the same stage on the same routed database
+in the work tree had stopped in its second round (below); the stage is
+deterministic at its thread count, so the release run would have stopped
+there too.
+
+The slice's timing ECO stage: what stopped it, and the fixes
+------------------------------------------------------------
+
+Four faults were found, on the first run's routed slice (753fec9's content)
+and in the work tree. The scratch scripts named here were run from
+build/scratch and are not kept.
+
+1. Markers at macro edges. The first round (30 iterations along the kept
+   guides) ends with 6 markers in both runs: shorts to VSS and spacing to the
+   macro on M4 at x = 51.318 to 51.370 um, the west edge of bank 3's
+   unexpected-queue macro (net6035 and
+   ``u_bank_set.g_queue_bank[3].u_posted.write_data[60]``), and at x = 8.437
+   um, bank 4's posted-queue macro (net5477). The macro's VSS and VDD pins
+   cover M4 from 0.048 um inside its edge and its obstruction from 0.1 um.
+   net6035's M4 guide runs from 47.88 to 51.87 um and meets its M5 guide
+   only in the column from 51.30 to 51.87 um, inside the macro (placed at
+   51.27 um), so the M4 to M5 via has no legal place inside the guides. The
+   route stage's router had placed this net's vias at 50.892 and 51.276 um,
+   outside its guides, and routed clean. The first run's later rounds routed
+   the same nets along the same guides and left the shorts that sign-off
+   found.
+2. Kept markers. Without ``pin_access`` a later round's report repeats the
+   kept markers of the rounds before it (6, 10 and 15 markers in the first
+   run), so the stage cannot tell a cleared marker from a real one.
+3. A pin without access point. With ``pin_access`` before the second round
+   (c949e43), the work tree's run of the stage stopped in that round with
+   DRT-1231 on the SE pin of ``u_comm_state.g_comm[33].register_state[2]``,
+   about 40 um from any marker, on a scan-enable net of 29 pins that had lost
+   its wires beside a marker; the log ends there. In fresh sessions on the
+   first run's ECO database, with the markers' nets and their neighbours'
+   without wires, ``detailed_route`` stopped the same way with and without
+   ``-no_pin_access`` (round_a, round_b); after the pin's neighbours lost
+   their wires it stopped on the SE pin of
+   ``u_comm_state.g_comm[2].register_state[18]`` (round_c, round_d, round_e).
+   ``pin_access`` alone gave every one of the 158,068 signal pins a
+   preferred access point (ap.tcl), so the database is not short of them.
+   The late change had met the same pins on run 5's slice and had taken the
+   wires off the net on that pin of every cell of the same type
+   (``eco/slice_eco.tcl``). Done so (368 scan-enable nets of every
+   SDFHx1_ASAP7_75t_L), the second attempt routed with 0 markers, the 31
+   markers' nets and neighbours on guides one cell wider (round_f,
+   17:49), and sign-off's ``routing`` check passed on that database (6 of 6
+   items, ``signoff run --only routing`` on a scratch configuration naming
+   it).
+4. Slew after the route. The repair put a hold buffer (hold14540) on the
+   scan input of ``u_bank_set.wildcard_capture[252]``, which changed the net
+   ``_07349_`` of ``u_match.p3_wildcard_mask[2]`` (SDFHx1, 8 loads across
+   30 um). The changed net took a new global route, and its wire
+   capacitance went from 9.9 fF (route stage) to 21.5 fF; four of its pins
+   then read up to 379 ps of slew at SS against the limit of 320 ps, and
+   335 ps after the threshold-voltage stage swapped its driver (sign-off's
+   ``electrical`` check on the first run: 4 pins over). A timing of the
+   changed nets on their global routes before the detailed route was tried
+   and stopped at once: ``estimate_parasitics -global_routing`` failed with
+   RSZ-0074 on an untouched net (``_07850_``), whose kept guides do not join
+   its pins in the global router's grid.
+
+Fixes in ``flow/tmu_slice/eco.tcl``:
+
+* before the first round, every signal net whose M4 and M5 guides meet only
+  inside a bank macro gets its guides one global-routing cell (0.6 um)
+  wider on every side (65 nets on this database);
+* a later round takes the wires off the markers' own nets and the signal
+  nets of up to ten pins of the standard cells within 1.5 um of a marker (no
+  longer the macro's pins, which made 442 nets, nor clock nets), and widens
+  their guides the same way;
+* every detailed route after the first starts with ``pin_access``; one that
+  stops with DRT-1231 takes the wires off the net on that pin of every cell
+  of the same type and starts again, up to four times;
+* after the rounds, the routed wires are extracted and, while any net is
+  over its slew or capacitance limit, the design is repaired on those
+  parasitics (``repair_design``, 10% margin, hold repair if hold is then
+  missed), the new and resized cells are legalised with the others locked,
+  only their nets lose their wires, and they are routed again; at most two
+  such repairs.

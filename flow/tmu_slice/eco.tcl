@@ -38,6 +38,34 @@ proc negative_slack {corner delay} {
 proc violations {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
+
+# guides one global-routing cell wider on every side
+# Used for nets whose M4 to M5 via has no legal place inside their guides at
+# a bank macro's edge (below, before the detailed route), and for the nets
+# that lose their wires for a router marker in a later round.
+proc widen_guides {nets} {
+  set block [ord::get_db_block]
+  set pad [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+  set widened 0
+  foreach net $nets {
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested] \
+        [expr {[$box xMin] - $pad}] [expr {[$box yMin] - $pad}] [expr {[$box xMax] + $pad}] [expr {[$box yMax] + $pad}]]
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach entry $boxes {
+      lassign $entry layer via congested x0 y0 x1 y1
+      odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+      incr widened
+    }
+  }
+  return $widened
+}
+
 utl::info FLW 70 [format "routed: setup %.1f ps, total %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow, slew and capacitance violations %s" \
   [slack slow max] [negative_slack slow max] [slack fast min] [slack slow min] [violations]]
 
@@ -261,6 +289,70 @@ utl::info FLW 71 [format "%d cells new or resized, %d of them moved, %d removed,
 # its guides, and every signal and clock net loses its wires and is routed
 # again along its guides.
 global_route -end_incremental -congestion_report_file build/tmu_slice/eco_congestion.rpt
+
+# guides that give an M4 to M5 via no legal place
+# The first run's markers lay on M4 at the west edges of two bank macros
+# (net6035 and u_bank_set.g_queue_bank[3].u_posted.write_data[60] at bank 3's
+# unexpected-queue macro, net5477 at bank 4's posted-queue macro). Each net's
+# M4 guide ran into the macro and met its M5 guide only over the macro, where
+# the macro's supply pins hold M4 from 0.048 um inside its edge and its
+# obstruction from 0.1 um, so the via had no legal place inside the guides;
+# the route stage's router had placed the same vias west of the edges,
+# outside the guides. Every signal net whose M4 and M5 guides meet only
+# inside a bank macro gets all its guides one global-routing cell wider on
+# every side (65 nets on the first run's ECO).
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set hemmed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set layers [dict create M4 {} M5 {}]
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    if {$layer in {M4 M5}} {
+      set box [$guide getBox]
+      dict lappend layers $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set inside 0
+  foreach lower [dict get $layers M4] {
+    foreach upper [dict get $layers M5] {
+      set x0 [expr {max([lindex $lower 0], [lindex $upper 0])}]
+      set y0 [expr {max([lindex $lower 1], [lindex $upper 1])}]
+      set x1 [expr {min([lindex $lower 2], [lindex $upper 2])}]
+      set y1 [expr {min([lindex $lower 3], [lindex $upper 3])}]
+      if {$x0 >= $x1 || $y0 >= $y1} {
+        continue
+      }
+      foreach macro $macro_boxes {
+        lassign $macro mx0 my0 mx1 my1
+        if {$x0 >= $mx0 && $x1 <= $mx1 && $y0 >= $my0 && $y1 <= $my1} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        break
+      }
+    }
+    if {$inside} {
+      break
+    }
+  }
+  if {$inside} {
+    lappend hemmed $net
+  }
+}
+set widened [widen_guides $hemmed]
+utl::info FLW 94 "[llength $hemmed] nets meet M5 only inside a bank macro; $widened of their guides widened"
+
 set unguided 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getITermCount] + [$net getBTermCount] > 1
@@ -288,8 +380,13 @@ write_db build/tmu_slice/eco_placed.odb
 # then spent more than two hours on them (seventh form, run 5). A round is
 # therefore held to 30 iterations. Routing only the markers' own nets again
 # left more markers after each round (eighth form), because the wires of their
-# neighbours stayed, so every signal and clock net of a cell within 1.5 um of
-# a marker loses its wires as well.
+# neighbours stayed, so every signal net of a cell within 1.5 um of a marker
+# loses its wires as well, unless it has more than ten pins. The clock nets
+# of such cells keep their wires, as the route stage balanced the tree on
+# them, and a bank macro is no such cell: beside a marker at its edge it
+# would add the nets of all its pins there (442 nets for release 1.1's six
+# markers at two macro edges), reaching across the slice, and each far pin
+# needs an access point among wires that stay (see route_with_access below).
 proc marker_nets {report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -314,13 +411,17 @@ proc marker_nets {report} {
     utl::error FLW 83 "router markers without a box in $report"
   }
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
     set box [$inst getBBox]
     foreach marker $boxes {
       lassign $marker x0 y0 x1 y1
       if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"
+              && [$net getITermCount] + [$net getBTermCount] <= 10} {
             dict set nets [$net getName] $net
           }
         }
@@ -334,15 +435,69 @@ proc marker_nets {report} {
 # with pin_access. The router keeps its design from one run to the next, with
 # the last run's markers, and no later run can clear them, so a round's
 # report would repeat the markers of the rounds before it.
+#
+# Pin access computed again with the other nets' wires in place can leave a
+# pin of a net that the route must connect without an access point
+# (DRT-1231), and the route then stops. In this stage's second round on
+# release 1.1's first routed slice, this was the SE pin of
+# u_comm_state.g_comm[33].register_state[2], far from any marker, and after
+# its net was routed again the SE pin of g_comm[2].register_state[18]; a
+# fresh session with the database's access points stopped the same way. The
+# late change met the same pins on run 5's slice (eco/slice_eco.tcl). As
+# there, the net on that pin of every cell of the same type loses its wires,
+# and the route starts again, at most four times.
 set ::routed_once 0
-proc route_in_rounds {} {
-  set iterations 30
-  for {set round 1} {$round <= 3} {incr round} {
+proc route_with_access {report iterations} {
+  set block [ord::get_db_block]
+  set seen [dict create]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
     if {$::routed_once} {
       pin_access
     }
     set ::routed_once 1
-    detailed_route -output_drc build/tmu_slice/eco_drc.rpt -verbose 1 -droute_end_iter $iterations
+    set text ""
+    set command [list detailed_route -output_drc $report -verbose 1 -droute_end_iter $iterations]
+    if {![catch {tee -variable text $command} message]} {
+      return
+    }
+    if {$message ne "DRT-1231" || $attempt == 5} {
+      utl::error FLW 89 "detailed route stopped ($message) on attempt $attempt"
+    }
+    set found 0
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      if {[dict exists $seen $pin]} {
+        continue
+      }
+      dict set seen $pin 1
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 90 "no cell of the pin $pin without access point"
+      }
+      set term [string range $pin [expr {[string last / $pin] + 1}] end]
+      set master [$inst getMaster]
+      set lost 0
+      foreach other [$block getInsts] {
+        if {[$other getMaster] eq $master} {
+          set net [[$other findITerm $term] getNet]
+          if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr lost
+          }
+        }
+      }
+      utl::warn FLW 91 "attempt $attempt: pin $pin has no access point; $lost nets on $term of every [$master getName] lose their wires"
+      incr found
+    }
+    if {$found == 0} {
+      utl::error FLW 92 "DRT-1231 on attempt $attempt names no new pin"
+    }
+  }
+}
+
+proc route_in_rounds {} {
+  set iterations 30
+  for {set round 1} {$round <= 3} {incr round} {
+    route_with_access build/tmu_slice/eco_drc.rpt $iterations
     set channel [open build/tmu_slice/eco_drc.rpt]
     set markers [regexp -all {violation type} [read $channel]]
     close $channel
@@ -355,12 +510,13 @@ proc route_in_rounds {} {
       return
     }
     set nets [marker_nets build/tmu_slice/eco_drc.rpt]
-    utl::warn FLW 81 "round $round: $markers markers, [llength $nets] nets at and beside them lose their wires"
     foreach net $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    set widened [widen_guides $nets]
+    utl::warn FLW 81 "round $round: $markers markers, [llength $nets] nets at and beside them lose their wires, $widened of their guides widened"
     set iterations 10
   }
 }
@@ -368,6 +524,107 @@ route_in_rounds
 if {[check_antennas -report_file build/tmu_slice/eco_antenna.rpt]} {
   repair_antennas -iterations 5 -ratio_margin 30
   route_in_rounds
+}
+
+# slew rounds on the routed wires
+# The repair above reads the nets that it changes on placement estimates, and
+# those nets then take new global routes, which can go round a bank column.
+# In release 1.1's first run, a hold buffer on the scan input of
+# u_bank_set.wildcard_capture[252] changed the net of
+# u_match.p3_wildcard_mask[2]; its new route doubled the net's wire
+# capacitance (9.9 to 21.5 fF), and four of its pins read up to 379 ps of slew
+# at SS against the limit of 320 ps (335 ps after the threshold-voltage
+# stage). Here the routed wires are extracted, and while a net is over its
+# slew or capacitance limit, the design is repaired on those parasitics; only
+# the nets whose pins change or move lose their wires and are routed again,
+# every other wire kept. At most two repairs.
+define_process_corner -ext_model_index 0 X
+proc extract_routed {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef build/tmu_slice/eco_routed.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner build/tmu_slice/eco_routed.spef
+  }
+}
+for {set slew_round 1} {$slew_round <= 3} {incr slew_round} {
+  extract_routed
+  set found [violations]
+  utl::info FLW 85 [format "routed and extracted, before slew round %d: setup %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow, slew and capacitance violations %s" \
+    $slew_round [slack slow max] [slack fast min] [slack slow min] $found]
+  if {$found eq {0 0}} {
+    break
+  }
+  if {$slew_round == 3} {
+    utl::warn FLW 86 "slew and capacitance violations $found after two slew rounds"
+    break
+  }
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner build/tmu_slice/eco_routed.spef
+  }
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  if {[slack fast min] < 0 || [slack slow min] < 0} {
+    set_clock_uncertainty -hold 28 $bank_clock_pins
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin 10
+    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    unset_clock_uncertainty -hold $bank_clock_pins
+  }
+  set locked {}
+  set new_cells [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 1] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      dict set new_cells $name $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set round_moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] ne [$inst getLocation]} {
+      dict set new_cells $name $inst
+      incr round_moved
+    }
+  }
+  set round_nets [dict create]
+  dict for {name inst} $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set round_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $round_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 87 [format "slew round %d: %d cells new or resized, %d of them moved, %d nets lose their wires" \
+    $slew_round [expr {[dict size $new_cells] - $round_moved}] $round_moved [dict size $round_nets]]
+  global_route -end_incremental -congestion_report_file build/tmu_slice/eco_congestion.rpt
+  route_in_rounds
+  if {[check_antennas -report_file build/tmu_slice/eco_antenna.rpt]} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    route_in_rounds
+  }
 }
 
 # fill
@@ -381,7 +638,6 @@ foreach net {VDD VSS} {
 write_db build/tmu_slice/eco.odb
 
 # timing on extracted parasitics
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/tmu_slice/eco.spef
 foreach corner {slow fast} {
