@@ -64,7 +64,7 @@ SLICE_CHECK_NETLIST ?= $(CHECKS)/tmu_slice/place.v
 TOP_CHECK_NETLIST ?= $(CHECKS)/tmu_top/place.v
 COMM_STATE := 'u_comm_state\.g_comm'
 
-.PHONY: scan-check four-state check-cases top-check
+.PHONY: scan-check four-state check-cases top-check spare-tables
 
 # floorplan targets, spares and SLVT share of the final layouts
 .PHONY: slice-final-check eco-slice-check eco-top-check
@@ -76,6 +76,16 @@ slice-final-check: $(SLICE_BUILD)/final.def
 
 eco-slice-check: $(ECO_SLICE)/final.def
 	$(FLOW_PYTHON) scripts/check_floorplan.py --final $(ECO_SLICE)/final.def
+
+# tables of spare islands in doc/integration.rst, from the hand-off layouts;
+# SPARE_SOURCE names the run in each table's note
+SPARE_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_SOURCE ?= the run at $(shell git rev-parse --short HEAD)
+spare-tables: $(ECO_SLICE)/final.def $(ECO_TOP)/final.def
+	$(FLOW_PYTHON) scripts/spare_table.py --title "Slice islands (slice master, R0)" \
+		--source "$(SPARE_SOURCE), tmu_slice_eco" --lef $(SPARE_LEFS) -- $(ECO_SLICE)/final.def > doc/spares_slice.rst
+	$(FLOW_PYTHON) scripts/spare_table.py --title "Spine islands (top)" \
+		--source "$(SPARE_SOURCE), tmu_top_eco" --lef $(SPARE_LEFS) -- $(ECO_TOP)/final.def > doc/spares_spine.rst
 
 eco-top-check: $(ECO_TOP)/final.def $(ECO_SLICE_VIEWS)/tmu_slice.lef
 	$(FLOW_PYTHON) scripts/check_top_floorplan.py --def $(ECO_TOP)/final.def --slice-lef $(ECO_SLICE_VIEWS)/tmu_slice.lef

@@ -456,6 +456,16 @@ chain, which then grows by one. The
 scan shift simulation and the floorplan checks expect every spare flop off
 the chains.
 
+The tables are written by ``make spare-tables`` (``scripts/spare_table.py``)
+from the final DEFs of the hand-off layouts; the ones below came from the
+first release 1.1 run at 753fec9 (its frozen slice and top, whose islands the
+late change leaves where they are), since no release 1.1 run has ended yet.
+Each row gives an island's centre and the spread of its cells.
+
+.. include:: spares_slice.rst
+
+.. include:: spares_spine.rst
+
 What rests on the typical-only SRAM views
 -----------------------------------------
 
