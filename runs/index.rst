@@ -332,12 +332,30 @@ run did not reach the stage that gives the figure.
      - 0
      - -
      - 672 spare cells, 1.41% of the cell area
-   * - ``release_1_1``
+   * - ``release_1_1``, first run
      - all four configurations and flat
-     - ``make signoff`` at 753fec9 in a clean clone, started 12:03; not ended when recorded
+     - ``make signoff`` at 753fec9 in a clean clone, 12:03 to 14:58 (stopped): slice to its whole run (FAIL: ``routing``, ``lvs``, ``electrical``), top routed
+     - +39.2 (slice, timing ECO), +75.2 (top, routed, flow report)
+     - 0
+     - +4.3 (slice, FF), +5.9 (top, FF)
+     - 0
+     - 15 (router, slice timing ECO); 2 shorts (sign-off ``routing``)
+     - 672 spare cells in the slice; 4 pins over the slew limit
+   * - ``release_1_1``, second run
+     - all four configurations and flat
+     - ``make signoff`` at 5bb1a0b in a clean clone, 15:09 to about 16:20: stopped in the slice's timing ECO stage (its route equal to the first run's)
      - -
      - -
      - -
+     - 0
      - -
      - -
+   * - ``release_1_1``, timing ECO trials
+     - ``tmu_slice``
+     - the timing ECO stage on the first run's routed slice: work tree at c949e43 (stopped, DRT-1231 in round 2); fresh-session later round (0 markers, sign-off ``routing`` PASS); work tree at ff0faea (3 markers after three rounds, then stopped); scratch clone with guides widened away from the macros (0 markers after round 1, stopped in its in-session slew repair)
+     - +36.9 (extracted, after round 1)
      - -
+     - +3.8 (FF)
+     - 0
+     - 6 (round 1, c949e43), 5, 3, 3 (ff0faea), 0 (round 1, widened away from the macros)
+     - 9 pins over the slew limit, all on ``_07349_``

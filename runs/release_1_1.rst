@@ -132,7 +132,8 @@ Fixes in ``flow/tmu_slice/eco.tcl``:
 
 * before the first round, every signal net whose M4 and M5 guides meet only
   inside a bank macro gets its guides one global-routing cell (0.6 um)
-  wider on every side (65 nets on this database);
+  wider (65 nets on this database), on M1 to M4 only where the added strip
+  lies mostly outside the bank macros (since the trial below);
 * a later round takes the wires off the markers' own nets and the signal
   nets of up to ten pins of the standard cells within 1.5 um of a marker (no
   longer the macro's pins, which made 442 nets, nor clock nets), and widens
@@ -140,9 +141,40 @@ Fixes in ``flow/tmu_slice/eco.tcl``:
 * every detailed route after the first starts with ``pin_access``; one that
   stops with DRT-1231 takes the wires off the net on that pin of every cell
   of the same type and starts again, up to four times;
-* after the rounds, the routed wires are extracted and, while any net is
-  over its slew or capacitance limit, the design is repaired on those
-  parasitics (``repair_design``, 10% margin, hold repair if hold is then
-  missed), the new and resized cells are legalised with the others locked,
-  only their nets lose their wires, and they are routed again; at most two
-  such repairs.
+* slew misses left after the route are repaired in a session of its own,
+  ``flow/tmu_slice/eco_slew.tcl``, run by ``make slice-eco`` after the
+  timing ECO (below).
+
+Trial of the fixed stage, and one more fault
+--------------------------------------------
+
+The stage at ff0faea ran in the work tree on the first run's routed slice
+from 17:27. With the 65 nets' guides widened on every side, the first round
+ended with 5 markers, none at the first run's places: ``_09550_`` against
+bank 7's posted-queue macro at x = 51.37 um, and the read-data nets 22 and 41
+of the wildcard bank 3 against that macro's pins at x = 67.91 to 67.96 um,
+on M4 inside the macro beside their pins. The second round (33 nets, no
+DRT-1231) cleared ``_09550_`` and left 3; the third left the same 3
+(``FLW-0082``). The widened guides had let those two nets onto M4 inside the
+macro. The run then stopped (``STA-0341``, incomplete command at end of
+file) before its slew repair and before writing a database: the stage's
+script had been rewritten in place while the run was reading it, which is
+a fault of how the trial was run, not of the stage. Guides on M1 to M4 now
+widen only away from the bank macros; that form ran from 18:27 in a scratch
+clone on the same routed slice (below).
+
+The scratch clone's run (/var/cache/tmu-s1, the stage with guides widened
+away from the macros, 7 threads) ended its first round with no marker, so
+no later round ran: on the extracted wires setup +36.9 ps at SS, hold
++3.8 ps at FF and +23.0 ps at SS, and 9 pins over their slew limit, all on
+``_07349_`` again (``FLW-0085``). Its slew repair then ran inside the same
+session, as that form of the stage had it: one buffer and one resized cell,
+7 nets without wires, an incremental global route and a second detailed
+route. That route reported 7,210 "pin not visited" lines and a
+"checkConnectivity break" on 2,428 nets, and the session ended at 19:11,
+without a message of its own and without a database. The slew
+repair is therefore now a session of its own (``flow/tmu_slice/eco_slew.tcl``),
+routed as the late change routes its cells: repair on the extracted wires,
+the new and resized cells legalised with the others locked, their nets
+without wires, a global route whose guides stay only on the nets without
+wires, and the detailed router with the same DRT-1231 handling.

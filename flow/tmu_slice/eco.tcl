@@ -39,20 +39,57 @@ proc violations {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# guides one global-routing cell wider on every side
+# guides one global-routing cell wider, away from the bank macros
 # Used for nets whose M4 to M5 via has no legal place inside their guides at
 # a bank macro's edge (below, before the detailed route), and for the nets
-# that lose their wires for a router marker in a later round.
+# that lose their wires for a router marker in a later round. A side of a
+# guide on M1 to M4 moves out only where the strip that it adds lies mostly
+# outside every bank macro: with every side widened, two nets of the wildcard
+# bank 3's read data took M4 inside the macro beside their pins, and their
+# spacing markers stayed through two rounds (the work tree's run of this
+# stage at ff0faea).
 proc widen_guides {nets} {
   set block [ord::get_db_block]
   set pad [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set widened 0
   foreach net $nets {
     set boxes {}
     foreach guide [$net getGuides] {
       set box [$guide getBox]
-      lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested] \
-        [expr {[$box xMin] - $pad}] [expr {[$box yMin] - $pad}] [expr {[$box xMax] + $pad}] [expr {[$box yMax] + $pad}]]
+      set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set lower [expr {[[$guide getLayer] getRoutingLevel] <= 4}]
+      # each side: the strip it would add, and the edge's new place
+      set sides [list \
+        [list 0 [expr {[$box xMin] - $pad}] [list [expr {[$box xMin] - $pad}] [$box yMin] [$box xMin] [$box yMax]]] \
+        [list 1 [expr {[$box yMin] - $pad}] [list [$box xMin] [expr {[$box yMin] - $pad}] [$box xMax] [$box yMin]]] \
+        [list 2 [expr {[$box xMax] + $pad}] [list [$box xMax] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]]] \
+        [list 3 [expr {[$box yMax] + $pad}] [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $pad}]]]]
+      foreach side $sides {
+        lassign $side index edge strip
+        lassign $strip sx0 sy0 sx1 sy1
+        set inside 0.0
+        if {$lower} {
+          foreach macro $macros {
+            lassign $macro mx0 my0 mx1 my1
+            set dx [expr {min($sx1, $mx1) - max($sx0, $mx0)}]
+            set dy [expr {min($sy1, $my1) - max($sy0, $my0)}]
+            if {$dx > 0 && $dy > 0} {
+              set inside [expr {$inside + double($dx) * $dy}]
+            }
+          }
+        }
+        if {$inside <= 0.5 * double($sx1 - $sx0) * ($sy1 - $sy0)} {
+          lset edges $index $edge
+        }
+      }
+      lappend boxes [concat [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested]] $edges]
     }
     foreach guide [$net getGuides] {
       odb::dbGuide_destroy $guide
@@ -526,107 +563,6 @@ if {[check_antennas -report_file build/tmu_slice/eco_antenna.rpt]} {
   route_in_rounds
 }
 
-# slew rounds on the routed wires
-# The repair above reads the nets that it changes on placement estimates, and
-# those nets then take new global routes, which can go round a bank column.
-# In release 1.1's first run, a hold buffer on the scan input of
-# u_bank_set.wildcard_capture[252] changed the net of
-# u_match.p3_wildcard_mask[2]; its new route doubled the net's wire
-# capacitance (9.9 to 21.5 fF), and four of its pins read up to 379 ps of slew
-# at SS against the limit of 320 ps (335 ps after the threshold-voltage
-# stage). Here the routed wires are extracted, and while a net is over its
-# slew or capacitance limit, the design is repaired on those parasitics; only
-# the nets whose pins change or move lose their wires and are routed again,
-# every other wire kept. At most two repairs.
-define_process_corner -ext_model_index 0 X
-proc extract_routed {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef build/tmu_slice/eco_routed.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner build/tmu_slice/eco_routed.spef
-  }
-}
-for {set slew_round 1} {$slew_round <= 3} {incr slew_round} {
-  extract_routed
-  set found [violations]
-  utl::info FLW 85 [format "routed and extracted, before slew round %d: setup %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow, slew and capacitance violations %s" \
-    $slew_round [slack slow max] [slack fast min] [slack slow min] $found]
-  if {$found eq {0 0}} {
-    break
-  }
-  if {$slew_round == 3} {
-    utl::warn FLW 86 "slew and capacitance violations $found after two slew rounds"
-    break
-  }
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  global_route -start_incremental
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner build/tmu_slice/eco_routed.spef
-  }
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 10 -cap_margin 10
-  set_case_analysis 0 [get_ports scan_en]
-  if {[slack fast min] < 0 || [slack slow min] < 0} {
-    set_clock_uncertainty -hold 28 $bank_clock_pins
-    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-    repair_timing -hold -hold_margin 10
-    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-    unset_clock_uncertainty -hold $bank_clock_pins
-  }
-  set locked {}
-  set new_cells [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 1] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } else {
-      dict set new_cells $name $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  set round_moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] ne [$inst getLocation]} {
-      dict set new_cells $name $inst
-      incr round_moved
-    }
-  }
-  set round_nets [dict create]
-  dict for {name inst} $new_cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set round_nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $round_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  utl::info FLW 87 [format "slew round %d: %d cells new or resized, %d of them moved, %d nets lose their wires" \
-    $slew_round [expr {[dict size $new_cells] - $round_moved}] $round_moved [dict size $round_nets]]
-  global_route -end_incremental -congestion_report_file build/tmu_slice/eco_congestion.rpt
-  route_in_rounds
-  if {[check_antennas -report_file build/tmu_slice/eco_antenna.rpt]} {
-    repair_antennas -iterations 5 -ratio_margin 30
-    route_in_rounds
-  }
-}
-
 # fill
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -638,6 +574,7 @@ foreach net {VDD VSS} {
 write_db build/tmu_slice/eco.odb
 
 # timing on extracted parasitics
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/tmu_slice/eco.spef
 foreach corner {slow fast} {

@@ -10,7 +10,7 @@ $(eval $(call flow_hash,$(SLICE_BUILD)/cts.hash,$(SLICE_BUILD)/place.odb \
 $(eval $(call flow_hash,$(SLICE_BUILD)/route.hash,$(SLICE_BUILD)/cts.odb \
 	flow/tmu_slice/route.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
 $(eval $(call flow_hash,$(SLICE_BUILD)/eco.hash,$(SLICE_BUILD)/route.odb \
-	flow/tmu_slice/eco.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
+	flow/tmu_slice/eco.tcl flow/tmu_slice/eco_slew.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
 $(eval $(call flow_hash,$(SLICE_BUILD)/vt.hash,$(SLICE_BUILD)/eco.odb $(SLICE_BUILD)/eco.spef \
 	flow/tmu_slice/vt_swap.tcl flow/tmu_slice/vt_apply.tcl flow/tmu_slice/vt_shapes.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
 SLICE_FINISH_DB ?= $(SLICE_BUILD)/vt.odb
@@ -29,10 +29,12 @@ slice-route: $(SLICE_BUILD)/route.odb
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/route.hash
 	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/route.log flow/tmu_slice/route.tcl || { rm -f $@; exit 1; }
 
-# timing repair on the routed database
+# timing repair on the routed database, then, in a session of its own, slew
+# repair on its extracted wires
 slice-eco: $(SLICE_BUILD)/eco.odb
 $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.hash
 	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/eco.log flow/tmu_slice/eco.tcl || { rm -f $@; exit 1; }
+	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/eco_slew.log flow/tmu_slice/eco_slew.tcl || { rm -f $@; exit 1; }
 
 # faster threshold voltages on the worst paths, on the ECO's extraction; no
 # wire changes

@@ -1,0 +1,248 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+suppress_message STA 1212
+
+# Slew repair on the timing ECO's routed and extracted database
+#
+# The timing ECO reads the nets that it changes on placement estimates, and
+# their new global routes can go round a bank column. In release 1.1's first
+# run, a hold buffer on the scan input of u_bank_set.wildcard_capture[252]
+# changed the net of u_match.p3_wildcard_mask[2]; its new route doubled the
+# net's wire capacitance (9.9 to 21.5 fF), and four of its pins read up to
+# 379 ps of slew at SS against the limit of 320 ps (335 ps after the
+# threshold-voltage stage). The same repair inside the ECO's session, after
+# its detailed route, stopped the router: after an incremental global route
+# the second detailed route there found pins not visited and a connectivity
+# break on 2,428 nets, and the session ended without a database. This stage
+# is therefore a session of its own, routed as the late change routes its
+# cells (eco/slice_eco.tcl): the nets over their slew or capacitance limit
+# are repaired on the extracted wires, only the new and resized cells move,
+# the nets of those cells lose their wires, a global route gives guides to
+# the nets without wires only, and the detailed router connects them among
+# the wires that stay. A database with no such net is kept as it is.
+
+# slow and fast corners, the banks' typical view in both
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach lib [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+                   OA_${vt}_${process}_nldm_211120.lib.gz SEQ_${vt}_${process}_nldm_220123.lib \
+                   SIMPLE_${vt}_${process}_nldm_211120.lib.gz] {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$lib
+    }
+  }
+  foreach bank {fakeregfile_128x64 fakeregfile_64x64} {
+    read_liberty -corner $corner $platform/lib/NLDM/$bank.lib
+  }
+}
+set input_db [expr {[info exists ::env(SLEW_INPUT)] ? $::env(SLEW_INPUT) : "build/tmu_slice/eco"}]
+set output_db [expr {[info exists ::env(SLEW_OUTPUT)] ? $::env(SLEW_OUTPUT) : "build/tmu_slice/eco"}]
+read_db $input_db.odb
+set ::clock_tree_built 1
+read_sdc constraints/tmu_slice_func.sdc
+source $platform/setRC.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $input_db.spef
+}
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M6 -clock M5-M6
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}]
+set bank_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] \
+  -filter "name == rclk || name == wclk"]
+
+proc slack {corner delay} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $delay]]
+}
+proc violations {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+proc summary {} {
+  return [format "setup %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow, slew and capacitance violations %s" \
+    [slack slow max] [slack fast min] [slack slow min] [violations]]
+}
+
+utl::info FLW 160 "after the timing ECO: [summary]"
+if {[violations] eq {0 0}} {
+  if {$output_db ne $input_db} {
+    write_db $output_db.odb
+    file copy -force $input_db.spef $output_db.spef
+  }
+  utl::info FLW 161 "no slew or capacitance violation, database kept"
+  exit
+}
+
+# repair on the extracted wires
+# A net that the repair changes is estimated from its placement until it is
+# extracted again; every other net keeps its extraction.
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $input_db.spef
+}
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+if {[slack fast min] < 0 || [slack slow min] < 0} {
+  set_clock_uncertainty -hold 28 $bank_clock_pins
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin 10
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  unset_clock_uncertainty -hold $bank_clock_pins
+}
+utl::info FLW 162 "repaired, on extracted and estimated parasitics: [summary]"
+
+# legalize new and resized cells only
+set changed [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    dict set changed $name $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set touched [dict create]
+dict for {name inst} $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 163 "[dict size $changed] cells new or resized, [dict size $touched] nets lose their wires"
+
+# route the nets without wires
+# As in the late change: the global router gives every net new guides, and
+# the detailed router lays track assignments over every net that has guides,
+# so the nets that keep their wires lose their guides first. Each run of the
+# detailed router below follows a global route of its own, since a run that
+# stops takes the wires off more nets.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M6 0.0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+proc guide_unrouted {} {
+  global block output_db
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $output_db\_congestion.rpt
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
+}
+
+# The router can stop with DRT-1231 on a pin that it finds without access
+# point; as in the timing ECO and the late change, the net on that pin of
+# every cell of the same type then loses its wires, and it runs again, at
+# most four times. Markers left after a run take the wires off their nets
+# once more, up to three runs.
+set seen [dict create]
+set runs 0
+for {set attempt 1} {$attempt <= 8} {incr attempt} {
+  guide_unrouted
+  if {$attempt > 1} {
+    pin_access
+  }
+  set text ""
+  set command [list detailed_route -output_drc $output_db\_slew_drc.rpt -verbose 1 -droute_end_iter 10]
+  if {[catch {tee -variable text $command} message]} {
+    if {$message ne "DRT-1231"} {
+      utl::error FLW 164 "detailed route stopped ($message) on attempt $attempt"
+    }
+    set found 0
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      if {[dict exists $seen $pin]} {
+        continue
+      }
+      dict set seen $pin 1
+      set cut [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 165 "no cell of the pin $pin without access point"
+      }
+      set term [string range $pin [expr {$cut + 1}] end]
+      set master [$inst getMaster]
+      set lost 0
+      foreach other [$block getInsts] {
+        if {[$other getMaster] eq $master} {
+          set net [[$other findITerm $term] getNet]
+          if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr lost
+          }
+        }
+      }
+      utl::warn FLW 166 "attempt $attempt: pin $pin has no access point; $lost nets on $term of every [$master getName] lose their wires"
+      incr found
+    }
+    if {$found == 0} {
+      utl::error FLW 167 "DRT-1231 on attempt $attempt names no new pin"
+    }
+    continue
+  }
+  incr runs
+  set channel [open $output_db\_slew_drc.rpt]
+  set report [read $channel]
+  close $channel
+  set markers [regexp -all {violation type} $report]
+  if {$markers == 0} {
+    break
+  }
+  if {$runs == 3} {
+    utl::warn FLW 168 "$markers router markers after three runs, see $output_db\_slew_drc.rpt"
+    break
+  }
+  set lost 0
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr lost
+    }
+  }
+  utl::warn FLW 169 "run $runs: $markers markers, $lost nets lose their wires"
+}
+if {$attempt > 8} {
+  utl::error FLW 170 "detailed route did not end in eight attempts"
+}
+
+# fill
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+write_db $output_db.odb
+
+# timing on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $output_db.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $output_db.spef
+}
+utl::info FLW 171 "after the slew repair: [summary]"

@@ -18,21 +18,21 @@ The routed slice is in `runs/slice_run6_eco.png`.
 
 **Release 1.0 (commit 9933023) is the signed-off release.** Release 1.1 adds
 islands of spare cells to both levels for metal-only fixes (Moncalieri-TMU
-specification, Floorplan, Spare cells) and is not signed off yet. Its design
-is commit 753fec9: the slice with its 32 islands (672 cells, 1.41% of the cell
-area) routed with setup +8.9 ps at SS and hold -3.4 ps at FF before its
-timing ECO stage, against -33.2 ps and +3.5 ps in release 1.0 (`runs/spares.rst`,
-work tree at 753fec9's content). Its release run, one `make signoff` at
-753fec9 in a clone whose build folder began empty, started at 12:03 on
-26 December and had not ended when this was written (`runs/release_1_1.rst`).
-In it the slice's timing ECO stage ended with setup +39.2 ps at SS and hold
-+4.3 ps at FF, but with 15 router markers, some of them the router's kept
-markers of earlier rounds, and 4 pins over the flow's slew limits, and
-sign-off's routing check found two real shorts to VSS on M4 at bank 3's
-pins, so this run cannot sign off the slice. Every
-detailed route after a session's first now starts the router afresh
-(c949e43), so a second release run at a later commit is expected. Until one
-has ended and every configuration passes, the figures below are release
+specification, Floorplan, Spare cells) and is not signed off yet. Two release
+runs, each one `make signoff` in a clone whose build folder began empty, have
+been started (`runs/release_1_1.rst`); neither is the release. The first, at
+753fec9, left two shorts to VSS at a bank macro's edge and four pins over the
+slew limit in the slice's timing ECO stage, which sign-off's `routing`, `lvs`
+and `electrical` checks failed. The second, at 5bb1a0b, was stopped in that
+stage, once the same stage in the work tree had stopped on a pin without
+access point (DRT-1231) in its second round. On the first run's routed slice
+the stage now ends its first round with no router marker (guides widened
+where an M4 to M5 via could only fall inside a bank macro), and its later
+rounds, if any, route through DRT-1231 (a fresh-session trial of them
+routed with no marker and passed sign-off's `routing` check); its slew
+repair is a session of its own (`flow/tmu_slice/eco_slew.tcl`). A whole
+release run with these fixes has not been made: it is the next step. Until
+one has ended and every configuration passes, the figures below are release
 1.0's. To rebuild release 1.0, clone the repository, check out 9933023
 and run `make signoff` (about 6 hours one stage after another, by the stage
 times of `runs/release.rst`).
