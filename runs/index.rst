@@ -359,3 +359,12 @@ run did not reach the stage that gives the figure.
      - 0
      - 6 (round 1, c949e43), 5, 3, 3 (ff0faea), 0 (round 1, widened away from the macros)
      - 9 pins over the slew limit, all on ``_07349_``
+   * - ``release_1_1``, slew repair trial
+     - ``tmu_slice``
+     - ``flow/tmu_slice/eco_slew.tcl`` (copy in build/scratch) on the first run's timing ECO database, a session of its own: one cell changed, DRT-1231 once, three detailed routes
+     - +39.4 (extracted)
+     - 0
+     - +4.3 (FF)
+     - -
+     - 9 (second route), 0 (third)
+     - 0 slew and 0 capacitance violations (flow's count), from 9

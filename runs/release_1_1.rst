@@ -49,6 +49,20 @@ route stage had ended at 14:53, routed setup +75.2 ps at SS and hold +5.9 ps
 at FF by the flow's report, on those slice views, and the late change's
 stages were running.
 
+The slice's whole run of this first run (``signoff run`` with ``--record``,
+build/signoff/tmu_slice of that clone) failed ``routing`` (the shorts),
+``lvs`` (the same shorts) and ``electrical`` (4 pins over 320 ps at SS,
+worst ``_58749_/A`` at 335.4 ps); its other checks passed, among them
+``equiv`` (147 of 147 outputs and 9,009 of 9,009 registers' next states
+proved equal to the synthesized netlist), ``rtl`` (9,011 of 9,011 against
+the RTL), ``structure``, ``size`` (33,072 cells, at most 72,000),
+``gatesim``, ``coverage``, ``mutants`` (30 of 30), ``placement``, ``grid``,
+``drc`` (0), ``ir`` (0.396% on VDD), ``power`` (80.78 mW) and ``slack``
+(setup +39.2 ps at SS, hold +4.3 ps at FF). ``scripts/net_detours.py`` on its
+final slice counts 267 signal nets routed more than 40 um beyond their pin
+box (289 in release 1.0), 71 of them across the bank columns (24 and 47 at
+the two column pairs; 96 in release 1.0).
+
 A first clean clone at 91fcfb2 (started 09:45) was stopped in its slice
 route stage, once the work tree's route of the same content had failed at
 global route (``runs/spares.rst``).
@@ -178,3 +192,18 @@ routed as the late change routes its cells: repair on the extracted wires,
 the new and resized cells legalised with the others locked, their nets
 without wires, a global route whose guides stay only on the nets without
 wires, and the detailed router with the same DRT-1231 handling.
+
+That stage ran (``build/scratch``, a copy of ``flow/tmu_slice/eco_slew.tcl``
+with its input and output named by ``SLEW_INPUT`` and ``SLEW_OUTPUT``) on the
+first run's timing ECO database, which holds the same 9 slew pins on
+``_07349_`` and the two shorts, from 19:38 to 20:17 at 8 threads. The repair
+on the extracted wires made one cell change, and 5 nets lost their wires.
+The first detailed route stopped at once on DRT-1231 at the same SE pin;
+the 367 scan-enable nets of every SDFHx1_ASAP7_75t_L then lost their wires,
+and the second ended with 9 markers: at the two shorts that the input held, and
+M2 spacing between net6809 and the clock leaf
+``clknet_2_3__leaf__33208__region2`` at (73.5, 43.5) um, beside the repaired
+net. After their 4 nets lost their wires and took new global routes, the
+third ended with no marker, the input's shorts gone too. On the extracted
+wires: setup +39.4 ps at SS, hold +4.3 ps at FF and +25.6 ps at SS, no slew
+or capacitance violation (``FLW-0171``).

@@ -30,8 +30,12 @@ the stage now ends its first round with no router marker (guides widened
 where an M4 to M5 via could only fall inside a bank macro), and its later
 rounds, if any, route through DRT-1231 (a fresh-session trial of them
 routed with no marker and passed sign-off's `routing` check); its slew
-repair is a session of its own (`flow/tmu_slice/eco_slew.tcl`). A whole
-release run with these fixes has not been made: it is the next step. Until
+repair is a session of its own (`flow/tmu_slice/eco_slew.tcl`), which on the
+first run's ECO database routed with no marker and left no slew or
+capacitance violation by the flow's count (setup +39.4 ps at SS, hold
++4.3 ps at FF). These parts have not yet run one after the other as one
+stage, and a whole release run with them has not been made: it is the next
+step. Until
 one has ended and every configuration passes, the figures below are release
 1.0's. To rebuild release 1.0, clone the repository, check out 9933023
 and run `make signoff` (about 6 hours one stage after another, by the stage
