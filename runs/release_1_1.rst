@@ -206,4 +206,8 @@ M2 spacing between net6809 and the clock leaf
 net. After their 4 nets lost their wires and took new global routes, the
 third ended with no marker, the input's shorts gone too. On the extracted
 wires: setup +39.4 ps at SS, hold +4.3 ps at FF and +25.6 ps at SS, no slew
-or capacitance violation (``FLW-0171``).
+or capacitance violation (``FLW-0171``). On that database
+sign-off's ``routing`` check passed (6 of 6 items) and ``electrical`` passed
+(13 of 13; worst signal slew 279.8 ps at SS, ``_56055_/A1``), each by
+``signoff run --only routing,electrical`` on a scratch configuration naming
+it (build/scratch/so_slew, 20:26).

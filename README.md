@@ -32,8 +32,9 @@ rounds, if any, route through DRT-1231 (a fresh-session trial of them
 routed with no marker and passed sign-off's `routing` check); its slew
 repair is a session of its own (`flow/tmu_slice/eco_slew.tcl`), which on the
 first run's ECO database routed with no marker and left no slew or
-capacitance violation by the flow's count (setup +39.4 ps at SS, hold
-+4.3 ps at FF). These parts have not yet run one after the other as one
+capacitance violation (setup +39.4 ps at SS, hold +4.3 ps at FF by the
+flow's count; sign-off's `routing` and `electrical` checks passed on it, worst
+slew 279.8 ps). These parts have not yet run one after the other as one
 stage, and a whole release run with them has not been made: it is the next
 step. Until
 one has ended and every configuration passes, the figures below are release
