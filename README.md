@@ -65,7 +65,7 @@ and on the changed subsystem; the four-state, scan shift and floorplan checks
 passed on the final netlists. `make handoff` then collected the hand-off
 views of the changed subsystem (`doc/integration.rst`). In the clone `lock`
 is not applicable, since the locked copy is not beside it; in the work tree
-the same configurations pass it. `signoff/pending` is empty.
+the same configurations pass it. `signoff/pending` was empty for that run.
 
 Listed weaknesses and items not done:
 
