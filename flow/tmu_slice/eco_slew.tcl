@@ -18,7 +18,15 @@ suppress_message STA 1212
 # are repaired on the extracted wires, only the new and resized cells move,
 # the nets of those cells lose their wires, a global route gives guides to
 # the nets without wires only, and the detailed router connects them among
-# the wires that stay. A database with no such net is kept as it is.
+# the wires that stay.
+#
+# Hold is repaired here too. The timing ECO repairs hold to 10 ps on the
+# route stage's extraction and then routes every net again, which took the
+# worst hold at FF from +10.1 to +3.8 ps in release 1.1's run at 9e4ead0.
+# Below 8 ps at either corner, the endpoints are repaired to 10 ps on the
+# new extraction, which on that database took 26 buffers. A database with
+# no slew or capacitance violation and at least 8 ps of hold is kept as it
+# is.
 
 # slow and fast corners, the banks' typical view in both
 define_corners slow fast
@@ -62,12 +70,13 @@ proc summary {} {
 }
 
 utl::info FLW 160 "after the timing ECO: [summary]"
-if {[violations] eq {0 0}} {
+set hold_floor 8
+if {[violations] eq {0 0} && [slack fast min] >= $hold_floor && [slack slow min] >= $hold_floor} {
   if {$output_db ne $input_db} {
     write_db $output_db.odb
     file copy -force $input_db.spef $output_db.spef
   }
-  utl::info FLW 161 "no slew or capacitance violation, database kept"
+  utl::info FLW 161 "no slew or capacitance violation and hold at least $hold_floor ps, database kept"
   exit
 }
 
@@ -86,7 +95,7 @@ foreach corner {slow fast} {
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-if {[slack fast min] < 0 || [slack slow min] < 0} {
+if {[slack fast min] < $hold_floor || [slack slow min] < $hold_floor} {
   set_clock_uncertainty -hold 28 $bank_clock_pins
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin 10
