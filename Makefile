@@ -187,21 +187,19 @@ flat-synth: slice-synth top-synth
 #
 # The stages keep their thread counts, since their results repeat only at a
 # fixed count. Each whole run takes the cores left beside it, and its time
-# goes with them (76 to 220 core-minutes in release 1.0). Expected schedule
-# in hours, from the stage times in Release 1.0 (Command and order) and the
-# memory peaks in its logs:
-#   0:00  slice synthesis to views, 8 threads, 19 GB in routing; the top and
-#         the patched slice are synthesized beside it
-#   1:29  slice whole run, 3 cores, 26 minutes, 5.4 GB in its timing checks
-#   1:31  top flow to its timing ECO, 8 threads, 17 GB in detailed route,
-#         beside the ECO slice, 4 threads, 18 GB in detailed route, which
-#         routes only with 20 GB free; no third route can start
-#   2:21  top whole run, 8 cores, 28 minutes, beside the ECO slice
-#   2:49  flat timing, four-state and scan shift of the frozen design
-#   3:03  ECO slice whole run, 11 cores, 9 minutes, beside the ECO slice's
-#         views and the ECO top, 4 threads
-#   3:12  ECO top whole run, 12 cores, 20 minutes, beside the ECO slice checks
-#   3:32  flat timing and checks of the changed subsystem, to about 3:45
+# goes with them (76 to 220 core-minutes in release 1.0). Schedule in hours
+# of release 1.1's run (one make signoff at 9e4ead0), by file times:
+#   0:00  slice synthesis to its final database, 8 threads, 19 GB in
+#         routing; the top and the patched slice are synthesized beside it
+#   2:16  slice whole run, 3 cores, to 2:41, beside the slice's views (to
+#         2:18) and the late change's slice stage, 4 threads, 18 GB in
+#         detailed route, which routes only with 20 GB free (it waited once)
+#   2:18  top flow to its timing ECO, 8 threads, 17 GB in detailed route,
+#         to 2:53, then the top's whole run, 8 cores, to 3:28
+#   3:22  ECO slice done, its views and the ECO top to 3:27, its whole run
+#         to 3:36; flat timing of the frozen design to 3:43
+#   3:36  ECO top whole run, 12 cores, to 4:15; flat timing of the changed
+#         subsystem to 4:24, its scan shift and four-state to 4:28 (status 0)
 SIGNOFF_JOBS ?= 5
 SIGNOFF_RUNS := build/signoff
 SLICE_FINAL_NETLIST := $(SIGNOFF_RUNS)/tmu_slice/layout/final.v

@@ -6,10 +6,11 @@ the spine logic and four copies of the hardened slice ``tmu_slice``, routes
 signals on M1 to M7 and carries power on M8 and M9. The NIC's receive and
 completion buses cross it on M6 in reserved bands. The ports, records and
 resets are defined in the Moncalieri-TMU interface, and the structure and
-budgets in the Moncalieri-TMU specification. These notes describe release 1.0,
-which is the frozen design with the late change (Moncalieri-TMU
-specification, Late change) taken as an ECO on it. Both levels of both sign
-off in the release run (``release``, ``runs/release.rst``). What was not run,
+budgets in the Moncalieri-TMU specification. These notes describe release 1.1,
+which is the frozen design with islands of spare cells in both levels and
+the late change (Moncalieri-TMU specification, Late change) taken as an ECO
+on it. Both levels of both sign off in the release run (``release_1_1``,
+``runs/release_1_1.rst``), one ``make signoff`` at commit 9e4ead0. What was not run,
 and the weaknesses that stand, are listed under Not run and open, and the runs
 that give every figure here under Runs cited.
 
@@ -201,31 +202,30 @@ constraints are ``constraints/tmu_top_func.sdc`` and
 both modes. Cell and net delays carry 5% derates, and the bank macros 10%.
 
 The whole sign-off run of the changed subsystem's top (``tmu_top_eco`` in
-the release run, commit 9933023), with the ECO slice timed by its Liberty,
-reads these worst slacks over every path of the top. The frozen top's run in
-the same release reads the same figures, except hold at SS (+38.1 ps) and
-setup in ``shift`` at FF (+7,145.1 ps):
+the release run), with the ECO slice timed by its Liberty, reads these worst
+slacks over every path of the top. The frozen top's run in the same release
+reads the same figures, except hold at SS (+37.2 ps) and setup in ``shift`` at TT
+(+7,023.1 ps) and FF (+7,108.2 ps):
 
 =========  ======  ===========  ========
 mode       corner  setup        hold
 =========  ======  ===========  ========
-``func``   SS      +87.9 ps     +38.9 ps
-``func``   TT      +233.9 ps    +23.4 ps
-``func``   FF      +314.1 ps    +9.0 ps
-``shift``  SS      +6,882.9 ps  +38.9 ps
-``shift``  TT      +7,062.0 ps  +23.4 ps
-``shift``  FF      +7,144.5 ps  +9.0 ps
+``func``   SS      +105.9 ps    +37.6 ps
+``func``   TT      +250.6 ps    +24.5 ps
+``func``   FF      +328.5 ps    +10.6 ps
+``shift``  SS      +6,861.0 ps  +37.6 ps
+``shift``  TT      +7,022.9 ps  +24.5 ps
+``shift``  FF      +7,108.0 ps  +10.6 ps
 =========  ======  ===========  ========
 
-The worst setup path runs from the port ``cmd_data[50]`` to
-``u_command_port.port_data[50]``, and the worst hold path at FF from
-``u_command_port.port_data[0]`` to the scan input of
-``u_command_port.skid_count[1]``.
+The worst setup path at SS runs from ``u_header_port.skid_count[0]`` to the
+clock gate of ``g_lane[1].u_queue.g_entry[0]``, and the worst hold path at FF
+from ``u_result_merge.spare_valid`` to ``u_result_merge.out_data[30]``.
 
 Flat timing of both levels with extracted parasitics, every slice copy with
 its own SPEF (``make flat`` in the same run), passes in both modes at SS and
-FF. On the changed subsystem: setup +35.9 ps at SS in ``func``, hold +12.4 ps at SS and +3.0 ps at FF, the worst of each across the slice edges. On the frozen design: setup
-+35.6 ps at SS in ``func``, hold +12.1 ps at SS and +2.5 ps at FF across the
+FF. On the changed subsystem: setup +41.2 ps at SS in ``func``, hold +12.2 ps at SS and +2.3 ps at FF, the worst of each across the slice edges. On the frozen design: setup
++41.2 ps at SS in ``func``, hold +11.8 ps at SS and +2.0 ps at FF across the
 slice edges. The NIC should not count on more hold margin than that at the
 slice edges.
 
@@ -251,47 +251,47 @@ the outside delay. The arrivals below are measured from the ``clk`` pin with
      - TT
      - FF
      - run
-   * - mean register arrival of the whole top, which its 276 port
+   * - mean register arrival of the whole top, which its 274 port
        registers are held to
-     - 600.4 ps
-     - 450.3 ps
-     - 365.4 ps
-     - ``release``, sign-off
+     - 599.3 ps
+     - 450.4 ps
+     - 365.8 ps
+     - ``release_1_1``, sign-off
    * - worst top port register from that mean (at most 62.5 ps)
-     - 35.0 ps
-     - 26.0 ps
-     - 20.6 ps
-     - ``release``, sign-off
+     - 36.5 ps
+     - 26.2 ps
+     - 20.4 ps
+     - ``release_1_1``, sign-off
    * - mean register arrival in each slice copy, from the top's ``clk``
-     - 589.2 to 619.4 ps
+     - 596.9 to 607.5 ps
      - not measured
-     - 364.4 to 383.5 ps
-     - ``release``, route stage report
+     - 369.9 to 377.2 ps
+     - ``release_1_1``, route stage report
    * - 1,131 spine registers at each slice's ports, from that slice's mean
        (at most 30 ps)
-     - -21.9 to +21.8 ps
+     - -24.7 to +25.4 ps
      - not measured
-     - -21.1 to +6.6 ps
-     - ``release``, route stage report
+     - -21.2 to +9.4 ps
+     - ``release_1_1``, route stage report
    * - mean arrival at the slice's 469 port registers, from its own ``clk``
-     - 332.1 ps
-     - 246.7 ps
-     - 198.4 ps
-     - ``release``, sign-off
+     - 328.0 ps
+     - 243.5 ps
+     - 195.8 ps
+     - ``release_1_1``, sign-off
    * - worst slice port register from that mean (at most 62.5 ps)
-     - 18.9 ps
-     - 15.8 ps
      - 14.4 ps
-     - ``release``, sign-off
+     - 11.9 ps
+     - 10.7 ps
+     - ``release_1_1``, sign-off
 
 The top's own port registers take delay stages at the tree stage when they
 are more than 20 ps before the slices' mean (commit cae0b3d): the third run's
 tree gave them 20 stages. The route stage removes the last delay stage of a spine balance point that
 global routing reads more than 25 ps after its slice's mean (commit 893ce61).
 Without it, two single-register balance points ended 37.0 and 39.2 ps late
-after routing. Hold across the slice edges passes in flat timing by +2.5 ps
-at FF and +12.1 ps at SS on the frozen design, and by +3.0 ps at FF and
-+12.4 ps at SS on the changed subsystem (``release``).
+after routing. Hold across the slice edges passes in flat timing by +2.0 ps
+at FF and +11.8 ps at SS on the frozen design, and by +2.3 ps at FF and +12.2 ps at SS on
+the changed subsystem (``release_1_1``).
 
 Reserved M6 bands
 -----------------
@@ -363,19 +363,19 @@ Sign-off reads the drop against the nominal 0.70 V.
 =================================  =====  =======  =======  =======================================
 level                              limit  VDD      VSS      run
 =================================  =====  =======  =======  =======================================
-``tmu_slice``, from its M6 pins    0.6%   0.396%   0.368%   ``release``
-``tmu_top``, from the pads         1.4%   1.234%   0.705%   ``release``
+``tmu_slice``, from its M6 pins    0.6%   0.396%   0.368%   ``release_1_1``
+``tmu_top``, from the pads         1.4%   1.233%   0.705%   ``release_1_1``
 sum                                2%     1.63%    1.07%    both, in the same run
-changed subsystem, slice           0.6%   0.396%   0.368%   ``release``, ECO half
-changed subsystem, top             1.4%   1.235%   0.706%   ``release``, ECO half
+changed subsystem, slice           0.6%   0.396%   0.368%   ``release_1_1``, late change
+changed subsystem, top             1.4%   1.235%   0.706%   ``release_1_1``, late change
 =================================  =====  =======  =======  =======================================
 
 The slice's worst point is at ``g_wildcard_bank[1]``, and the top's at
 u_slice2 (214.693, 269.162 um) on VDD. The top's run draws each slice copy at
-the 80.83 mW of the slice's whole run in the same target.
+the 80.78 mW of the slice's whole run in the same target.
 
-On the sustained workload at TT the slice draws 80.83 mW and the top
-328.3 mW (``release``, frozen half), of which 323.3 mW is in the four
+On the sustained workload at TT the slice draws 80.78 mW and the top
+328.1 mW (``release_1_1``, frozen design), of which 323.1 mW is in the four
 slices. That is about 0.47 A at 0.70 V. The activity
 comes from a simulation without cell delays, so glitch power is left out.
 
@@ -401,7 +401,9 @@ chains      ``scan_in``            owner     flops a chain
 
 These lengths come from the scan shift simulation of the final netlists of
 the frozen design in the release run (2,499 shift cycles, every chain passing,
-0 lockups), and the same simulation of the ECO netlists in that run passed with the same lengths.
+0 lockups, the 304 spare flops of the top and its slice copies off the
+chains), and the same simulation of the ECO netlists in that run passed with
+the same lengths.
 Loading the longest chain takes 2,243 shift cycles.
 
 In ``shift`` mode ``scan_en`` is high for the whole shift and ``clk`` runs at
@@ -457,9 +459,8 @@ scan shift simulation and the floorplan checks expect every spare flop off
 the chains.
 
 The tables are written by ``make spare-tables`` (``scripts/spare_table.py``)
-from the final DEFs of the hand-off layouts; the ones below came from the
-first release 1.1 run at 753fec9 (its frozen slice and top, whose islands the
-late change leaves where they are), since no release 1.1 run has ended yet.
+from the final DEFs of the hand-off layouts, the ECO slice and the ECO top
+of the release run.
 Each row gives an island's centre and the spread of its cells.
 
 .. include:: spares_slice.rst
@@ -488,7 +489,8 @@ Each level is built stage by stage, a database for each stage, and a stage is
 redone only when the content of its inputs or its settings change. Both
 levels' flows run at 8 threads and the late change's stages at 4; a stage
 repeats byte for byte at its thread count (the release run's routed slice
-equals the one built in the work tree).
+equals that of the first release 1.1 run at 753fec9, and its timing ECO
+database that of a scratch run of the same scripts).
 
 .. list-table::
    :header-rows: 1
@@ -585,13 +587,15 @@ other mixes of sources than before. The slice computes the bucket itself for
 restores too, so firmware needs no change.
 
 In the release run the slice's ECO added 34 cells in free sites, at most
-1.86 um from their targets, moved no frozen cell and routed 394
-nets again in three rounds (flow report; sign-off counts 349 nets with
-changed wires). Sign-off's ``frozen`` check finds no change in pins, pin
-order, outline, placement or clock tree, and ``equiv`` proves the ECO netlist
-against the synthesized patched RTL. The slice's slacks are those of the
-frozen slice, setup +31.4 ps at SS and hold +7.6 ps at FF; paths through the
-new cells have +71.9 ps of setup and +77.9 ps of hold (flow report). The top
+2.24 um from their targets, moved no frozen cell and routed 379 nets again
+in two rounds, the second with no router violation (flow report; sign-off
+counts 332 nets with changed wires). Sign-off's ``frozen`` check finds no
+change in pins, pin order, outline, placement or clock tree, and ``equiv``
+proves the ECO netlist against the synthesized patched RTL. The slice's
+slacks are those of the frozen slice, setup +36.7 ps at SS and hold +3.8 ps
+at FF; paths through the new cells have +77.8 ps of setup and +80.9 ps of
+hold (flow report). The new cells are placed in free sites, not taken from
+the spare islands, which the ECO leaves as they are. The top
 needed no repair on the new views (0 cells added, 0 nets touched), so the
 top's ports, budgets, clock arrivals and pads above hold for the changed
 subsystem as measured.
@@ -599,22 +603,15 @@ subsystem as measured.
 Not run and open
 ----------------
 
-These items stand at release 1.0.
+These items stand at release 1.1.
 
-* The release run is ``make signoff-frozen`` at commit 01a59a4 and ``make
-  signoff-eco`` at commit 9933023 in the same clone, not one ``make signoff``
-  at one commit: the first ``make signoff-eco`` stopped the ECO slice's whole
-  run on a missing synthesized netlist, which ``make eco-slice`` now builds.
-  The stages of the two commits have the same inputs, and the frozen stages
-  were kept by their checksums (``runs/release.rst``).
-* Hold across the slice edges has +3.0 ps of margin at FF in flat timing of
-  the changed subsystem, the least margin of the subsystem.
-* The late change's router keeps three M2 short markers after three routing
-  rounds, between new nets of the fold and kept wires of frozen nets, at the
-  same places in every round. Sign-off's routing and lvs checks find no short,
-  and its DRC window 30 holds all three places and has no M2 marker
-  (``runs/slice_eco.rst``). Why the router and the deck disagree was not
-  found.
+* The slice's hold at FF is +3.8 ps (+7.6 ps in release 1.0), since the
+  timing ECO routes every net again after its hold repair. A hold repair
+  after that route is in the flow since commit 330be56, and no release run has been made with it (``runs/release_1_1.rst``).
+* Hold across the slice edges has +2.0 ps of margin at FF in flat timing
+  of the frozen design (+2.3 ps on the changed subsystem), the
+  least margin of the subsystem, on a path from a slice's referral output
+  into the spine's referral buffer.
 * Sign-off's DRC ran on 44 of the slice's 216 windows and on 202 of the top's
   1,008, and does not judge the markers in rules that stock blocks break too.
 * The kit has no LVS deck. The ``lvs`` check traces the GDS's metal and vias
@@ -635,7 +632,15 @@ Runs cited
    * - run
      - command
      - output, commit
-   * - ``release``
+   * - ``release_1_1``
+     - ``make signoff`` at 9e4ead0 in a clone whose build folder did not
+       exist before the run, then ``signoff run --release`` on each
+       configuration and ``make handoff`` (``runs/release_1_1.rst``, third
+       run)
+     - build/signoff/tmu_slice, tmu_top, tmu_slice_eco and tmu_top_eco,
+       build/flat, build/flat/eco, build/checks, build/eco/checks and
+       build/handoff of the clone at /var/cache/tmu-r13, 9e4ead0
+   * - ``release`` (release 1.0)
      - ``make signoff-frozen`` at 01a59a4 and ``make signoff-eco`` at
        9933023 in a clean clone, then ``signoff run --release`` on each
        configuration and ``make handoff`` (``runs/release.rst``); the frozen

@@ -368,3 +368,21 @@ run did not reach the stage that gives the figure.
      - -
      - 9 (second route), 0 (third)
      - 0 slew and 0 capacitance violations (flow's count), from 9
+   * - ``release_1_1``, third run (release 1.1)
+     - all four configurations and flat
+     - ``make signoff`` at 9e4ead0 in a clean clone, 22:17 to 02:45, status 0; every whole run recorded, SIGNOFF PASS on ``tmu_slice``, ``tmu_top``, ``tmu_slice_eco`` and ``tmu_top_eco``; flat timing, four-state, scan shift and floorplan checks pass on both; ``signoff run --release`` PASS on all four; ``make handoff``
+     - +36.7 (slice), +105.9 (top), +36.7 (ECO slice), +105.9 (ECO top), +41.2 (flat, both)
+     - 0
+     - +3.8 (slice, FF), +10.6 (top, FF), +3.8 (ECO slice, FF), +10.6 (ECO top, FF), +2.0 and +2.3 (flat, frozen and changed subsystem, FF, across the slice edges)
+     - 0 (global route)
+     - 0 (router, slice ECO stages and late change), 0 (deck, 44 of 216 and 202 of 1,008 windows)
+     - 672 spares in the slice, 504 in the spine; 34 cells added and 0 moved in the late change, 0 in the top
+   * - ``release_1_1``, hold repair trials
+     - ``tmu_slice``
+     - the timing ECO with ``-hold_margin 16`` on the first run's routed slice (1,250 cells changed); a hold repair below 8 ps in the slew stage on a database equal byte for byte to the third run's ECO database (26 buffers, one route), both in a scratch clone at 4 threads
+     - -28.1 (margin 16), +36.8 (hold repair after the route)
+     - -191.5 (margin 16), 0
+     - +6.5, +10.0 (FF)
+     - -
+     - 0 (hold repair after the route)
+     - margin 16 dropped; the repair after the route is in the flow since 330be56

@@ -1,9 +1,11 @@
 Release 1.1: ``make signoff`` at one commit from a clean clone
 ================================================================
 
-Release 1.1 is to be built by one ``make signoff`` at one commit, in a clone
-whose ``build/`` does not exist before the run, with nothing started beside
-it in that clone. Two such runs were started; neither is the release.
+Release 1.1 is built by one ``make signoff`` at one commit, in a clone whose
+``build/`` does not exist before the run, with nothing started beside it in
+that clone. Three such runs were started. The third, at 9e4ead0, is the
+release (below); the first failed the slice's routing and the second was
+stopped.
 
 First run, 753fec9
 ------------------
@@ -211,3 +213,182 @@ sign-off's ``routing`` check passed (6 of 6 items) and ``electrical`` passed
 (13 of 13; worst signal slew 279.8 ps at SS, ``_56055_/A1``), each by
 ``signoff run --only routing,electrical`` on a scratch configuration naming
 it (build/scratch/so_slew, 20:26).
+
+Third run, 9e4ead0 (the release)
+--------------------------------
+
+Commit 9e4ead0 holds the fixed timing ECO and slew stages (3cebe64) and an
+empty ``signoff/pending``, since sign-off fails a pending row under which
+nothing fails. ``make signoff`` ran in a clone at /var/cache/tmu-r13 from
+22:17:38 on 26 December. Stage ends by file time::
+
+  slice  synthesis 22:18, floorplan and scan 22:18, placement 22:22, tree 22:25,
+         route 23:06, timing ECO 23:40, slew stage 00:30, threshold voltage
+         00:32, GDS 00:33, views 00:35
+  top    synthesis 22:18, floorplan 00:36, placement 00:38, tree 00:43,
+         route 01:08, GDS 01:09, timing ECO 01:10
+  late change  slice ECO 00:33 to 01:40, views 01:44, top ECO 01:45
+  runs   slice whole run to 00:59, top to 01:46, ECO slice to 01:54,
+         four-state to 01:48, flat timing to 02:01, ECO slice checks to 01:58
+
+The slice's route, timing ECO and slew stages gave byte for byte the
+databases of the first run (route) and of the scratch run at dadfd2e (ECO,
+after both stages), whose scripts are the same. The timing ECO's first round
+ended with no router marker; the slew stage repaired the 9 slew pins on
+``_07349_`` with two cell changes and routed with 5, 1 and then 0 markers;
+the threshold-voltage stage then found nothing to swap. The late change's
+slice stage ran beside the top's flow, waited for memory once (``FLW-0107``,
+15.8 GB free of the 20 GB it asks for before a route), and ended its second
+round with no router violation (34 cells, 379 nets routed again). The top's
+timing ECO and the late change's top stage each found nothing to repair.
+
+The ``signoff run --release`` of ``tmu_slice`` was started at 01:08 in the
+clone, stopped at 01:13 to leave memory to the late change's route, and run
+again from 01:49.
+
+Results of the third run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure here is read from the clone's build folder after the run.
+
+* ``tmu_slice``: SIGNOFF PASS, 27 checks passed (recorded). Setup +36.7 ps
+  at SS, hold +3.8 ps at FF and +15.8 ps at SS, port skew 14.4 ps at SS,
+  clock pin slew 53.6 ps at TT (0 of 8,969 pins over 60 ps), no slew
+  violation (worst 280.0 ps at SS), drop 0.396% on VDD and 0.368% on VSS,
+  power 80.78 mW, DRC 0 on 44 of 216 windows, ``routing`` 6 of 6 and ``lvs``
+  7 of 7, ``equiv`` 147 of 147 outputs and 9,009 of 9,009 registers,
+  mutants 30 of 30 (control 20 of 20), 33,072 cells by the ``size`` count.
+* ``tmu_top``: SIGNOFF PASS, 28 checks passed (recorded). Setup +105.9 ps at
+  SS, hold +10.6 ps at FF and +37.2 ps at SS, port skew 36.5 ps at SS, clock
+  slew 50.2 ps, no slew violation (worst 265.3 ps), drop 1.233% on VDD and
+  0.705% on VSS, power 328.1 mW, DRC 0 on 202 of 1,008 windows, mutants 28
+  of 30 (control 19 of 20, 101 set aside by rule; survivors 16, 20 and 105 as
+  in release 1.0).
+* Flat timing of the frozen design: FLAT PASS in ``func`` and ``shift`` at SS
+  and FF; ``func`` setup +41.2 ps at SS, hold +11.8 ps at SS and +2.0 ps at
+  FF, the worst of each across the slice edges. The worst hold path runs
+  from ``u_slice0/u_output.referral_data[55]`` to
+  ``g_lane[0].u_referral_buffer.g_entry[4].data[55]``, with 64 ps of clock
+  skew at FF; the next across the edges has +3.9 ps.
+* Floorplan checks: PASS on the final slice (SLVT 8.2%, 3,875 of 47,357
+  cells; 672 spares, 1.42% of the cells; reach 17.7 um) and on the routed top
+  (SLVT 10.8% of the spine's 29,533 cells; 504 spares, 1.71%; reach 18.3 um).
+  Four-state PASS (6 of 6) and scan shift PASS on the slice's 4 chains
+  (8,969 scan flops, 64 spare flops off the chains, 2,514 shift cycles) and
+  on the top's 20 chains.
+* ``tmu_slice_eco``: SIGNOFF PASS, 28 checks passed (recorded). 34 cells
+  added (at most 44), 0 moved; 332 nets with changed wires; ``frozen`` 0
+  changes in pins, pin order, outline, placement and clock tree; ``equiv``
+  6 of 6; setup +36.7 ps at SS, hold +3.8 ps at FF; drop 0.396%; power
+  80.90 mW; DRC 0 on 44 of 216 windows; mutants 30 of 30. SLVT 8.2% (3,909
+  of 47,391 cells).
+* Late change, top: the slice LEF matches the frozen master (outline,
+  obstructions, 244 pins); the frozen top on the ECO slice's views reads
+  setup +105.9 ps at SS and hold +10.6 ps at FF, so 0 cells were added,
+  resized or moved and no net was touched.
+* ``tmu_top_eco``: SIGNOFF PASS, 29 checks passed (recorded). ``frozen`` 8 of
+  8 (0 changes in ports, pins, pin order, outline, placement, clock tree and
+  logic); goals 6 of 6 (0 cells added, at most 7; 0 moved); setup +105.9 ps
+  at SS, hold +10.6 ps at FF and +37.6 ps at SS; port skew 36.5 ps at SS;
+  clock slew 50.2 ps; no slew violation (worst 265.3 ps); drop 1.235% on VDD
+  and 0.706% on VSS; power 328.6 mW; DRC 0 on 202 of 1,008 windows; mutants
+  28 of 30 (control 19 of 20, one set aside by rule).
+* Flat timing of the changed subsystem: FLAT PASS in ``func`` and ``shift``
+  at SS and FF: setup +41.2 ps at SS in ``func``; hold +12.2 ps at SS and
+  +2.3 ps at FF, the worst of each across the slice edges (build/flat/eco).
+
+``net_detours.py`` on the final slice counts 267 signal nets routed more
+than 40 um beyond their pin box, 71 of them across the bank columns (24 and
+47 at the two column pairs), as on the first run's slice (release 1.0: 289
+and 96). ``scripts/clock_arrival.tcl`` on the final slice with sign-off's TT
+SPEF, run in the clone after the release run, read the worst clock pin slew
+at 53.6 ps, 0 of 9,009 register and bank clock pins over 60 ps.
+
+``signoff run --release``, each into its own ``--out`` folder in the clone,
+at 4 jobs:
+
+* ``tmu_slice``: SIGNOFF PASS, 28 checks passed, 01:49 to 02:10;
+* ``tmu_top``: SIGNOFF PASS, 29 checks passed, 02:04 to 03:03;
+* ``tmu_slice_eco``: SIGNOFF PASS, 29 checks passed, 02:15 to 02:36;
+* ``tmu_top_eco``: SIGNOFF PASS, 30 checks passed, 02:33 to 03:34.
+
+Each adds ``record``, which passed on the figures that the whole runs had
+just written to the clone's runs/signoff.csv (the copy committed with this
+record). ``lock`` is not applicable in the clone, since no locked copy stands
+beside it; in the work tree ``signoff run --only lock`` passes on all four
+configurations. ``make handoff`` then ran in the clone (03:36, 6 s): its
+input check passed (the ECO top's whole run read the ECO top's own database
+and GDS) and it collected the views in build/handoff. The spare tables in
+doc/integration.rst were written by ``scripts/spare_table.py`` with the
+arguments of ``make spare-tables`` on the clone's ECO slice and ECO top
+final DEFs, from the work tree after the run.
+
+Release 1.0 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ===============  ===============
+figure                                     release 1.0      release 1.1
+=========================================  ===============  ===============
+slice setup at SS                          +31.1 ps         +36.7 ps
+slice hold at FF                           +7.6 ps          +3.8 ps
+top setup at SS                            +87.9 ps         +105.9 ps
+top hold at FF                             +9.0 ps          +10.6 ps
+flat setup at SS, frozen design            +35.6 ps         +41.2 ps
+flat hold at FF across the slice edges     +2.5 ps          +2.0 ps
+flat hold at FF, changed subsystem         +3.0 ps          +2.3 ps
+slice drop on VDD                          0.396%           0.396%
+top drop on VDD                            1.234%           1.233%
+slice power                                80.83 mW         80.78 mW
+top power                                  328.3 mW         328.1 mW
+slice cell area                            7,102.5 um2      7,190.3 um2
+top cell area                              5,457.8 um2      5,504.1 um2
+spare cells, slice and spine               0 and 0          672 and 504
+slice clock pin slew at TT                 57.3 ps          53.6 ps
+slice signal slew, worst                   312.1 ps (FF)    280.0 ps (SS)
+signal nets with detours, slice            289 (96)         267 (71)
+DRC markers in the drawn windows           0                0
+router markers, late change                3                0
+late change: cells added, nets rerouted    34, 349          34, 332
+=========================================  ===============  ===============
+
+The slice's hold at FF and the flat hold across the slice edges fell; the
+next section gives the cause of the first and a repair. The flat hold's
+worst path goes from a slice's referral output into the spine's referral
+buffer; the top repairs hold against the slices' Liberty views, on which its
+own worst hold at FF is +10.6 ps, so the views read that path at least
+8.6 ps better than flat timing. That path has not been repaired.
+
+Hold after the timing ECO
+-------------------------
+
+The timing ECO repairs hold to 10 ps on the route stage's extraction and then
+routes every net again (46,856 nets lose their wires). On the first run's
+routed slice the worst hold at FF went from +10.1 ps on the repair's
+parasitics to +3.8 ps after that route (``FLW-0078`` and ``FLW-0072``),
+against +7.6 ps in release 1.0. The worst path after it is a scan shift path
+between two ``u_comm_state`` registers behind different clock gates, with
+63 ps of clock skew at FF. Two changes were tried, both in a scratch clone at
+9e4ead0 at 4 threads, while the third run (below) ran beside them:
+
+=========================================  ==============  =================  ==================
+form                                       cells changed   setup at SS        hold at FF
+=========================================  ==============  =================  ==================
+timing ECO as released, 8 threads          317             +36.9 ps           +3.8 ps
+ECO with ``-hold_margin 16``               1,250           -28.1 ps           +6.5 ps
+hold repair after the route, below 8 ps    26 more         +36.8 ps           +10.0 ps
+=========================================  ==============  =================  ==================
+
+A larger margin in the timing ECO itself (the first run's routed slice, from
+22:18 to 23:20) put in four times as many cells, and the route of every net
+that follows lost setup (-191.5 ps total at SS), so that form was dropped.
+The second form repairs hold once more in the slew stage
+(``flow/tmu_slice/eco_slew.tcl``), on the extraction of the routed ECO
+database, whenever either corner has less than 8 ps. It ran from 23:43 to
+00:10 on the slew stage's output of the scratch run at dadfd2e, a database
+equal byte for byte to the third run's ``build/tmu_slice/eco.odb``: 26 hold
+buffers, 52 nets without wires, one detailed route with no marker and no
+DRT-1231, and on the extracted wires setup +36.8 ps at SS, hold +10.0 ps at
+FF and +23.0 ps at SS, with no slew or capacitance violation (``FLW-0171``).
+The slew stage holds that step since 330be56 (the file differs from the
+trial's copy only in a message). It has not run in a release run, and the threshold-voltage stage, the views,
+the top and sign-off were not run on its database.

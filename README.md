@@ -8,50 +8,26 @@ partition with twenty SRAM banks that is placed four times in mirrored
 orientations, and `tmu_top`, which holds the spine (ingress, dispatch, queues,
 result and referral merges) and the four slices.
 
-<img src="runs/top_release.png" width="200" alt="routed tmu_top of release 1.0: four slice copies as abstracts with the reserved M6 bands across the die, around the routed spine">
+<img src="runs/top_release_1_1.png" width="200" alt="routed tmu_top of release 1.1: four slice copies as abstracts with the reserved M6 bands across the die, around the routed spine">
 
-The routed top of release 1.0 (the release run's ECO top): four copies of the
+The routed top of release 1.1 (the release run's ECO top): four copies of the
 slice around a 40 um spine, with the reserved M6 bands across the whole die.
-The routed slice is in `runs/slice_run6_eco.png`.
+The routed slice of the same run is in `runs/slice_release_1_1.png`.
 
 ## Status
 
-**Release 1.0 (commit 9933023) is the signed-off release.** Release 1.1 adds
-islands of spare cells to both levels for metal-only fixes (Moncalieri-TMU
-specification, Floorplan, Spare cells) and is not signed off yet. Two release
-runs, each one `make signoff` in a clone whose build folder began empty, have
-been started (`runs/release_1_1.rst`); neither is the release. The first, at
-753fec9, left two shorts to VSS at a bank macro's edge and four pins over the
-slew limit in the slice's timing ECO stage, which sign-off's `routing`, `lvs`
-and `electrical` checks failed. The second, at 5bb1a0b, was stopped in that
-stage, once the same stage in the work tree had stopped on a pin without
-access point (DRT-1231) in its second round. On the first run's routed slice
-the stage now ends its first round with no router marker (guides widened
-where an M4 to M5 via could only fall inside a bank macro), and its later
-rounds, if any, route through DRT-1231 (a fresh-session trial of them
-routed with no marker and passed sign-off's `routing` check); its slew
-repair is a session of its own (`flow/tmu_slice/eco_slew.tcl`), which on the
-first run's ECO database routed with no marker and left no slew or
-capacitance violation (setup +39.4 ps at SS, hold +4.3 ps at FF by the
-flow's count; sign-off's `routing` and `electrical` checks passed on it, worst
-slew 279.8 ps). These parts have not yet run one after the other as one
-stage, and a whole release run with them has not been made: it is the next
-step. Until
-one has ended and every configuration passes, the figures below are release
-1.0's. To rebuild release 1.0, clone the repository, check out 9933023
-and run `make signoff` (about 6 hours one stage after another, by the stage
-times of `runs/release.rst`).
-
-The release run built release 1.0 (`runs/release.rst`): in a clone
-whose build folder began empty, `make signoff-frozen` at 01a59a4 built both
-levels from their sources to GDS and ran every check of the frozen design,
-and `make signoff-eco` at 9933023, in the same clone, took the late change as
-an ECO on it and ran every check of the changed subsystem. Both ended with
-status 0. In what they build, the two commits differ only in a prerequisite
-of `make eco-slice` (the synthesized patched slice, which the first `make
-signoff-eco` lacked); besides it only this README and a run record changed,
-so no stage's inputs changed between them. The release is therefore not one
-`make signoff` at one commit, and that is listed below.
+**Release 1.1 (commit 9e4ead0) is the signed-off release.** It adds islands
+of spare cells to both levels for metal-only fixes (Moncalieri-TMU
+specification, Floorplan, Spare cells). One `make signoff` at 9e4ead0, in a
+clone whose build folder did not exist before the run, built both levels
+from their sources to GDS, took the late change as an ECO on the frozen
+slice and top, and ran every check, with nothing started beside it in that
+clone (`runs/release_1_1.rst`, third run). It ended with status 0 after
+4 hours 28 minutes (22:17:38 to 02:45:11 UTC, 26 to 27 December). To
+rebuild release 1.1, clone the repository, check out 9e4ead0 and run `make
+signoff`. The commits after it add records and the slice's hold repair after
+the route (below), which changes the slice from its slew stage on, so
+`make signoff` at a later commit does not rebuild release 1.1.
 
 | configuration | whole run (recorded) | `signoff run --release` |
 |---|---|---|
@@ -61,42 +37,57 @@ so no stage's inputs changed between them. The release is therefore not one
 | `tmu_top_eco` (late change) | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed (adds `record`) |
 
 Flat timing passed in `func` and `shift` at SS and FF on the frozen design
-and on the changed subsystem; the four-state, scan shift and floorplan checks
-passed on the final netlists. `make handoff` then collected the hand-off
-views of the changed subsystem (`doc/integration.rst`). In the clone `lock`
-is not applicable, since the locked copy is not beside it; in the work tree
-the same configurations pass it. `signoff/pending` was empty for that run.
+and on the changed subsystem; the four-state, scan shift and floorplan
+checks passed on the final netlists and layouts of all four configurations.
+`make handoff` then collected the hand-off views of the changed subsystem
+(`doc/integration.rst`). In the clone `lock` is not applicable, since the
+locked copy is not beside it; in the work tree all four configurations pass
+it (`signoff run --only lock`). `signoff/pending` is empty.
+
+Release 1.0 (commit 9933023) is the previous release. To rebuild it, clone
+the repository, check out 9933023 and run `make signoff` (about 6 hours one
+stage after another, by the stage times of `runs/release.rst`).
 
 Listed weaknesses and items not done:
 
-- the release run is two targets at two commits (above), not one `make
-  signoff` at one commit;
-- hold across the slice edges has +3.0 ps of margin at FF in flat timing
-  of the changed subsystem (+2.5 ps on the frozen design);
-- the late change's router reported three M2 short markers that sign-off's
-  routing, lvs and DRC checks do not find. The cause has since been found:
-  the router keeps its design and its last run's markers from one
-  `detailed_route` to the next in a session, so the first round's three
-  shorts, cleared in the second round, stayed in every later report. The
-  rounds now restart the router with `pin_access` (753fec9); on release 1.0's
-  slice the late change then ended after two rounds with no marker
-  (`runs/slice_eco.rst`);
+- the slice's hold at FF is +3.8 ps (+7.6 ps in release 1.0). The timing
+  ECO repairs hold to 10 ps on the route stage's extraction and then routes
+  every net again, which costs about 6 ps. A hold repair after that route,
+  in the slew stage, took it to +10.0 ps with 26 buffers on a database
+  equal to the release run's own ECO database (`runs/release_1_1.rst`, Hold
+  after the timing ECO); that step is in the flow since 330be56, and no
+  release run has been made with it;
+- hold across the slice edges has +2.0 ps of margin at FF in flat timing
+  of the frozen design (+2.3 ps on the changed subsystem; +2.5 ps
+  and +3.0 ps in release 1.0), on one path from a slice's referral output to
+  the spine's referral buffer (the next is +3.9 ps). The top's flow repairs
+  hold with the slices timed by their Liberty views, and with them its
+  worst hold at FF is +10.6 ps, so flat timing reads this path at least
+  8.6 ps worse than the top's own timing does;
 - sign-off's DRC draws 44 of the slice's 216 windows and 202 of the top's
   1,008; the kit has no LVS deck and no antenna rules; paths through the
   banks rest on their typical-only views.
 
 How the slice closed. Its timing ECO stage (since bf3bb2b) routes every net
 again, and the router then takes other detours than before: 289 signal nets
-route more than 40 um beyond their pin box, 96 of them across the bank
-columns, where M6 is the only free horizontal layer (`scripts/net_detours.py`
-on that stage's final database in `slice_closure` run 6, b52130e).
-After it the slice missed setup by 26.5 ps with 5 slew violations, all on such
-nets (`slice_closure` run 6 with the timing ECO, b52130e). A threshold-voltage
-stage now follows on the routed database (`make slice-vt`, 349be45 and
-a7d06a3): 5 cells of the worst paths and the drivers of the 2 nets over their
-slew limit take the SL flavour of the same cell, which keeps the outline and
-every pin shape (checked for each swap, and for all 424 pairs of flavours by
-`tests/cases/vt_shapes.tcl`), so no wire changes and the extraction holds.
+of release 1.0's slice route more than 40 um beyond their pin box, 96 of them
+across the bank columns, where M6 is the only free horizontal layer
+(`scripts/net_detours.py` on that stage's final database in `slice_closure`
+run 6, b52130e). After it the slice missed setup by 26.5 ps with 5 slew
+violations, all on such nets (`slice_closure` run 6 with the timing ECO,
+b52130e), and a threshold-voltage stage now follows on the routed database
+(`make slice-vt`, 349be45 and a7d06a3): cells of the worst paths and the
+drivers of nets over their slew limit take the SL flavour of the same cell,
+which keeps the outline and every pin shape (checked for each swap, and for
+all 424 pairs of flavours by `tests/cases/vt_shapes.tcl`), so no wire
+changes and the extraction holds. In release 1.1 the timing ECO ends its
+first round with no router marker, since nets whose M4 and M5 guides meet
+only inside a bank macro get wider guides away from the macros, and a slew
+stage of its own (`flow/tmu_slice/eco_slew.tcl`) repairs what the ECO's
+new routes leave over the slew limit; the threshold-voltage stage then
+found nothing to swap. The release's final slice has 267 nets with such
+detours, 71 of them across the columns (`net_detours.py` on release 1.1's
+final slice).
 
 How the top closed. The first clean-clone run (`signoff_clean`, first run,
 6de2657) failed the top's port skew by 0.3 ps (62.8 ps): sign-off holds the port registers to the level's mean
@@ -108,12 +99,12 @@ top-timing-eco`, e5d4c31) mends such misses with a delay cell and routes only
 the touched nets (`runs/signoff_clean.rst`).
 
 The late change (the XOR fold of the bucket index) is taken on the frozen
-slice by `make eco-slice`: 34 cells added, no frozen cell moved, 394 nets
-routed again in three rounds, setup +31.4 ps at SS and hold +7.6 ps at FF,
-+71.9 ps and +77.9 ps through the new cells (flow report of the release run,
-stage at 01a59a4). On the ECO slice's views the
-frozen top meets setup and hold as it stands, so `make eco-top` adds no cell
-and touches no net (`runs/release.rst`, `runs/slice_eco.rst`).
+slice by `make eco-slice`: in release 1.1, 34 cells added, no frozen cell
+moved, 379 nets routed again in two rounds with no router violation left,
+setup +36.7 ps at SS and hold +3.8 ps at FF, +77.8 ps and +80.9 ps through
+the new cells (flow report of release 1.1's run). On the ECO slice's views
+the frozen top meets setup and hold as it stands, so `make eco-top` adds no
+cell and touches no net (`runs/release_1_1.rst`, `runs/slice_eco.rst`).
 
 The RTL is frozen at c204ad5, the last change that a run called for: the
 assertions are armed only after a reset held for two edges, so that gate-level
@@ -125,44 +116,47 @@ needs a reason from a report, a review or a failing test.
 | ingress rate, lower of the two streams | at least 800 M/s | 800 M/s | bench `test=workload` | c204ad5 |
 | latency, idle, ingress to result | at most 14 cycles | 12 cycles | bench `test=idle` | c204ad5 |
 | same-bucket operation interval | at most 2 cycles | 2 cycles | bench `test=bucket` | c204ad5 |
-| slice setup slack at SS, routed, extracted | at least 0 | +31.1 ps | `release`, frozen half (whole run, recorded) | 01a59a4 |
-| slice hold slack at FF, routed, extracted | at least 0 | +7.6 ps | `release`, frozen half | 01a59a4 |
-| slice port registers from their mean clock arrival | at most 62.5 ps | 18.9 ps at SS | `release`, frozen half | 01a59a4 |
-| top setup slack at SS, routed, slices by their views | at least 0 | +87.9 ps | `release`, frozen half (whole run, recorded) | 01a59a4 |
-| top hold slack at FF, routed, slices by their views | at least 0 | +9.0 ps | `release`, frozen half | 01a59a4 |
-| top port registers from the level's mean clock arrival | at most 62.5 ps | 35.0 ps at SS | `release`, frozen half | 01a59a4 |
-| spine port registers from the slice's mean arrival | at most 30 ps | 21.9 ps (flow report of the top's route stage) | `release`, frozen half | 01a59a4 |
-| flat timing across both levels, SS setup, FF hold | at least 0 | FLAT PASS in `func` and `shift` at SS and FF: setup +35.6 ps at SS; hold +12.1 ps at SS and +2.5 ps at FF, the worst of each across the slice edges | `release`, frozen half | 01a59a4 |
-| slice clock pin slew at TT, registers | at most 60 ps | 57.3 ps (0 of 8,969 pins over) | `release`, frozen half | 01a59a4 |
-| slice clock pin slew at TT, banks (own script, `scripts/clock_arrival.tcl`) | at most 60 ps | none over 60 ps (0 of 9,009 register and bank clock pins, on sign-off's TT SPEF; the clock tree is unchanged since) | `slice_closure` run 6 with the timing ECO | b52130e |
-| slice signal slew | at most 320 ps | 312.1 ps at FF (309.7 ps at SS), no pin over at any corner | `release`, frozen half | 01a59a4 |
-| static IR drop, slice | at most 0.6% | 0.396% (VDD), 0.368% (VSS) | `release`, frozen half | 01a59a4 |
-| static IR drop, top | at most 1.4% | 1.234% (VDD), 0.705% (VSS), 16 um pads at 35 um a rail, each slice at its whole run's 80.83 mW | `release`, frozen half | 01a59a4 |
-| power, top | measured | 328.3 mW | `release`, frozen half | 01a59a4 |
-| DRC, windows that sign-off draws | no marker outside the rules that stock blocks break | slice 0 (44 of 216 windows); top 0 (202 of 1,008 windows) | `release`, frozen half | 01a59a4 |
+| slice setup slack at SS, routed, extracted | at least 0 | +36.7 ps (+31.1 ps in release 1.0) | `release_1_1` (whole run, recorded) | 9e4ead0 |
+| slice hold slack at FF, routed, extracted | at least 0 | +3.8 ps (+7.6 ps in release 1.0) | `release_1_1` | 9e4ead0 |
+| slice port registers from their mean clock arrival | at most 62.5 ps | 14.4 ps at SS | `release_1_1` | 9e4ead0 |
+| top setup slack at SS, routed, slices by their views | at least 0 | +105.9 ps (+87.9 ps in release 1.0) | `release_1_1` (whole run, recorded) | 9e4ead0 |
+| top hold slack at FF, routed, slices by their views | at least 0 | +10.6 ps (+9.0 ps in release 1.0) | `release_1_1` | 9e4ead0 |
+| top port registers from the level's mean clock arrival | at most 62.5 ps | 36.5 ps at SS | `release_1_1` | 9e4ead0 |
+| spine port registers from the slice's mean arrival | at most 30 ps | 25.4 ps at SS (flow report of the top's route stage) | `release_1_1` | 9e4ead0 |
+| flat timing across both levels, SS setup, FF hold | at least 0 | FLAT PASS in `func` and `shift` at SS and FF: setup +41.2 ps at SS; hold +11.8 ps at SS and +2.0 ps at FF, the worst of each across the slice edges (+2.5 ps at FF in release 1.0) | `release_1_1` | 9e4ead0 |
+| slice clock pin slew at TT, registers | at most 60 ps | 53.6 ps (0 of 8,969 pins over; 57.3 ps in release 1.0) | `release_1_1` | 9e4ead0 |
+| slice clock pin slew at TT, banks (own script, `scripts/clock_arrival.tcl`) | at most 60 ps | none over 60 ps (0 of 9,009 register and bank clock pins, worst 53.6 ps, on sign-off's TT SPEF; run in the release clone after the release run) | `release_1_1` | 9e4ead0 |
+| slice signal slew | at most 320 ps | 280.0 ps at SS (258.7 ps at FF), no pin over at any corner | `release_1_1` | 9e4ead0 |
+| top signal slew | at most 320 ps | 265.3 ps at SS, no pin over at any corner | `release_1_1` | 9e4ead0 |
+| static IR drop, slice | at most 0.6% | 0.396% (VDD), 0.368% (VSS) | `release_1_1` | 9e4ead0 |
+| static IR drop, top | at most 1.4% | 1.233% (VDD), 0.705% (VSS), 16 um pads at 35 um a rail, each slice at its whole run's 80.78 mW | `release_1_1` | 9e4ead0 |
+| power, slice and top | measured | 80.78 mW and 328.1 mW at TT on the workload | `release_1_1` | 9e4ead0 |
+| DRC, windows that sign-off draws | no marker outside the rules that stock blocks break | slice 0 (44 of 216 windows); top 0 (202 of 1,008 windows) | `release_1_1` | 9e4ead0 |
 | slice utilization at the floorplan | 53% | 52.96% | `slice_first_route` | 33d12b1 |
+| slice utilization, final layout | measured | 64.5% of the core, spares and the repairs in (sign-off's `placement`) | `release_1_1` | 9e4ead0 |
 | reserved M6 share, slice and across the top | one third | 33.3% over each slice, 34.6% of the top's height | `top_first_layout` | 9ec41b2 |
 | plain channel between slices | at most 10 um | 8.712 um | `top_first_layout` | 9ec41b2 |
-| SLVT share of cells | at most 32% | slice 9.3% placed, spine 13.3% routed | `slice_first_route`, `top_first_layout` | 9ec41b2 |
-| cells, slice (plan about 24,000) | at most 72,000 (1.5 times 48,000) | 35,771 synthesized (35,291 for the late change's netlist) | `release`, frozen half (ECO half) | 01a59a4 (9933023) |
-| cells, spine (plan about 14,000) | at most 42,000 (1.5 times 28,000) | 19,832 synthesized | `release`, frozen half | 01a59a4 |
-| line and branch coverage | at least 90% | slice 100% and 99.1%, top 100% and 99.3%, the same on the patched sources | `release`, both halves | 01a59a4, 9933023 |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 (101 set aside by the check's rule); the same on the patched sources | `release`, both halves | 01a59a4, 9933023 |
-| scan shift through every chain, final netlists | every chain | pass: the 4 chains of the slice (8,969 scan flops); the top's 20 chains with the four slice copies (43,861 scan flops) | `release`, frozen half | 01a59a4 |
-| four-state simulation, final netlists | no unknown control output | pass: RTL, synthesized and final netlists of both levels; no unknown control output or per-communicator register after a 2-edge reset | `release`, frozen half | 01a59a4 |
-| late change, slice: cells added and frozen cells moved | at most 44 added, 0 moved | 34 added, 0 moved, 0 removed or resized; 349 nets with changed wires | `release`, ECO half (whole run of `tmu_slice_eco`, recorded) | 9933023 |
-| late change, slice: frozen pins, pin order, outline, placement, clock tree | 0 changes | 0 changes | `release`, ECO half | 9933023 |
-| late change, slice: netlist against the synthesized patched RTL | proved equivalent | `equiv` 6 of 6 | `release`, ECO half | 9933023 |
-| late change, slice setup at SS and hold at FF | at least 0 | +31.4 ps, +7.6 ps | `release`, ECO half | 9933023 |
-| late change, top: cells added and moved | at most 7 added, 0 moved | 0, 0 (no net touched) | `release`, ECO half (whole run of `tmu_top_eco`, recorded) | 9933023 |
-| late change, top setup at SS and hold at FF | at least 0 | +87.9 ps, +9.0 ps | `release`, ECO half | 9933023 |
-| late change, flat timing across both levels | at least 0 | FLAT PASS in `func` and `shift` at SS and FF: setup +35.9 ps at SS; hold +12.4 ps at SS and +3.0 ps at FF, the worst of each across the slice edges | `release`, ECO half | 9933023 |
-| late change, scan shift and four-state on the ECO netlists | every chain; no unknown control output | pass: the ECO slice's 4 chains and the top's 20 chains (43,861 scan flops); four-state on the patched slice RTL and on the final netlists of both levels | `release`, ECO half | 9933023 |
+| SLVT share of cells, final layouts | at most 32% | slice 8.2% (3,875 of 47,357), ECO slice 8.2% (3,909 of 47,391), spine 10.8% (3,200 of 29,533), ECO spine 10.8% (3,200 of 29,533) | `release_1_1` | 9e4ead0 |
+| spare cells, slice and spine | islands of each kind within 20 um of every point of the logic area | slice 672 cells in 32 islands (1.42% of cells, 1.16% of cell area), reach 17.7 um; spine 504 in 24 (1.71%, 1.14%), reach 18.3 um; the late change's 34 cells could come from 9 islands within 20 um (27 XOR2, 18 OR2) | `release_1_1` | 9e4ead0 |
+| cells, slice (plan about 24,000) | at most 72,000 (1.5 times 48,000) | 35,771 synthesized (35,291 for the late change's netlist) | `release_1_1` | 9e4ead0 |
+| cells, spine (plan about 14,000) | at most 42,000 (1.5 times 28,000) | 19,832 synthesized | `release_1_1` | 9e4ead0 |
+| line and branch coverage | at least 90% | slice 100% and 99.1%, top 100% and 99.3%, the same on the patched sources | `release_1_1` | 9e4ead0 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 (101 set aside by the check's rule); the same on the patched sources | `release_1_1` | 9e4ead0 |
+| scan shift through every chain, final netlists | every chain | pass: the 4 chains of the slice (8,969 scan flops, 64 spare flops off the chains); the top's 20 chains with the four slice copies (43,861 scan flops, 304 spare flops off the chains, 2,499 shift cycles) | `release_1_1` | 9e4ead0 |
+| four-state simulation, final netlists | no unknown control output | pass: RTL, synthesized and final netlists of both levels | `release_1_1` | 9e4ead0 |
+| late change, slice: cells added and frozen cells moved | at most 44 added, 0 moved | 34 added, 0 moved; 332 nets with changed wires | `release_1_1` (whole run, recorded) | 9e4ead0 |
+| late change, slice: frozen pins, pin order, outline, placement, clock tree | 0 changes | 0 changes | `release_1_1` | 9e4ead0 |
+| late change, slice: netlist against the synthesized patched RTL | proved equivalent | `equiv` 6 of 6 | `release_1_1` | 9e4ead0 |
+| late change, slice setup at SS and hold at FF | at least 0 | +36.7 ps, +3.8 ps | `release_1_1` | 9e4ead0 |
+| late change, top: cells added and moved | at most 7 added, 0 moved | 0 added, 0 moved (no net touched) | `release_1_1` (whole run, recorded) | 9e4ead0 |
+| late change, top setup at SS and hold at FF | at least 0 | +105.9 ps, +10.6 ps | `release_1_1` | 9e4ead0 |
+| late change, flat timing across both levels | at least 0 | FLAT PASS in `func` and `shift` at SS and FF: setup +41.2 ps at SS; hold +12.2 ps at SS and +2.3 ps at FF, the worst of each across the slice edges (+3.0 ps at FF in release 1.0) | `release_1_1` | 9e4ead0 |
+| late change, scan shift and four-state on the ECO netlists | every chain; no unknown control output | pass: the ECO slice's 4 chains and the top's 20 chains with the ECO slice in all four copies (same chain lengths as the frozen design); four-state on the patched slice RTL and on the final netlists of both levels | `release_1_1` | 9e4ead0 |
 
 Slice mutant 94 (the wildcard restore term of `older_adds_wildcard` stuck at
 1) is caught since 2a5aa48 by the idle run, which now checks the latency of an
 arrival pair behind another operation of the communicator: slice mutants 30 of
-30, control 20 of 20 (release run, both halves). The top's three survivors change no port, as SymbiYosys
+30, control 20 of 20 (release 1.0 and release 1.1 runs, frozen design and late change). The top's three survivors change no port, as SymbiYosys
 proofs in `tests/cases/mutant_proofs/` show (`make mutant-proofs`, outside CI):
 16 (the header block of ingress order stuck at 0) and 20 (the early reset of
 the command port stuck at 1) over the spine, 20 only under the interface's rule
@@ -178,8 +172,8 @@ both fail, as they must. With the `scan_en` hold of the configuration, the
 check sets 101 aside by its own rule (run in build/mut101/top_eco_mutants).
 
 Die outlines: slice 115.182 x 172.800 um (19,903 um2), top 274.204 x
-358.176 um (98,213 um2), as the release run's whole runs measure them
-(01a59a4).
+358.176 um (98,213 um2), as the whole runs of release 1.1's run measure
+them (9e4ead0).
 
 ## Layout of the repository
 
@@ -244,7 +238,8 @@ b54d4a2 with less beside it).
 
 The top's power and static drop are measured since the locked limits count
 each slice copy at its own whole run's power. With bump pads of 16 um on a
-35 um lattice a rail, the top's drop is 1.234% against its 1.4%, and the sum
-with the slice's 0.396% is 1.63% against 2% (both from the release run's
-frozen half, commit 01a59a4; the changed subsystem reads 1.235% at the top, with each slice copy at the ECO slice's 80.95 mW). The NIC's grid must give the top those pads
-at that pitch.
+35 um lattice a rail, the top's drop is 1.233% against its 1.4%, and the sum
+with the slice's 0.396% is 1.63% against 2% (both from release 1.1's run,
+commit 9e4ead0; the changed subsystem reads 1.235% at the top, with
+each slice copy at the ECO slice's 80.90 mW). The NIC's grid must give the
+top those pads at that pitch.
