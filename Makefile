@@ -198,8 +198,8 @@ flat-synth: slice-synth top-synth
 #         to 2:53, then the top's whole run, 8 cores, to 3:28
 #   3:22  ECO slice done, its views and the ECO top to 3:27, its whole run
 #         to 3:36; flat timing of the frozen design to 3:43
-#   3:36  ECO top whole run, 12 cores, to 4:15; flat timing of the changed
-#         subsystem to 4:24, its scan shift and four-state to 4:28 (status 0)
+#   3:36  ECO top whole run, 12 cores, to 4:11; flat timing of the changed
+#         subsystem to 4:22, its scan shift and four-state to 4:28 (status 0)
 SIGNOFF_JOBS ?= 5
 SIGNOFF_RUNS := build/signoff
 SLICE_FINAL_NETLIST := $(SIGNOFF_RUNS)/tmu_slice/layout/final.v

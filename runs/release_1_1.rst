@@ -228,8 +228,10 @@ nothing fails. ``make signoff`` ran in a clone at /var/cache/tmu-r13 from
   top    synthesis 22:18, floorplan 00:36, placement 00:38, tree 00:43,
          route 01:08, GDS 01:09, timing ECO 01:10
   late change  slice ECO 00:33 to 01:40, views 01:44, top ECO 01:45
-  runs   slice whole run to 00:59, top to 01:46, ECO slice to 01:54,
-         four-state to 01:48, flat timing to 02:01, ECO slice checks to 01:58
+  runs   slice whole run to 00:59, top to 01:46, four-state to 01:48,
+         flat timing to 02:01, scan shift to 02:10
+  ECO    slice whole run to 01:54, its checks to 01:58, top whole run to
+         02:29, flat timing to 02:40, top checks to 02:45 (end, status 0)
 
 The slice's route, timing ECO and slew stages gave byte for byte the
 databases of the first run (route) and of the scratch run at dadfd2e (ECO,
