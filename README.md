@@ -50,7 +50,8 @@ stage after another, by the stage times of `runs/release.rst`).
 
 Listed weaknesses and items not done:
 
-- the slice's hold at FF is +3.8 ps (+7.6 ps in release 1.0). The timing
+- the slice's hold at FF is +3.8 ps (`release_1_1`, 9e4ead0; +7.6 ps in
+  release 1.0). The timing
   ECO repairs hold to 10 ps on the route stage's extraction and then routes
   every net again, which costs about 6 ps. A hold repair after that route,
   in the slew stage, took it to +10.0 ps with 26 buffers on a database
@@ -58,7 +59,8 @@ Listed weaknesses and items not done:
   after the timing ECO); that step is in the flow since 330be56, and no
   release run has been made with it;
 - hold across the slice edges has +2.0 ps of margin at FF in flat timing
-  of the frozen design (+2.3 ps on the changed subsystem; +2.5 ps
+  of the frozen design (+2.3 ps on the changed subsystem, both
+  `release_1_1`, 9e4ead0; +2.5 ps
   and +3.0 ps in release 1.0), on one path from a slice's referral output to
   the spine's referral buffer (the next is +3.9 ps). The top's flow repairs
   hold with the slices timed by their Liberty views, and with them its
@@ -86,8 +88,8 @@ only inside a bank macro get wider guides away from the macros, and a slew
 stage of its own (`flow/tmu_slice/eco_slew.tcl`) repairs what the ECO's
 new routes leave over the slew limit; the threshold-voltage stage then
 found nothing to swap. The release's final slice has 267 nets with such
-detours, 71 of them across the columns (`net_detours.py` on release 1.1's
-final slice).
+detours, 71 of them across the columns (`net_detours.py` on the final
+slice of `release_1_1`, 9e4ead0).
 
 How the top closed. The first clean-clone run (`signoff_clean`, first run,
 6de2657) failed the top's port skew by 0.3 ps (62.8 ps): sign-off holds the port registers to the level's mean
@@ -102,7 +104,7 @@ The late change (the XOR fold of the bucket index) is taken on the frozen
 slice by `make eco-slice`: in release 1.1, 34 cells added, no frozen cell
 moved, 379 nets routed again in two rounds with no router violation left,
 setup +36.7 ps at SS and hold +3.8 ps at FF, +77.8 ps and +80.9 ps through
-the new cells (flow report of release 1.1's run). On the ECO slice's views
+the new cells (flow report of `release_1_1`, 9e4ead0). On the ECO slice's views
 the frozen top meets setup and hold as it stands, so `make eco-top` adds no
 cell and touches no net (`runs/release_1_1.rst`, `runs/slice_eco.rst`).
 
