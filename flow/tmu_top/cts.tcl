@@ -24,6 +24,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 # port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc constraints/tmu_top_func.sdc
+slice_hold_derate $block
 estimate_parasitics -placement
 worst_slack -max
 
@@ -319,7 +320,8 @@ utl::info FLW 45 [format "before repair: setup %.1f ps at slow, hold %.1f ps at 
 # The kit's delay cells are freed for hold alone. Hold is repaired to a 20 ps
 # margin, because the routed and extracted top read up to 10 ps less than at
 # global route, and flat timing across both levels up to 6 ps less again than
-# the top with its slice views. That margin takes about 8,600 hold buffers,
+# the top with its slice views (paths from a slice output read with the
+# early derate of slice_hold_derate). That margin takes about 8,600 hold buffers,
 # over the repair's default limit of a fifth of the instances.
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

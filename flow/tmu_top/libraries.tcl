@@ -202,6 +202,25 @@ proc report_interfaces {slices channel} {
   return $worst
 }
 
+# hold across the slice edges
+# write_timing_model gives each slice output one clock-to-output arc an edge,
+# taken from the latest path at the view's corner, and the top's hold
+# analysis reads that same arc. In run release_1_1 (commit 9e4ead0) the fast
+# view's ref_data[55] read 251 ps into the top's 11.8 fF, where the slice
+# alone reads 242 ps as the latest arrival at that port and 233 ps as the
+# earliest (5 fF load), and flat timing read the hold of the path from it to
+# the spine's referral buffer 13.5 ps below the top's reading (+2.0 against
+# +15.5 ps at FF). The flow's timing repair therefore reads the slices' arcs
+# with an early derate of 0.89 in place of the constraints' 0.95: on that
+# run's routed top it gives this path +0.4 ps, 1.6 ps under flat timing, and
+# 1,713 endpoints under 20 ps at FF in place of 133. The derate is the
+# flow's alone; the sign-off constraints keep 0.95.
+proc slice_hold_derate {block} {
+  set names [lmap inst [check_slices $block] {$inst getName}]
+  set_timing_derate -early -cell_delay 0.89 [get_cells $names]
+  utl::info FLW 172 "hold repair reads the slices' arcs with an early derate of 0.89"
+}
+
 # Hold repair can leave a few endpoints well short of its margin (RSZ-0064).
 # Each one under half the margin gets a delay cell in front of its own pin,
 # where its setup slack allows one. The pins are collected before any other

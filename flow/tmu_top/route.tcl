@@ -8,6 +8,8 @@ set_upper_layer_rc
 
 set block [ord::get_db_block]
 check_slices $block
+# the flow's hold reading of the slice outputs, also in this stage's reports
+slice_hold_derate $block
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}]
 
 proc slack {corner delay} {
