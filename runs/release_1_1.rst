@@ -394,3 +394,51 @@ FF and +23.0 ps at SS, with no slew or capacitance violation (``FLW-0171``).
 The slew stage holds that step since 330be56 (the file differs from the
 trial's copy only in a message). It has not run in a release run, and the threshold-voltage stage, the views,
 the top and sign-off were not run on its database.
+
+Hold across the slice edges
+---------------------------
+
+Flat timing of the third run read +2.0 ps of hold at FF on the path from
+``u_slice0/u_output.referral_data[55]`` to
+``g_lane[0].u_referral_buffer.g_entry[4].data[55]``, where the top's own
+timing on the slice views reads +15.5 ps on the same path. The trace, on the
+third run's clone (routed top ``build/tmu_top/final.odb`` with its
+``route.spef``, final slice and views), 27 December from 04:19, each step a
+scratch OpenROAD session:
+
+* Corners: the top with both corners loaded (as its flow and sign-off read
+  it) and with the fast corner alone read the same +15.47 ps on the path,
+  with the same arc: 238.8 ps from ``u_slice0/clk`` to ``ref_data[55]`` into
+  11.8 fF, the view's fall table at that load (251 ps) with the early derate
+  of 0.95. Loading several corners is not the cause; the slice's views are
+  already written one corner a session (``flow/tmu_slice/views.tcl``).
+* Derate: the FF view written again with ``unset_timing_derate`` after the
+  view's constraints has the same tables to the last digit, so the
+  constraints' derate does not enter the views.
+* Clock-to-output: the final slice alone at FF (its view SPEF and
+  constraints, no derate, 5 fF on the port) reads 242.2 ps as the latest
+  arrival at ``ref_data[55]`` (the flop's QN rising, the port falling) and
+  233.4 ps as the earliest (the port rising). OpenSTA's
+  ``write_timing_model`` builds each clock-to-output arc from the latest
+  arrival at the port, so the top's hold analysis reads a late arc, and flat
+  timing, which sees the slice's cells, reads the path 13.5 ps earlier.
+
+The top's route and tree stages therefore read the slices' arcs with an
+early derate of 0.89 in place of 0.95 (``slice_hold_derate`` in
+``flow/tmu_top/libraries.tcl``, commit c697720), so that its hold repair
+sees the slice outputs about as flat timing does. On the third run's routed
+top that derate reads the path at +0.4 ps (1.6 ps under flat timing) and
+puts 1,713 endpoints under 20 ps at FF (133 without it); 0.92 read +7.9 ps
+and 864 endpoints. The sign-off constraints keep 0.95, and the timing ECO
+stages of the top read the views as sign-off does.
+
+The top's tree and route stages at c697720 ran in a scratch clone
+(/var/cache/tmu-s4, 4 threads, 04:30 to 05:25) on the third run's
+placed top and slice views. The tree stage put in 8,624 hold buffers
+(8,283 in the third run) and the route stage's repair at global route 248
+(463); the routed top read setup +101.6 ps at SS and hold +11.9 ps at FF by
+the flow's report (``FLW-0054``), with no router violation. On its
+extraction, with the derate, the worst hold at FF through a slice's
+referral outputs is +18.6 ps and through its result outputs +21.4 ps; the
+third run's top read the first at +0.4 ps the same way. Flat timing was not
+run on that scratch top.
