@@ -62,6 +62,16 @@ delays with ``at_mean_arrival``, which it takes from the ``sdc.tcl`` of the
 installed ``signoff`` command. Outside that command the delays must be set
 against the mean arrivals given under Clock.
 
+The Liberty views' clock-to-output arcs are built by OpenSTA's
+``write_timing_model`` from the latest arrival at each output port at the
+view's corner, so hold from a slice output reads late on them: in release
+1.1's third run (9e4ead0) the worst such path had 13.5 ps more hold slack at
+FF on the views than in flat timing (run record of release 1.1, section
+Hold across the slice edges). The top's flow therefore reads the slices' cell arcs with
+an early derate of 0.89 in place of the constraints' 0.95 when it repairs
+hold. An integration that times hold against these views should allow the
+same, or time hold across the slice edges flat.
+
 Outline and slice copies
 ------------------------
 

@@ -24,9 +24,18 @@ suppress_message STA 1212
 # route stage's extraction and then routes every net again, which took the
 # worst hold at FF from +10.1 to +3.8 ps in release 1.1's run at 9e4ead0.
 # Below 8 ps at either corner, the endpoints are repaired to 10 ps on the
-# new extraction, which on that database took 26 buffers. A database with
-# no slew or capacitance violation and at least 8 ps of hold is kept as it
-# is.
+# new extraction, which on that database took 26 buffers.
+#
+# Paths from the input ports get 6 ps more. The port delays count from the
+# register that at_mean_arrival finds nearest the slice's mean clock
+# arrival, and the flow's extraction and sign-off's find different ones: in
+# release 1.1's fourth run (c697720) the flow's arrived at 188.8 ps at FF and
+# sign-off's at 182.9 ps, so the path from scan_in[3] to
+# u_comm_state.g_comm[28].register_state[11] read +11.5 ps here and +5.6 ps
+# at sign-off. An endpoint of such a path under 16 ps at either corner gets a
+# delay cell in front of its pin. A database with no slew or capacitance
+# violation, at least 8 ps of hold and at least 16 ps from the ports is kept
+# as it is.
 
 # slow and fast corners, the banks' typical view in both
 define_corners slow fast
@@ -64,6 +73,22 @@ proc slack {corner delay} {
 proc violations {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
+# endpoints of paths from the input ports under the ports' margin
+set port_margin 16
+proc port_hold_pins {} {
+  global port_margin
+  set pins {}
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -scenes $corner \
+                    -group_path_count 100 -endpoint_path_count 1 -slack_max $port_margin] {
+      set name [get_full_name [$path pin]]
+      if {$name ni $pins} {
+        lappend pins $name
+      }
+    }
+  }
+  return $pins
+}
 proc summary {} {
   return [format "setup %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow, slew and capacitance violations %s" \
     [slack slow max] [slack fast min] [slack slow min] [violations]]
@@ -71,12 +96,15 @@ proc summary {} {
 
 utl::info FLW 160 "after the timing ECO: [summary]"
 set hold_floor 8
-if {[violations] eq {0 0} && [slack fast min] >= $hold_floor && [slack slow min] >= $hold_floor} {
+set port_pins [port_hold_pins]
+utl::info FLW 173 "[llength $port_pins] endpoints of paths from the input ports under $port_margin ps of hold"
+if {[violations] eq {0 0} && [slack fast min] >= $hold_floor && [slack slow min] >= $hold_floor
+    && [llength $port_pins] == 0} {
   if {$output_db ne $input_db} {
     write_db $output_db.odb
     file copy -force $input_db.spef $output_db.spef
   }
-  utl::info FLW 161 "no slew or capacitance violation and hold at least $hold_floor ps, database kept"
+  utl::info FLW 161 "no slew or capacitance violation, hold at least $hold_floor ps and $port_margin ps from the ports, database kept"
   exit
 }
 
@@ -101,6 +129,21 @@ if {[slack fast min] < $hold_floor || [slack slow min] < $hold_floor} {
   repair_timing -hold -hold_margin 10
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   unset_clock_uncertainty -hold $bank_clock_pins
+}
+set port_pins [port_hold_pins]
+if {[llength $port_pins]} {
+  set mends 0
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  foreach pin $port_pins {
+    set name port_hold[incr mends]
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name $name -net_name $name
+  }
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $input_db.spef
+  }
+  utl::info FLW 174 "hold from the input ports: [llength $port_pins] endpoints under $port_margin ps took a delay cell each"
 }
 utl::info FLW 162 "repaired, on extracted and estimated parasitics: [summary]"
 
