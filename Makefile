@@ -188,18 +188,18 @@ flat-synth: slice-synth top-synth
 # The stages keep their thread counts, since their results repeat only at a
 # fixed count. Each whole run takes the cores left beside it, and its time
 # goes with them (76 to 220 core-minutes in release 1.0). Schedule in hours
-# of release 1.1's run (one make signoff at 9e4ead0), by file times:
+# of release 1.1's run (one make signoff at c697720), by file times:
 #   0:00  slice synthesis to its final database, 8 threads, 19 GB in
 #         routing; the top and the patched slice are synthesized beside it
-#   2:16  slice whole run, 3 cores, to 2:41, beside the slice's views (to
-#         2:18) and the late change's slice stage, 4 threads, 18 GB in
-#         detailed route, which routes only with 20 GB free (it waited once)
-#   2:18  top flow to its timing ECO, 8 threads, 17 GB in detailed route,
-#         to 2:53, then the top's whole run, 8 cores, to 3:28
-#   3:22  ECO slice done, its views and the ECO top to 3:27, its whole run
-#         to 3:36; flat timing of the frozen design to 3:43
-#   3:36  ECO top whole run, 12 cores, to 4:11; flat timing of the changed
-#         subsystem to 4:22, its scan shift and four-state to 4:28 (status 0)
+#   2:51  slice whole run, 3 cores, to 3:23, beside the slice's views (to
+#         2:54) and the late change's slice stage, 4 threads, 18 GB in
+#         detailed route, which routes only with 20 GB free (it waited twice)
+#   2:55  top flow to its timing ECO, 8 threads, 17 GB in detailed route,
+#         to 3:34, then the top's whole run, 8 cores, to 4:10
+#   4:04  ECO slice done, its views and the ECO top to 4:08, its whole run
+#         to 4:18; flat timing of the frozen design to 4:29
+#   4:18  ECO top whole run, 12 cores, to 4:57; flat timing of the changed
+#         subsystem to 5:11, its scan shift and four-state to 5:16 (status 0)
 SIGNOFF_JOBS ?= 5
 SIGNOFF_RUNS := build/signoff
 SLICE_FINAL_NETLIST := $(SIGNOFF_RUNS)/tmu_slice/layout/final.v

@@ -10,7 +10,7 @@ budgets in the Moncalieri-TMU specification. These notes describe release 1.1,
 which is the frozen design with islands of spare cells in both levels and
 the late change (Moncalieri-TMU specification, Late change) taken as an ECO
 on it. Both levels of both sign off in the release run (``release_1_1``,
-``runs/release_1_1.rst``), one ``make signoff`` at commit 9e4ead0. What was not run,
+``runs/release_1_1.rst``, fourth run), one ``make signoff`` at commit c697720. What was not run,
 and the weaknesses that stand, are listed under Not run and open, and the runs
 that give every figure here under Runs cited.
 
@@ -263,25 +263,25 @@ the outside delay. The arrivals below are measured from the ``clk`` pin with
      - run
    * - mean register arrival of the whole top, which its 274 port
        registers are held to
-     - 599.3 ps
-     - 450.4 ps
-     - 365.8 ps
+     - 590.6 ps
+     - 444.1 ps
+     - 360.9 ps
      - ``release_1_1``, sign-off
    * - worst top port register from that mean (at most 62.5 ps)
-     - 36.5 ps
-     - 26.2 ps
-     - 20.4 ps
+     - 34.8 ps
+     - 24.7 ps
+     - 19.1 ps
      - ``release_1_1``, sign-off
    * - mean register arrival in each slice copy, from the top's ``clk``
-     - 596.9 to 607.5 ps
+     - 592.8 to 598.4 ps
      - not measured
-     - 369.9 to 377.2 ps
+     - 367.9 to 371.9 ps
      - ``release_1_1``, route stage report
    * - 1,131 spine registers at each slice's ports, from that slice's mean
        (at most 30 ps)
-     - -24.7 to +25.4 ps
+     - -18.9 to +18.6 ps
      - not measured
-     - -21.2 to +9.4 ps
+     - -17.1 to +4.8 ps
      - ``release_1_1``, route stage report
    * - mean arrival at the slice's 469 port registers, from its own ``clk``
      - 328.0 ps
@@ -289,19 +289,21 @@ the outside delay. The arrivals below are measured from the ``clk`` pin with
      - 195.8 ps
      - ``release_1_1``, sign-off
    * - worst slice port register from that mean (at most 62.5 ps)
-     - 14.4 ps
+     - 14.5 ps
      - 11.9 ps
      - 10.7 ps
      - ``release_1_1``, sign-off
 
 The top's own port registers take delay stages at the tree stage when they
-are more than 20 ps before the slices' mean (commit cae0b3d): the third run's
-tree gave them 20 stages. The route stage removes the last delay stage of a spine balance point that
+are more than 20 ps before the slices' mean (commit cae0b3d): the release
+run's tree gave them 32 stages. The route stage removes the last delay stage of a spine balance point that
 global routing reads more than 25 ps after its slice's mean (commit 893ce61).
 Without it, two single-register balance points ended 37.0 and 39.2 ps late
-after routing. Hold across the slice edges passes in flat timing by +2.0 ps
-at FF and +11.8 ps at SS on the frozen design, and by +2.3 ps at FF and +12.2 ps at SS on
-the changed subsystem (``release_1_1``).
+after routing. Hold across the slice edges passes in flat timing by +23.3 ps
+at FF and +40.6 ps at SS on the frozen design, and by +23.5 ps at FF and +41.0 ps at SS on
+the changed subsystem (``release_1_1``), since the top's hold repair reads
+the slices' arcs with the early derate described under Hand-off views (+2.0
+and +2.3 ps at FF in the third run, without it).
 
 Reserved M6 bands
 -----------------
@@ -615,13 +617,16 @@ Not run and open
 
 These items stand at release 1.1.
 
-* The slice's hold at FF is +3.8 ps (+7.6 ps in release 1.0), since the
-  timing ECO routes every net again after its hold repair. A hold repair
-  after that route is in the flow since commit 330be56, and no release run has been made with it (``runs/release_1_1.rst``).
-* Hold across the slice edges has +2.0 ps of margin at FF in flat timing
-  of the frozen design (+2.3 ps on the changed subsystem), the
-  least margin of the subsystem, on a path from a slice's referral output
-  into the spine's referral buffer.
+* The slice's hold at FF is +5.6 ps (+7.6 ps in release 1.0), on the path
+  from ``scan_in[3]`` to a scan input: the port delays count from the
+  register that ``at_mean_arrival`` finds nearest the mean clock arrival,
+  and the flow's extraction finds another one than sign-off's, 5.9 ps later,
+  so the flow's hold repair read this path at +11.5 ps. A margin for the
+  input ports' paths is in the slice's slew stage since commit 32ff020, and
+  no release run has been made with it (``runs/release_1_1.rst``).
+* The top's setup at SS is +75.5 ps (+87.9 ps in release 1.0), on a path
+  from a header port register to a queue entry's clock gate enable inside
+  the spine; why setup repair left its buffering was not traced.
 * Sign-off's DRC ran on 44 of the slice's 216 windows and on 202 of the top's
   1,008, and does not judge the markers in rules that stock blocks break too.
 * The kit has no LVS deck. The ``lvs`` check traces the GDS's metal and vias
@@ -643,13 +648,13 @@ Runs cited
      - command
      - output, commit
    * - ``release_1_1``
-     - ``make signoff`` at 9e4ead0 in a clone whose build folder did not
+     - ``make signoff`` at c697720 in a clone whose build folder did not
        exist before the run, then ``signoff run --release`` on each
-       configuration and ``make handoff`` (``runs/release_1_1.rst``, third
+       configuration and ``make handoff`` (``runs/release_1_1.rst``, fourth
        run)
      - build/signoff/tmu_slice, tmu_top, tmu_slice_eco and tmu_top_eco,
        build/flat, build/flat/eco, build/checks, build/eco/checks and
-       build/handoff of the clone at /var/cache/tmu-r13, 9e4ead0
+       build/handoff of the clone at /var/cache/tmu-r14, c697720
    * - ``release`` (release 1.0)
      - ``make signoff-frozen`` at 01a59a4 and ``make signoff-eco`` at
        9933023 in a clean clone, then ``signoff run --release`` on each

@@ -419,8 +419,8 @@ core. Utilization at the floorplan stays as it was, since the islands come
 after global placement. A channel gains 10.4 um2, 0.7% of its rows. The spine
 carries 24 islands, 504 cells and 62.6 um2. The chains keep their lengths.
 In the final layouts of release 1.1 the spares are 1.42% of the slice's
-47,357 cells and 1.16% of its cell area, and 1.71% of the spine's 29,533
-cells and 1.14% of its cell area. The final slice fills 64.5% of its core,
+47,383 cells and 1.16% of its cell area, and 1.69% of the spine's 29,777
+cells and 1.13% of its cell area. The final slice fills 64.5% of its core,
 and 267 of its signal nets route more than 40 um beyond their pin box, 71 of
 them across the bank columns, against 289 and 96 without spares in release
 1.0 (runs ``release_1_1`` and ``release`` in runs/).

@@ -368,7 +368,7 @@ run did not reach the stage that gives the figure.
      - -
      - 9 (second route), 0 (third)
      - 0 slew and 0 capacitance violations (flow's count), from 9
-   * - ``release_1_1``, third run (release 1.1)
+   * - ``release_1_1``, third run
      - all four configurations and flat
      - ``make signoff`` at 9e4ead0 in a clean clone, 22:17 to 02:45, status 0; every whole run recorded, SIGNOFF PASS on ``tmu_slice``, ``tmu_top``, ``tmu_slice_eco`` and ``tmu_top_eco``; flat timing, four-state, scan shift and floorplan checks pass on both; ``signoff run --release`` PASS on all four; ``make handoff``
      - +36.7 (slice), +105.9 (top), +36.7 (ECO slice), +105.9 (ECO top), +41.2 (flat, both)
@@ -386,3 +386,21 @@ run did not reach the stage that gives the figure.
      - -
      - 0 (hold repair after the route)
      - margin 16 dropped; the repair after the route is in the flow since 330be56
+   * - ``release_1_1``, hold trace across the slice edges
+     - ``tmu_top``
+     - scratch sessions on the third run's routed top and views: one corner or two, the FF view without derate, the slice alone at FF, the top with an early derate of 0.89 and 0.92 on the slices' arcs; the top's tree and route stages at c697720 in a scratch clone (4 threads)
+     - +101.6 (scratch top, routed, flow report)
+     - 0
+     - +15.47 (views), +0.4 (derate 0.89), +7.9 (0.92) on the path that flat timing reads at +2.0; +18.6 through the referral outputs on the scratch top (derate 0.89)
+     - 0 (global route)
+     - 0 (router, scratch top)
+     - the views' clock-to-output is the latest arrival at each port; derate 0.89 in the flow since c697720
+   * - ``release_1_1``, fourth run (release 1.1)
+     - all four configurations and flat
+     - ``make signoff`` at c697720 in a clean clone, 04:30 to 09:46, status 0; every whole run recorded, SIGNOFF PASS on ``tmu_slice``, ``tmu_top``, ``tmu_slice_eco`` and ``tmu_top_eco``; flat timing, four-state, scan shift and floorplan checks pass on both; RELEASE_TEXT
+     - +36.3 (slice), +75.5 (top), +36.4 (ECO slice), +75.5 (ECO top), +40.8 (flat, frozen)
+     - 0
+     - +5.6 (slice, FF), +11.8 (top, FF), +5.0 (ECO slice, FF), +11.8 (ECO top, FF), +23.3 and +23.5 (flat, frozen and changed subsystem, FF, across the slice edges)
+     - 0 (global route)
+     - 0 (router, slice ECO stages and late change), 0 (deck, 44 of 216 and 202 of 1,008 windows)
+     - 672 spares in the slice, 504 in the spine; 34 cells added and 0 moved in the late change, 0 in the top

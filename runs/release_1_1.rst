@@ -3,8 +3,10 @@ Release 1.1: ``make signoff`` at one commit from a clean clone
 
 Release 1.1 is built by one ``make signoff`` at one commit, in a clone whose
 ``build/`` does not exist before the run, with nothing started beside it in
-that clone. Three such runs were started. The third, at 9e4ead0, is the
-release (below); the first failed the slice's routing and the second was
+that clone. Four such runs were started. The fourth, at c697720, is the
+release (below). The third, at 9e4ead0, also signed off every level, but
+with the slice's hold and the flat hold across the slice edges below
+release 1.0's; the first failed the slice's routing and the second was
 stopped.
 
 First run, 753fec9
@@ -69,11 +71,9 @@ A first clean clone at 91fcfb2 (started 09:45) was stopped in its slice
 route stage, once the work tree's route of the same content had failed at
 global route (``runs/spares.rst``).
 
-``runs/slice_release_1_1.png`` is the finish stage's picture of this run's
-slice (``build/tmu_slice/final.png``, 14:11): the five bank columns, the
-reserved M6 bands open, M6 over the banks between them and the pins on the
-east edge. The islands are too small to show at this scale. It is the
-layout that holds the two shorts above.
+The finish stage's picture of this run's slice (14:11) showed the five
+bank columns, the reserved M6 bands open, M6 over the banks between them
+and the pins on the east edge; it is no longer kept.
 
 Second run, 5bb1a0b (stopped)
 -----------------------------
@@ -214,8 +214,8 @@ sign-off's ``routing`` check passed (6 of 6 items) and ``electrical`` passed
 ``signoff run --only routing,electrical`` on a scratch configuration naming
 it (build/scratch/so_slew, 20:26).
 
-Third run, 9e4ead0 (the release)
---------------------------------
+Third run, 9e4ead0
+------------------
 
 Commit 9e4ead0 holds the fixed timing ECO and slew stages (3cebe64) and an
 empty ``signoff/pending``, since sign-off fails a pending row under which
@@ -284,6 +284,10 @@ Every figure here is read from the clone's build folder after the run.
   6 of 6; setup +36.7 ps at SS, hold +3.8 ps at FF; drop 0.396%; power
   80.90 mW; DRC 0 on 44 of 216 windows; mutants 30 of 30. SLVT 8.2% (3,909
   of 47,391 cells).
+* Flat timing of the changed subsystem: FLAT PASS in ``func`` and
+  ``shift`` at SS and FF (build/flat/eco): setup +40.9 ps at SS in
+  ``func``; hold +23.9 ps at SS and +6.9 ps at FF; across the slice edges
+  hold +41.0 ps at SS and +23.5 ps at FF (third run +2.3 ps).
 * Late change, top: the slice LEF matches the frozen master (outline,
   obstructions, 244 pins); the frozen top on the ECO slice's views reads
   setup +105.9 ps at SS and hold +10.6 ps at FF, so 0 cells were added,
@@ -325,41 +329,6 @@ doc/integration.rst were written by ``scripts/spare_table.py`` with the
 arguments of ``make spare-tables`` on the clone's ECO slice and ECO top
 final DEFs, from the work tree after the run.
 
-Release 1.0 against release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-=========================================  ===============  ===============
-figure                                     release 1.0      release 1.1
-=========================================  ===============  ===============
-slice setup at SS                          +31.1 ps         +36.7 ps
-slice hold at FF                           +7.6 ps          +3.8 ps
-top setup at SS                            +87.9 ps         +105.9 ps
-top hold at FF                             +9.0 ps          +10.6 ps
-flat setup at SS, frozen design            +35.6 ps         +41.2 ps
-flat hold at FF across the slice edges     +2.5 ps          +2.0 ps
-flat hold at FF, changed subsystem         +3.0 ps          +2.3 ps
-slice drop on VDD                          0.396%           0.396%
-top drop on VDD                            1.234%           1.233%
-slice power                                80.83 mW         80.78 mW
-top power                                  328.3 mW         328.1 mW
-slice cell area                            7,102.5 um2      7,190.3 um2
-top cell area                              5,457.8 um2      5,504.1 um2
-spare cells, slice and spine               0 and 0          672 and 504
-slice clock pin slew at TT                 57.3 ps          53.6 ps
-slice signal slew, worst                   312.1 ps (FF)    280.0 ps (SS)
-signal nets with detours, slice            289 (96)         267 (71)
-DRC markers in the drawn windows           0                0
-router markers, late change                3                0
-late change: cells added, nets rerouted    34, 349          34, 332
-=========================================  ===============  ===============
-
-The slice's hold at FF and the flat hold across the slice edges fell; the
-next section gives the cause of the first and a repair. The flat hold's
-worst path goes from a slice's referral output into the spine's referral
-buffer; the top repairs hold against the slices' Liberty views, on which its
-own worst hold at FF is +10.6 ps, so the views read that path at least
-8.6 ps better than flat timing. That path has not been repaired.
-
 Hold after the timing ECO
 -------------------------
 
@@ -370,7 +339,7 @@ parasitics to +3.8 ps after that route (``FLW-0078`` and ``FLW-0072``),
 against +7.6 ps in release 1.0. The worst path after it is a scan shift path
 between two ``u_comm_state`` registers behind different clock gates, with
 63 ps of clock skew at FF. Two changes were tried, both in a scratch clone at
-9e4ead0 at 4 threads, while the third run (below) ran beside them:
+9e4ead0 at 4 threads, while the third run (above) ran beside them:
 
 =========================================  ==============  =================  ==================
 form                                       cells changed   setup at SS        hold at FF
@@ -392,8 +361,8 @@ buffers, 52 nets without wires, one detailed route with no marker and no
 DRT-1231, and on the extracted wires setup +36.8 ps at SS, hold +10.0 ps at
 FF and +23.0 ps at SS, with no slew or capacitance violation (``FLW-0171``).
 The slew stage holds that step since 330be56 (the file differs from the
-trial's copy only in a message). It has not run in a release run, and the threshold-voltage stage, the views,
-the top and sign-off were not run on its database.
+trial's copy only in a message). The fourth run (below) is the first
+release run with it.
 
 Hold across the slice edges
 ---------------------------
@@ -442,3 +411,176 @@ extraction, with the derate, the worst hold at FF through a slice's
 referral outputs is +18.6 ps and through its result outputs +21.4 ps; the
 third run's top read the first at +0.4 ps the same way. Flat timing was not
 run on that scratch top.
+
+Fourth run, c697720 (the release)
+---------------------------------
+
+Commit c697720 holds the slice's hold repair after the timing ECO's route
+(330be56) and the top's early derate on the slices' arcs (above). ``make
+signoff`` ran in a clone at /var/cache/tmu-r14 from 04:30:19 on 27
+December. The scratch runs of the section above (four top timing sessions,
+one view and the top's tree and route stages at 4 threads) and a CI run
+(05:36 to 05:46) shared the machine with it for its first hour and a
+quarter. Stage ends by file time::
+
+  slice  synthesis 04:31, floorplan and scan 04:31, placement 04:35, tree 04:38,
+         route 05:34, timing ECO 06:16, slew stage 07:17, threshold voltage
+         07:20, GDS 07:21, views 07:24
+  top    synthesis 04:30, floorplan 07:25, placement 07:28, tree 07:34,
+         route 08:02, GDS 08:03, timing ECO 08:04
+  late change  slice ECO 07:22 to 08:34, views 08:37, top ECO 08:38
+  runs   slice whole run 07:21 to 07:53, top 08:05 to 08:40, four-state
+         to 08:42, flat timing to 08:59, scan shift to 09:09
+  ECO    slice whole run 08:34 to 08:48, its checks to 08:55, top whole
+         run 08:48 to 09:27, flat timing to 09:41, top checks to 09:46
+         (end, status 0)
+
+The run took 5 h 16 min, 48 minutes more than the third run: the slew
+stage's hold repair routes once more (61 minutes against 50), and the
+scratch runs and CI beside its first hour and a quarter slowed the slice's
+route (56 minutes against 41) and timing ECO.
+
+The slice's route and timing ECO stages gave the databases of the third run
+(route byte for byte; the timing ECO with the same report: 317 cells,
+46,856 nets routed again, no router marker, setup +36.9 ps at SS, hold
++3.8 ps at FF and 9 slew pins). The slew stage then repaired the 9 slew pins
+and the hold in one pass (28 cells new or resized, 26 of them hold buffers;
+59 nets lost their wires), routed them with 5, 1 and then 0 markers, and
+read setup +36.3 ps at SS and hold +10.0 ps at FF on its extraction
+(``FLW-0171``); the threshold-voltage stage found nothing to swap. The top's
+tree stage put in 8,624 hold buffers under the early derate (8,283 in the
+third run) and its route stage's repair 248; routed, it read setup +75.5 ps
+at SS and hold +7.3 ps at FF by the flow's report with the derate, and its
+timing ECO found nothing to repair. The late change's slice stage ran beside
+the top's flow, waited for memory twice (``FLW-0107``) and ended its second
+round with no router violation (34 cells, 380 nets routed again, setup
++36.4 ps at SS, +79.2 ps and +81.0 ps through the new cells); the top ECO
+found nothing to repair.
+
+Results of the fourth run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure here is read from the clone's build folder after the run.
+
+* ``tmu_slice``: SIGNOFF PASS, 27 checks passed (recorded). Setup +36.3 ps
+  at SS, hold +5.6 ps at FF and +15.8 ps at SS, port skew 14.5 ps at SS,
+  clock pin slew 53.6 ps at TT (0 of 8,969 pins over 60 ps), no slew
+  violation (worst 280.0 ps at SS), drop 0.396% on VDD and 0.368% on VSS,
+  power 80.78 mW, DRC 0 on 44 of 216 windows, ``routing`` 6 of 6 and ``lvs``
+  7 of 7, mutants 30 of 30 (control 20 of 20), 33,072 cells by the ``size``
+  count, 47,383 placed cells. The worst hold, at every corner, is the path
+  from ``scan_in[3]`` to ``u_comm_state.g_comm[28].register_state[11]/SI``,
+  which the flow reads at +11.5 ps (below).
+* ``tmu_top``: SIGNOFF PASS, 28 checks passed (recorded). Setup +75.5 ps at
+  SS, hold +11.8 ps at FF (``res_ready`` to a spare-valid register of the
+  result merge) and +36.5 ps at SS, port skew 34.8 ps at SS, clock slew
+  46.1 ps, no slew violation (worst 309.1 ps at SS), drop 1.233% on VDD and
+  0.705% on VSS, power 328.1 mW, DRC 0 on 202 of 1,008 windows, mutants 28
+  of 30 (control 19 of 20, 101 set aside by rule; survivors 16, 20 and 105
+  as before), 29,777 placed cells.
+* Flat timing of the frozen design: FLAT PASS in ``func`` and ``shift`` at
+  SS and FF; ``func`` setup +40.8 ps at SS, hold +23.9 ps at SS and +10.0 ps
+  at FF; across the slice edges setup +161.5 ps at SS and hold +40.6 ps at
+  SS and +23.3 ps at FF (third run +11.8 and +2.0 ps). The worst hold
+  across the edges at FF now runs from ``u_slice1/u_output.result_data[24]``
+  to ``g_lane[1].u_result_buffer.g_entry[1].data[24]``.
+* Floorplan checks: PASS on the final slice (SLVT 8.2%, 3,875 of 47,383
+  cells; 672 spares; reach 17.7 um; the late change's cells could come from
+  9 islands, 27 XOR2 and 18 OR2) and on the routed top (SLVT 10.7% of the
+  spine's 29,777 cells; 504 spares; reach 17.9 um). Four-state PASS and scan
+  shift PASS on the slice's 4 chains (8,969 scan flops, 64 spare flops off
+  the chains, 2,514 shift cycles) and on the top's 20 chains (304 spare
+  flops off the chains).
+* ``tmu_slice_eco``: SIGNOFF PASS, 28 checks passed (recorded). 34 cells
+  added (at most 44), 0 moved, 334 nets with changed wires; ``frozen`` 0
+  changes in pins, pin order, outline, placement and clock tree; ``equiv``
+  147 of 147 outputs and 9,009 of 9,009 registers; setup +36.4 ps at SS,
+  hold +5.0 ps at FF (the same ``scan_in[3]`` path); drop 0.396%; power
+  80.90 mW; DRC 0 on 44 of 216 windows; mutants 30 of 30.
+* Flat timing of the changed subsystem: FLAT PASS in ``func`` and
+  ``shift`` at SS and FF (build/flat/eco): setup +40.9 ps at SS in
+  ``func``; hold +23.9 ps at SS and +6.9 ps at FF; across the slice edges
+  hold +41.0 ps at SS and +23.5 ps at FF (third run +2.3 ps).
+* Late change, top: the slice LEF matches the frozen master (outline,
+  obstructions, 244 pins); the frozen top on the ECO slice's views reads
+  setup +75.5 ps at SS and hold +7.3 ps at FF by the flow, so 0 cells were
+  added, resized or moved and no net was touched.
+* ``tmu_top_eco``: SIGNOFF PASS, 29 checks passed (recorded). ``frozen`` 8 of
+  8 (0 changes in ports, pins, pin order, outline, placement, clock tree and
+  logic); goals 6 of 6 (0 cells added, at most 7; 0 moved); setup +75.5 ps
+  at SS, hold +11.8 ps at FF and +36.5 ps at SS; port skew 34.8 ps at SS;
+  no slew violation (worst 309.1 ps); drop 1.235% on VDD and 0.706% on VSS;
+  power 328.5 mW; DRC 0 on 202 of 1,008 windows; mutants 28 of 30 (control
+  19 of 20, one set aside by rule).
+
+``net_detours.py`` on the final slice counts 267 signal nets routed more
+than 40 um beyond their pin box, 71 of them across the bank columns (24 and
+47), as in the third run. ``scripts/clock_arrival.tcl`` on the final slice
+with sign-off's TT SPEF, run in the clone during the ECO half, read the
+worst clock pin slew at 53.6 ps, 0 of 9,009 register and bank clock pins
+over 60 ps.
+
+The slice's hold at FF rose from +3.8 ps to +5.6 ps, not to the +10.0 ps
+that the slew stage read. Its worst path now starts at an input port, and
+the ports' delays count from the register that ``at_mean_arrival`` finds
+nearest the slice's mean clock arrival: on the flow's extraction that is
+``u_bank_set.posted_capture[10]`` at 188.8 ps at FF, on sign-off's
+``u_comm_state.g_comm[14].register_state[15]`` at 182.9 ps, so the flow
+reads the path 5.9 ps better (+11.5 ps; checked in a scratch session on
+the final slice with the slew stage's libraries, constraints and SPEF).
+Commit 32ff020, after the release, gives paths from the input ports 16 ps of
+hold in the slew stage: on this final slice it takes one delay cell, on
+placement estimates, and leaves the ports' worst path at +17.9 ps. It was
+not routed or signed off; no release run holds it.
+
+Release 1.0 against release 1.1
+-------------------------------
+
+=========================================  ===============  ===============  ===============
+figure                                     release 1.0      1.1, third run   1.1, release
+=========================================  ===============  ===============  ===============
+slice setup at SS                          +31.1 ps         +36.7 ps         +36.3 ps
+slice hold at FF                           +7.6 ps          +3.8 ps          +5.6 ps
+top setup at SS                            +87.9 ps         +105.9 ps        +75.5 ps
+top hold at FF                             +9.0 ps          +10.6 ps         +11.8 ps
+flat setup at SS, frozen design            +35.6 ps         +41.2 ps         +40.8 ps
+flat hold at FF across the slice edges     +2.5 ps          +2.0 ps          +23.3 ps
+flat hold at FF, changed subsystem         +3.0 ps          +2.3 ps          +23.5 ps
+slice drop on VDD                          0.396%           0.396%           0.396%
+top drop on VDD                            1.234%           1.233%           1.233%
+slice power                                80.83 mW         80.78 mW         80.78 mW
+top power                                  328.3 mW         328.1 mW         328.1 mW
+slice cell area                            7,102.5 um2      7,190.3 um2      7,193.0 um2
+top cell area                              5,457.8 um2      5,504.1 um2      5,529.0 um2
+spare cells, slice and spine               0 and 0          672 and 504      672 and 504
+slice clock pin slew at TT                 57.3 ps          53.6 ps          53.6 ps
+slice signal slew, worst                   312.1 ps (FF)    280.0 ps (SS)    280.0 ps (SS)
+signal nets with detours, slice            289 (96)         267 (71)         267 (71)
+DRC markers in the drawn windows           0                0                0
+router markers, late change                3                0                0
+late change: cells added, nets rerouted    34, 349          34, 332          34, 334
+=========================================  ===============  ===============  ===============
+
+The third run (9e4ead0) and the release (c697720) differ in the slice's
+hold repair after the route and in the top's early derate on the slices'
+arcs. Against release 1.0 the release holds or improves the figures that
+release 1.1 was to keep but two: the slice's hold at FF (+5.6 against
++7.6 ps; cause and repair above) and the top's setup at SS (+75.5 against
++87.9 ps; +105.9 ps in the third run). The top's worst setup path is of
+the same kind in both runs: from ``u_header_port.skid_count[0]``, a port
+register that the tree delays to the slices' mean (32 delay stages in both
+runs), to the enable of a queue entry's clock gate, whose clock comes
+156 ps earlier (``g_lane[1].u_queue.g_entry[6]`` here, ``g_entry[0]`` in
+the third run). Here the enable's last stages, an AND2 driving 40 loads and
+a BUFx2 driving 17, took 191 ps, and the data arrive 23 ps later than in the
+third run. At global route the top read +46.4 ps after repair (+58.1 ps in
+the third run), on a placement that differs from the third run's by 341
+more hold buffers from the tree stage. Why setup repair left that buffering
+was not traced.
+
+``runs/slice_release_1_1.png`` is the finish stage's picture of the fourth
+run's slice (``build/tmu_slice/final.png``, 07:21): the five bank columns,
+the reserved M6 bands open, M6 over the banks between them and the pins on
+the east edge; the islands are too small to show at this scale.
+``runs/top_release_1_1.png`` is the late change's top of the same run
+(``build/eco/tmu_top/final.png``, 08:39).

@@ -16,18 +16,21 @@ The routed slice of the same run is in `runs/slice_release_1_1.png`.
 
 ## Status
 
-**Release 1.1 (commit 9e4ead0) is the signed-off release.** It adds islands
+**Release 1.1 (commit c697720) is the signed-off release.** It adds islands
 of spare cells to both levels for metal-only fixes (Moncalieri-TMU
-specification, Floorplan, Spare cells). One `make signoff` at 9e4ead0, in a
+specification, Floorplan, Spare cells). One `make signoff` at c697720, in a
 clone whose build folder did not exist before the run, built both levels
 from their sources to GDS, took the late change as an ECO on the frozen
 slice and top, and ran every check, with nothing started beside it in that
-clone (`runs/release_1_1.rst`, third run). It ended with status 0 after
-4 hours 28 minutes (22:17:38 to 02:45:11 UTC, 26 to 27 December). To
-rebuild release 1.1, clone the repository, check out 9e4ead0 and run `make
-signoff`. The commits after it add records and the slice's hold repair after
-the route (below), which changes the slice from its slew stage on, so
-`make signoff` at a later commit does not rebuild release 1.1.
+clone (`runs/release_1_1.rst`, fourth run). It ended with status 0 after
+5 hours 16 minutes (04:30:19 to 09:46:28 UTC, 27 December). To rebuild release 1.1,
+clone the repository, check out c697720 and run `make signoff`. The commits
+after it add records and a hold margin for the slice's input-port paths in
+its slew stage (32ff020), which changes the slice from its slew stage on,
+so `make signoff` at a later commit does not rebuild release 1.1. An
+earlier build of release 1.1 at 9e4ead0 (third run) also signed off every
+level; c697720 adds to it the slice's hold repair after the route and the
+top's reading of the slice outputs for hold (below).
 
 | configuration | whole run (recorded) | `signoff run --release` |
 |---|---|---|
@@ -50,22 +53,24 @@ stage after another, by the stage times of `runs/release.rst`).
 
 Listed weaknesses and items not done:
 
-- the slice's hold at FF is +3.8 ps (`release_1_1`, 9e4ead0; +7.6 ps in
-  release 1.0). The timing
-  ECO repairs hold to 10 ps on the route stage's extraction and then routes
-  every net again, which costs about 6 ps. A hold repair after that route,
-  in the slew stage, took it to +10.0 ps with 26 buffers on a database
-  equal to the release run's own ECO database (`runs/release_1_1.rst`, Hold
-  after the timing ECO); that step is in the flow since 330be56, and no
-  release run has been made with it;
-- hold across the slice edges has +2.0 ps of margin at FF in flat timing
-  of the frozen design (+2.3 ps on the changed subsystem, both
-  `release_1_1`, 9e4ead0; +2.5 ps
-  and +3.0 ps in release 1.0), on one path from a slice's referral output to
-  the spine's referral buffer (the next is +3.9 ps). The top's flow repairs
-  hold with the slices timed by their Liberty views, and with them its
-  worst hold at FF is +10.6 ps, so flat timing reads this path at least
-  8.6 ps worse than the top's own timing does;
+- the slice's hold at FF is +5.6 ps (`release_1_1`, c697720; +7.6 ps in
+  release 1.0, +3.8 ps in the third run at 9e4ead0), on the path from
+  `scan_in[3]` to a scan input. The slew stage repairs hold after the
+  timing ECO's route and read +10.0 ps (+11.5 ps on this path), but the
+  port delays count from the register that `at_mean_arrival` finds nearest
+  the mean clock arrival, which is another register on sign-off's
+  extraction, 5.9 ps earlier. Since 32ff020 the slew stage gives paths from
+  the input ports 16 ps; that step was tried on placement estimates only
+  and has not run in a release run (`runs/release_1_1.rst`, Results of the
+  fourth run);
+- the top's setup at SS is +75.5 ps (`release_1_1`, c697720; +87.9 ps in
+  release 1.0, +105.9 ps in the third run), on the same kind of path as in
+  the third run: from `u_header_port.skid_count[0]`, a port register that the
+  tree delays to the slices' mean, to the enable of a queue entry's clock
+  gate, whose clock comes 156 ps earlier. Here the enable's last stages
+  (an AND2 driving 40 loads and a BUFx2 driving 17) took 191 ps, and the
+  data arrive 23 ps later than in the third run; why setup repair left that
+  buffering was not traced;
 - sign-off's DRC draws 44 of the slice's 216 windows and 202 of the top's
   1,008; the kit has no LVS deck and no antenna rules; paths through the
   banks rest on their typical-only views.
@@ -89,7 +94,7 @@ stage of its own (`flow/tmu_slice/eco_slew.tcl`) repairs what the ECO's
 new routes leave over the slew limit; the threshold-voltage stage then
 found nothing to swap. The release's final slice has 267 nets with such
 detours, 71 of them across the columns (`net_detours.py` on the final
-slice of `release_1_1`, 9e4ead0).
+slice of `release_1_1`, c697720).
 
 How the top closed. The first clean-clone run (`signoff_clean`, first run,
 6de2657) failed the top's port skew by 0.3 ps (62.8 ps): sign-off holds the port registers to the level's mean
@@ -98,13 +103,21 @@ had been left up to 54 ps before it. The tree stage now gives them delay
 stages (cae0b3d). The top built with them missed hold by 0.9 ps at FF on one
 input port path (`signoff_clean`, second run, 3544123), and a timing ECO stage on the finished top (`make
 top-timing-eco`, e5d4c31) mends such misses with a delay cell and routes only
-the touched nets (`runs/signoff_clean.rst`).
+the touched nets (`runs/signoff_clean.rst`). The slices' Liberty views give
+each output the clock-to-output of its latest path, which the top's hold
+analysis reads as well: in the third run of release 1.1 (9e4ead0) flat
+timing read the hold of a path from a slice's referral output 13.5 ps below
+the top's own timing (+2.0 against +15.5 ps at FF). Since c697720 the top's
+tree and route stages read the slices' arcs with an early derate of 0.89 in
+place of 0.95 when they repair hold; in the release the flat hold across the
+slice edges is +23.3 ps at FF (`runs/release_1_1.rst`, Hold across the
+slice edges).
 
 The late change (the XOR fold of the bucket index) is taken on the frozen
 slice by `make eco-slice`: in release 1.1, 34 cells added, no frozen cell
-moved, 379 nets routed again in two rounds with no router violation left,
-setup +36.7 ps at SS and hold +3.8 ps at FF, +77.8 ps and +80.9 ps through
-the new cells (flow report of `release_1_1`, 9e4ead0). On the ECO slice's views
+moved, 380 nets routed again in two rounds with no router violation left,
+setup +36.4 ps at SS and hold +6.9 ps at FF, +79.2 ps and +81.0 ps through
+the new cells (flow report of `release_1_1`, c697720). On the ECO slice's views
 the frozen top meets setup and hold as it stands, so `make eco-top` adds no
 cell and touches no net (`runs/release_1_1.rst`, `runs/slice_eco.rst`).
 
@@ -118,42 +131,42 @@ needs a reason from a report, a review or a failing test.
 | ingress rate, lower of the two streams | at least 800 M/s | 800 M/s | bench `test=workload` | c204ad5 |
 | latency, idle, ingress to result | at most 14 cycles | 12 cycles | bench `test=idle` | c204ad5 |
 | same-bucket operation interval | at most 2 cycles | 2 cycles | bench `test=bucket` | c204ad5 |
-| slice setup slack at SS, routed, extracted | at least 0 | +36.7 ps (+31.1 ps in release 1.0) | `release_1_1` (whole run, recorded) | 9e4ead0 |
-| slice hold slack at FF, routed, extracted | at least 0 | +3.8 ps (+7.6 ps in release 1.0) | `release_1_1` | 9e4ead0 |
-| slice port registers from their mean clock arrival | at most 62.5 ps | 14.4 ps at SS | `release_1_1` | 9e4ead0 |
-| top setup slack at SS, routed, slices by their views | at least 0 | +105.9 ps (+87.9 ps in release 1.0) | `release_1_1` (whole run, recorded) | 9e4ead0 |
-| top hold slack at FF, routed, slices by their views | at least 0 | +10.6 ps (+9.0 ps in release 1.0) | `release_1_1` | 9e4ead0 |
-| top port registers from the level's mean clock arrival | at most 62.5 ps | 36.5 ps at SS | `release_1_1` | 9e4ead0 |
-| spine port registers from the slice's mean arrival | at most 30 ps | 25.4 ps at SS (flow report of the top's route stage) | `release_1_1` | 9e4ead0 |
-| flat timing across both levels, SS setup, FF hold | at least 0 | FLAT PASS in `func` and `shift` at SS and FF: setup +41.2 ps at SS; hold +11.8 ps at SS and +2.0 ps at FF, the worst of each across the slice edges (+2.5 ps at FF in release 1.0) | `release_1_1` | 9e4ead0 |
-| slice clock pin slew at TT, registers | at most 60 ps | 53.6 ps (0 of 8,969 pins over; 57.3 ps in release 1.0) | `release_1_1` | 9e4ead0 |
-| slice clock pin slew at TT, banks (own script, `scripts/clock_arrival.tcl`) | at most 60 ps | none over 60 ps (0 of 9,009 register and bank clock pins, worst 53.6 ps, on sign-off's TT SPEF; run in the release clone after the release run) | `release_1_1` | 9e4ead0 |
-| slice signal slew | at most 320 ps | 280.0 ps at SS (258.7 ps at FF), no pin over at any corner | `release_1_1` | 9e4ead0 |
-| top signal slew | at most 320 ps | 265.3 ps at SS, no pin over at any corner | `release_1_1` | 9e4ead0 |
-| static IR drop, slice | at most 0.6% | 0.396% (VDD), 0.368% (VSS) | `release_1_1` | 9e4ead0 |
-| static IR drop, top | at most 1.4% | 1.233% (VDD), 0.705% (VSS), 16 um pads at 35 um a rail, each slice at its whole run's 80.78 mW | `release_1_1` | 9e4ead0 |
-| power, slice and top | measured | 80.78 mW and 328.1 mW at TT on the workload | `release_1_1` | 9e4ead0 |
-| DRC, windows that sign-off draws | no marker outside the rules that stock blocks break | slice 0 (44 of 216 windows); top 0 (202 of 1,008 windows) | `release_1_1` | 9e4ead0 |
+| slice setup slack at SS, routed, extracted | at least 0 | +36.3 ps (+31.1 ps in release 1.0) | `release_1_1` (whole run, recorded) | c697720 |
+| slice hold slack at FF, routed, extracted | at least 0 | +5.6 ps (+7.6 ps in release 1.0; listed above) | `release_1_1` | c697720 |
+| slice port registers from their mean clock arrival | at most 62.5 ps | 14.5 ps at SS | `release_1_1` | c697720 |
+| top setup slack at SS, routed, slices by their views | at least 0 | +75.5 ps (+87.9 ps in release 1.0; listed above) | `release_1_1` (whole run, recorded) | c697720 |
+| top hold slack at FF, routed, slices by their views | at least 0 | +11.8 ps (+9.0 ps in release 1.0) | `release_1_1` | c697720 |
+| top port registers from the level's mean clock arrival | at most 62.5 ps | 34.8 ps at SS | `release_1_1` | c697720 |
+| spine port registers from the slice's mean arrival | at most 30 ps | 18.9 ps at SS (flow report of the top's route stage) | `release_1_1` | c697720 |
+| flat timing across both levels, SS setup, FF hold | at least 0 | FLAT PASS in `func` and `shift` at SS and FF: setup +40.8 ps at SS; hold +23.9 ps at SS and +10.0 ps at FF; across the slice edges hold +40.6 ps at SS and +23.3 ps at FF (+2.5 ps at FF in release 1.0) | `release_1_1` | c697720 |
+| slice clock pin slew at TT, registers | at most 60 ps | 53.6 ps (0 of 8,969 pins over; 57.3 ps in release 1.0) | `release_1_1` | c697720 |
+| slice clock pin slew at TT, banks (own script, `scripts/clock_arrival.tcl`) | at most 60 ps | none over 60 ps (0 of 9,009 register and bank clock pins, worst 53.6 ps, on sign-off's TT SPEF; run in the release clone during the run's ECO half) | `release_1_1` | c697720 |
+| slice signal slew | at most 320 ps | 280.0 ps at SS (258.7 ps at FF), no pin over at any corner | `release_1_1` | c697720 |
+| top signal slew | at most 320 ps | 309.1 ps at SS, no pin over at any corner | `release_1_1` | c697720 |
+| static IR drop, slice | at most 0.6% | 0.396% (VDD), 0.368% (VSS) | `release_1_1` | c697720 |
+| static IR drop, top | at most 1.4% | 1.233% (VDD), 0.705% (VSS), 16 um pads at 35 um a rail, each slice at its whole run's 80.78 mW | `release_1_1` | c697720 |
+| power, slice and top | measured | 80.78 mW and 328.1 mW at TT on the workload | `release_1_1` | c697720 |
+| DRC, windows that sign-off draws | no marker outside the rules that stock blocks break | slice 0 (44 of 216 windows); top 0 (202 of 1,008 windows) | `release_1_1` | c697720 |
 | slice utilization at the floorplan | 53% | 52.96% | `slice_first_route` | 33d12b1 |
-| slice utilization, final layout | measured | 64.5% of the core, spares and the repairs in (sign-off's `placement`) | `release_1_1` | 9e4ead0 |
+| slice utilization, final layout | measured | 64.5% of the core, spares and the repairs in (sign-off's `placement`) | `release_1_1` | c697720 |
 | reserved M6 share, slice and across the top | one third | 33.3% over each slice, 34.6% of the top's height | `top_first_layout` | 9ec41b2 |
 | plain channel between slices | at most 10 um | 8.712 um | `top_first_layout` | 9ec41b2 |
-| SLVT share of cells, final layouts | at most 32% | slice 8.2% (3,875 of 47,357), ECO slice 8.2% (3,909 of 47,391), spine 10.8% (3,200 of 29,533), ECO spine 10.8% (3,200 of 29,533) | `release_1_1` | 9e4ead0 |
-| spare cells, slice and spine | islands of each kind within 20 um of every point of the logic area | slice 672 cells in 32 islands (1.42% of cells, 1.16% of cell area), reach 17.7 um; spine 504 in 24 (1.71%, 1.14%), reach 18.3 um; the late change's 34 cells could come from 9 islands within 20 um (27 XOR2, 18 OR2) | `release_1_1` | 9e4ead0 |
-| cells, slice (plan about 24,000) | at most 72,000 (1.5 times 48,000) | 35,771 synthesized (35,291 for the late change's netlist) | `release_1_1` | 9e4ead0 |
-| cells, spine (plan about 14,000) | at most 42,000 (1.5 times 28,000) | 19,832 synthesized | `release_1_1` | 9e4ead0 |
-| line and branch coverage | at least 90% | slice 100% and 99.1%, top 100% and 99.3%, the same on the patched sources | `release_1_1` | 9e4ead0 |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 (101 set aside by the check's rule); the same on the patched sources | `release_1_1` | 9e4ead0 |
-| scan shift through every chain, final netlists | every chain | pass: the 4 chains of the slice (8,969 scan flops, 64 spare flops off the chains); the top's 20 chains with the four slice copies (43,861 scan flops, 304 spare flops off the chains, 2,499 shift cycles) | `release_1_1` | 9e4ead0 |
-| four-state simulation, final netlists | no unknown control output | pass: RTL, synthesized and final netlists of both levels | `release_1_1` | 9e4ead0 |
-| late change, slice: cells added and frozen cells moved | at most 44 added, 0 moved | 34 added, 0 moved; 332 nets with changed wires | `release_1_1` (whole run, recorded) | 9e4ead0 |
-| late change, slice: frozen pins, pin order, outline, placement, clock tree | 0 changes | 0 changes | `release_1_1` | 9e4ead0 |
-| late change, slice: netlist against the synthesized patched RTL | proved equivalent | `equiv` 6 of 6 | `release_1_1` | 9e4ead0 |
-| late change, slice setup at SS and hold at FF | at least 0 | +36.7 ps, +3.8 ps | `release_1_1` | 9e4ead0 |
-| late change, top: cells added and moved | at most 7 added, 0 moved | 0 added, 0 moved (no net touched) | `release_1_1` (whole run, recorded) | 9e4ead0 |
-| late change, top setup at SS and hold at FF | at least 0 | +105.9 ps, +10.6 ps | `release_1_1` | 9e4ead0 |
-| late change, flat timing across both levels | at least 0 | FLAT PASS in `func` and `shift` at SS and FF: setup +41.2 ps at SS; hold +12.2 ps at SS and +2.3 ps at FF, the worst of each across the slice edges (+3.0 ps at FF in release 1.0) | `release_1_1` | 9e4ead0 |
-| late change, scan shift and four-state on the ECO netlists | every chain; no unknown control output | pass: the ECO slice's 4 chains and the top's 20 chains with the ECO slice in all four copies (same chain lengths as the frozen design); four-state on the patched slice RTL and on the final netlists of both levels | `release_1_1` | 9e4ead0 |
+| SLVT share of cells, final layouts | at most 32% | slice 8.2% (3,875 of 47,383), ECO slice 8.2% (3,909 of 47,417), spine 10.7% (3,177 of 29,777), ECO spine 10.7% (3,177 of 29,777) | `release_1_1` | c697720 |
+| spare cells, slice and spine | islands of each kind within 20 um of every point of the logic area | slice 672 cells in 32 islands (1.42% of cells, 1.16% of cell area), reach 17.7 um; spine 504 in 24 (1.69%, 1.13%), reach 17.9 um; the late change's 34 cells could come from 9 islands within 20 um (27 XOR2, 18 OR2) | `release_1_1` | c697720 |
+| cells, slice (plan about 24,000) | at most 72,000 (1.5 times 48,000) | 35,771 synthesized (35,291 for the late change's netlist) | `release_1_1` | c697720 |
+| cells, spine (plan about 14,000) | at most 42,000 (1.5 times 28,000) | 19,832 synthesized | `release_1_1` | c697720 |
+| line and branch coverage | at least 90% | slice 100% and 99.1%, top 100% and 99.3%, the same on the patched sources | `release_1_1` | c697720 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 (101 set aside by the check's rule); the same on the patched sources | `release_1_1` | c697720 |
+| scan shift through every chain, final netlists | every chain | pass: the 4 chains of the slice (8,969 scan flops, 64 spare flops off the chains, 2,514 shift cycles); the top's 20 chains with the four slice copies (304 spare flops off the chains) | `release_1_1` | c697720 |
+| four-state simulation, final netlists | no unknown control output | pass: RTL, synthesized and final netlists of both levels | `release_1_1` | c697720 |
+| late change, slice: cells added and frozen cells moved | at most 44 added, 0 moved | 34 added, 0 moved; 334 nets with changed wires | `release_1_1` (whole run, recorded) | c697720 |
+| late change, slice: frozen pins, pin order, outline, placement, clock tree | 0 changes | 0 changes | `release_1_1` | c697720 |
+| late change, slice: netlist against the synthesized patched RTL | proved equivalent | `equiv` 6 of 6 | `release_1_1` | c697720 |
+| late change, slice setup at SS and hold at FF | at least 0 | +36.4 ps, +5.0 ps | `release_1_1` | c697720 |
+| late change, top: cells added and moved | at most 7 added, 0 moved | 0 added, 0 moved (no net touched) | `release_1_1` (whole run, recorded) | c697720 |
+| late change, top setup at SS and hold at FF | at least 0 | +75.5 ps, +11.8 ps | `release_1_1` | c697720 |
+| late change, flat timing across both levels | at least 0 | FLAT PASS in `func` and `shift` at SS and FF: setup +40.9 ps at SS; hold +23.9 ps at SS and +6.9 ps at FF; across the slice edges hold +41.0 ps at SS and +23.5 ps at FF (+3.0 ps at FF in release 1.0) | `release_1_1` | c697720 |
+| late change, scan shift and four-state on the ECO netlists | every chain; no unknown control output | pass: the ECO slice's 4 chains and the top's 20 chains with the ECO slice in all four copies (same chain lengths as the frozen design); four-state on the patched slice RTL and on the final netlists of both levels | `release_1_1` | c697720 |
 
 Slice mutant 94 (the wildcard restore term of `older_adds_wildcard` stuck at
 1) is caught since 2a5aa48 by the idle run, which now checks the latency of an
@@ -175,7 +188,7 @@ check sets 101 aside by its own rule (run in build/mut101/top_eco_mutants).
 
 Die outlines: slice 115.182 x 172.800 um (19,903 um2), top 274.204 x
 358.176 um (98,213 um2), as the whole runs of release 1.1's run measure
-them (9e4ead0).
+them (c697720).
 
 ## Layout of the repository
 
@@ -242,6 +255,6 @@ The top's power and static drop are measured since the locked limits count
 each slice copy at its own whole run's power. With bump pads of 16 um on a
 35 um lattice a rail, the top's drop is 1.233% against its 1.4%, and the sum
 with the slice's 0.396% is 1.63% against 2% (both from release 1.1's run,
-commit 9e4ead0; the changed subsystem reads 1.235% at the top, with
+commit c697720; the changed subsystem reads 1.235% at the top, with
 each slice copy at the ECO slice's 80.90 mW). The NIC's grid must give the
 top those pads at that pitch.
