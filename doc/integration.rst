@@ -18,8 +18,9 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of the changed subsystem (the late
-change's slice and top) in build/handoff/. It ran in the release clone after
-the release run, from the databases and whole runs of that run.
+change's slice and top) in build/handoff/. It last ran in the third run's
+clone (9e4ead0), from the databases and whole runs of that run; it was not
+run on the fourth run's clone (c697720).
 
 .. list-table::
    :header-rows: 1
@@ -650,11 +651,12 @@ Runs cited
    * - ``release_1_1``
      - ``make signoff`` at c697720 in a clone whose build folder did not
        exist before the run, then ``signoff run --release`` on each
-       configuration and ``make handoff`` (``runs/release_1_1.rst``, fourth
-       run)
+       configuration (``runs/release_1_1.rst``, fourth run); ``make
+       handoff`` was not run on it, and the hand-off views are the third
+       run's (9e4ead0, clone at /var/cache/tmu-r13)
      - build/signoff/tmu_slice, tmu_top, tmu_slice_eco and tmu_top_eco,
-       build/flat, build/flat/eco, build/checks, build/eco/checks and
-       build/handoff of the clone at /var/cache/tmu-r14, c697720
+       build/flat, build/flat/eco, build/checks and build/eco/checks of the
+       clone at /var/cache/tmu-r14, c697720
    * - ``release`` (release 1.0)
      - ``make signoff-frozen`` at 01a59a4 and ``make signoff-eco`` at
        9933023 in a clean clone, then ``signoff run --release`` on each

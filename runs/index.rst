@@ -397,7 +397,7 @@ run did not reach the stage that gives the figure.
      - the views' clock-to-output is the latest arrival at each port; derate 0.89 in the flow since c697720
    * - ``release_1_1``, fourth run (release 1.1)
      - all four configurations and flat
-     - ``make signoff`` at c697720 in a clean clone, 04:30 to 09:46, status 0; every whole run recorded, SIGNOFF PASS on ``tmu_slice``, ``tmu_top``, ``tmu_slice_eco`` and ``tmu_top_eco``; flat timing, four-state, scan shift and floorplan checks pass on both; RELEASE_TEXT
+     - ``make signoff`` at c697720 in a clean clone, 04:30 to 09:46, status 0; every whole run recorded, SIGNOFF PASS on ``tmu_slice``, ``tmu_top``, ``tmu_slice_eco`` and ``tmu_top_eco``; flat timing, four-state, scan shift and floorplan checks pass on both; ``signoff run --release`` PASS on ``tmu_slice``, ``tmu_slice_eco`` and ``tmu_top_eco``; on ``tmu_top`` not ended at the stop; ``make handoff`` not run
      - +36.3 (slice), +75.5 (top), +36.4 (ECO slice), +75.5 (ECO top), +40.8 (flat, frozen)
      - 0
      - +5.6 (slice, FF), +11.8 (top, FF), +5.0 (ECO slice, FF), +11.8 (ECO top, FF), +23.3 and +23.5 (flat, frozen and changed subsystem, FF, across the slice edges)

@@ -513,6 +513,22 @@ Every figure here is read from the clone's build folder after the run.
   power 328.5 mW; DRC 0 on 202 of 1,008 windows; mutants 28 of 30 (control
   19 of 20, one set aside by rule).
 
+``signoff run --release``, each into its own ``--out`` folder in the
+clone, started as each whole run ended (4 jobs, the ECO top 10):
+
+* ``tmu_slice``: SIGNOFF PASS, 28 checks passed, 08:34 to 09:10;
+* ``tmu_top``: started again at 09:01, still running (its DRC in progress) when this record was written at 10:10, and ended by the stop; it must run again; a first start at 08:40 was ended at 08:54
+  by the kernel's out-of-memory killer (status 137), while flat timing and
+  three other sign-off runs shared the memory, since the helper that starts
+  these runs gives them the highest out-of-memory score;
+* ``tmu_slice_eco``: SIGNOFF PASS, 29 checks passed, 08:48 to 09:24;
+* ``tmu_top_eco``: SIGNOFF PASS, 30 checks passed, 09:27 to 09:58.
+
+Each adds ``record``, which passed on the figures that the whole runs had
+written to the clone's runs/signoff.csv (the copy committed with this
+record). ``lock`` is not applicable in the clone; in the work tree
+``signoff run --only lock`` passes on all four configurations. ``make handoff`` was not run in this clone, since the top's release run had not ended.
+
 ``net_detours.py`` on the final slice counts 267 signal nets routed more
 than 40 um beyond their pin box, 71 of them across the bank columns (24 and
 47), as in the third run. ``scripts/clock_arrival.tcl`` on the final slice

@@ -16,7 +16,8 @@ The routed slice of the same run is in `runs/slice_release_1_1.png`.
 
 ## Status
 
-**Release 1.1 (commit c697720) is the signed-off release.** It adds islands
+**Release 1.1 is commit c697720.** Its whole runs sign off every level; the
+`signoff run --release` of `tmu_top` had not ended at the stop (table below). It adds islands
 of spare cells to both levels for metal-only fixes (Moncalieri-TMU
 specification, Floorplan, Spare cells). One `make signoff` at c697720, in a
 clone whose build folder did not exist before the run, built both levels
@@ -35,15 +36,16 @@ top's reading of the slice outputs for hold (below).
 | configuration | whole run (recorded) | `signoff run --release` |
 |---|---|---|
 | `tmu_slice` | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 28 checks passed (adds `record`) |
-| `tmu_top` | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed (adds `record`) |
+| `tmu_top` | SIGNOFF PASS, 28 checks passed | not ended: started again at 09:01 after an out-of-memory kill, still in its DRC at the stop |
 | `tmu_slice_eco` (late change) | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed (adds `record`) |
 | `tmu_top_eco` (late change) | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed (adds `record`) |
 
 Flat timing passed in `func` and `shift` at SS and FF on the frozen design
 and on the changed subsystem; the four-state, scan shift and floorplan
 checks passed on the final netlists and layouts of all four configurations.
-`make handoff` then collected the hand-off views of the changed subsystem
-(`doc/integration.rst`). In the clone `lock` is not applicable, since the
+`make handoff` was not run on this run's clone, since the top's release run
+had not ended; the third run's hand-off views (9e4ead0) are the last
+collected (`doc/integration.rst`). In the clone `lock` is not applicable, since the
 locked copy is not beside it; in the work tree all four configurations pass
 it (`signoff run --only lock`). `signoff/pending` is empty.
 
