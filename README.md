@@ -111,7 +111,7 @@ analysis reads as well: in the third run of release 1.1 (9e4ead0) flat
 timing read the hold of a path from a slice's referral output 13.5 ps below
 the top's own timing (+2.0 against +15.5 ps at FF). Since c697720 the top's
 tree and route stages read the slices' arcs with an early derate of 0.89 in
-place of 0.95 when they repair hold; in the release the flat hold across the
+place of 0.95 when they repair hold; in the release (`release_1_1`, c697720) the flat hold across the
 slice edges is +23.3 ps at FF (`runs/release_1_1.rst`, Hold across the
 slice edges).
 
