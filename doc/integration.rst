@@ -213,32 +213,22 @@ constraints are ``constraints/tmu_top_func.sdc`` and
 both modes. Cell and net delays carry 5% derates, and the bank macros 10%.
 
 The whole sign-off run of the changed subsystem's top (``tmu_top_eco`` in
-the release run), with the ECO slice timed by its Liberty, reads these worst
-slacks over every path of the top. The frozen top's run in the same release
-reads the same figures, except hold at SS (+37.2 ps) and setup in ``shift`` at TT
-(+7,023.1 ps) and FF (+7,108.2 ps):
-
-=========  ======  ===========  ========
-mode       corner  setup        hold
-=========  ======  ===========  ========
-``func``   SS      +105.9 ps    +37.6 ps
-``func``   TT      +250.6 ps    +24.5 ps
-``func``   FF      +328.5 ps    +10.6 ps
-``shift``  SS      +6,861.0 ps  +37.6 ps
-``shift``  TT      +7,022.9 ps  +24.5 ps
-``shift``  FF      +7,108.0 ps  +10.6 ps
-=========  ======  ===========  ========
-
-The worst setup path at SS runs from ``u_header_port.skid_count[0]`` to the
-clock gate of ``g_lane[1].u_queue.g_entry[0]``, and the worst hold path at FF
-from ``u_result_merge.spare_valid`` to ``u_result_merge.out_data[30]``.
+the release run), with the ECO slice timed by its Liberty, reads setup
++75.5 ps at SS and hold +11.8 ps at FF and +36.5 ps at SS as the worst slacks
+over every path of the top, and the frozen top's run in the same release
+reads the same. The worst setup path at SS runs from
+``u_header_port.skid_count[0]`` to the clock gate of
+``g_lane[1].u_queue.g_entry[6]``, and the worst hold path at FF from
+``res_ready`` to a spare-valid register of the result merge. The release
+run's records give no figure by corner for TT or for ``shift``.
 
 Flat timing of both levels with extracted parasitics, every slice copy with
-its own SPEF (``make flat`` in the same run), passes in both modes at SS and
-FF. On the changed subsystem: setup +41.2 ps at SS in ``func``, hold +12.2 ps at SS and +2.3 ps at FF, the worst of each across the slice edges. On the frozen design: setup
-+41.2 ps at SS in ``func``, hold +11.8 ps at SS and +2.0 ps at FF across the
-slice edges. The NIC should not count on more hold margin than that at the
-slice edges.
+its own SPEF (``make flat`` in the release run), passes in both modes at SS
+and FF. On the changed subsystem: setup +40.9 ps at SS in ``func``, and hold
++41.0 ps at SS and +23.5 ps at FF across the slice edges. On the frozen
+design: setup +40.8 ps at SS in ``func``, and hold +40.6 ps at SS and
++23.3 ps at FF across the slice edges. The NIC should not count on more hold
+margin than that at the slice edges.
 
 Clock
 -----
@@ -433,8 +423,9 @@ rising edges of ``clk``. It is registered twice in the spine and once more in
 each slice. From the first edge at which it is sampled low, ``hdr_ready``,
 ``cmd_ready``, ``res_valid`` and ``ref_valid`` are low. After it rises, each
 slice writes every bank row invalid (128 cycles), and the two readies stay low
-for about 140 cycles, until every slice has returned its input credits. The
-full rules are in the Moncalieri-TMU interface, Resets. The four-state
+until every slice has returned its input credits. The edges at which the
+readies and the slices' credits return, and the full rules, are given in the
+Moncalieri-TMU interface, Resets and Slice interface. The four-state
 simulation found no unknown control output after a two-edge reset on the RTL,
 the synthesized and the final netlists of both levels of the frozen design
 and on the patched slice RTL and the final netlists of both levels of the
@@ -599,15 +590,14 @@ which sources share a bucket, so a full bucket, and its referral, comes with
 other mixes of sources than before. The slice computes the bucket itself for
 restores too, so firmware needs no change.
 
-In the release run the slice's ECO added 34 cells in free sites, at most
-2.24 um from their targets, moved no frozen cell and routed 379 nets again
-in two rounds, the second with no router violation (flow report; sign-off
-counts 332 nets with changed wires). Sign-off's ``frozen`` check finds no
+In the release run the slice's ECO added 34 cells in free sites, moved no
+frozen cell and routed 380 nets again in two rounds, the second with no router
+violation (flow report; sign-off counts 334 nets with changed wires). Sign-off's ``frozen`` check finds no
 change in pins, pin order, outline, placement or clock tree, and ``equiv``
-proves the ECO netlist against the synthesized patched RTL. The slice's
-slacks are those of the frozen slice, setup +36.7 ps at SS and hold +3.8 ps
-at FF; paths through the new cells have +77.8 ps of setup and +80.9 ps of
-hold (flow report). The new cells are placed in free sites, not taken from
+proves the ECO netlist against the synthesized patched RTL. Sign-off reads
+the ECO slice at setup +36.4 ps at SS and hold +5.0 ps at FF, on the same
+path from ``scan_in[3]`` as the frozen slice's worst hold. Paths through the
+new cells have +79.2 ps of setup and +81.0 ps of hold (flow report). The new cells are placed in free sites, not taken from
 the spare islands, which the ECO leaves as they are. The top
 needed no repair on the new views (0 cells added, 0 nets touched), so the
 top's ports, budgets, clock arrivals and pads above hold for the changed

@@ -308,9 +308,17 @@ Queues and entries
 ------------------
 
 Each communicator has four posted buckets, four unexpected buckets and one
-wildcard row. A header or post with source ``s`` uses bucket ``s[1:0]``. A bucket
-and a wildcard row each hold ``SLOTS`` slots (4) in posting order, valid slots
-packed from slot 0. Removing a slot shifts the later slots down by one. An
+wildcard row. An arrival, post or restore of communicator ``c`` with source
+``s`` uses bucket
+
+.. code-block:: text
+
+   c[3:2] ^ c[5:4] ^ c[7:6] ^ s[1:0] ^ s[3:2] ^ s[5:4] ^ ... ^ s[15:14]
+
+which is the XOR fold of the local number ``c[7:2]`` and the source. The frozen
+database, before the late change (Moncalieri-TMU specification, Late change),
+uses ``s[1:0]``. A bucket and a wildcard row each hold ``SLOTS`` slots (4) in
+posting order, valid slots packed from slot 0. Removing a slot shifts the later slots down by one. An
 append writes the first invalid slot.
 
 .. list-table::
@@ -382,34 +390,34 @@ sequence number and carries the new value. Every referral other than a
 Arrival (header with communicator ``c``, source ``s``, tag ``t``, handle ``h``):
 
 #. In firmware mode the arrival is referred (kind 0, ``FIRMWARE_MODE``).
-#. The first slot of posted bucket ``s[1:0]`` that is valid, has source ``s`` and
-   has tag ``t`` or any-tag is the posted winner. The first slot of the wildcard
+#. The first slot of its posted bucket that is valid, has source ``s`` and has
+   tag ``t`` or any-tag is the posted winner. The first slot of the wildcard
    row that is valid and has tag ``t`` or any-tag is the wildcard winner. With
    both, the posted winner is taken when its counter minus the wildcard winner's
    counter, as a 16-bit signed number, is negative, else the wildcard winner. The
    winner is removed and a result (origin 0) is sent. The posted quadrant count of
    the winner's ``counter[15:14]`` is decremented, and so is the wildcard count for
    a wildcard winner.
-#. With no winner and unexpected bucket ``s[1:0]`` full, the arrival is referred
+#. With no winner and its unexpected bucket full, the arrival is referred
    (kind 0, ``BUCKET_FULL``).
 #. With the arrival counter ``a`` in quadrant ``q = a[15:14]``, and arrival
    quadrant ``q+1`` or ``q+2`` (modulo 4) nonzero, the arrival is referred
    (kind 0, ``COUNTER_WINDOW``).
-#. Otherwise ``{valid, any-tag 0, a, s, t, h}`` is appended to unexpected bucket
-   ``s[1:0]``, the arrival counter is incremented and arrival quadrant ``q`` is
+#. Otherwise ``{valid, any-tag 0, a, s, t, h}`` is appended to its unexpected
+   bucket, the arrival counter is incremented and arrival quadrant ``q`` is
    incremented.
 
 Post with a source (``POST`` with any-source clear):
 
 #. In firmware mode the post is referred (kind 1, ``FIRMWARE_MODE``).
-#. The first slot of unexpected bucket ``s[1:0]`` that is valid, has source ``s``
-   and has tag ``t`` (or any tag, when the post has any-tag) is removed, a result
+#. The first slot of its unexpected bucket that is valid, has source ``s`` and
+   has tag ``t`` (or any tag, when the post has any-tag) is removed, a result
    (origin 1) is sent, and the arrival quadrant of its counter is decremented.
-#. With posted bucket ``s[1:0]`` full, the post is referred (``BUCKET_FULL``).
+#. With its posted bucket full, the post is referred (``BUCKET_FULL``).
 #. With the posting counter ``p`` in quadrant ``q``, and posted quadrant ``q+1`` or
    ``q+2`` nonzero, the post is referred (``COUNTER_WINDOW``).
-#. Otherwise ``{valid, any-tag, p, s, t, h}`` is appended to posted bucket
-   ``s[1:0]``, the posting counter and posted quadrant ``q`` are incremented.
+#. Otherwise ``{valid, any-tag, p, s, t, h}`` is appended to its posted bucket,
+   the posting counter and posted quadrant ``q`` are incremented.
 
 Wildcard-source post (``POST`` with any-source set):
 
@@ -435,9 +443,9 @@ A pass removes slot 0 of its row when it is valid and sends nothing otherwise. E
 after the flush every count of the communicator is zero. The counters keep their
 values.
 
-Referrals of the communicator's later arrivals and posts (``FIRMWARE_MODE``) may
-come between its flush entries. Firmware must take every entry up to the
-flush-done referral before it matches those operations. Flush passes of
+Referrals of the communicator's later operations may come between its flush
+entries. Firmware must take every entry up to the flush-done referral before it
+matches those operations. Flush passes of
 different communicators, and their order against other communicators'
 operations, are free. Flush passes are given priority at issue over new
 operations.
@@ -459,7 +467,7 @@ Configuration packets
    * - ``RESTORE``
      - firmware mode, no flush pending, queue 0 to 2, the row not full
      - appends ``{valid, any-tag, counter, source, tag, handle}`` to posted or
-       unexpected bucket ``source[1:0]`` or to the wildcard row; the quadrant
+       unexpected bucket or to the wildcard row; the quadrant
        count of the counter (posted quadrants for queues 0 and 2, arrival
        quadrants for queue 1) and for queue 2 the wildcard count are incremented;
        no referral
@@ -486,9 +494,9 @@ the probe's referral carried. Any referral of the communicator after the probe
 clears the mark, so the resume is then refused even when the 8-bit sequence
 number has wrapped to the same value. A ``RESUME`` refused while a flush is
 pending starts no second flush, and the pending flush's flush-done follows the
-refusal. After a refused resume firmware discards
-its copies of the restored entries and rebuilds its state from the flush that
-follows.
+refusal. After a refused resume firmware discards its copies of the restored
+entries and rebuilds its state from every entry up to the next flush-done,
+including entries that came before the refusal.
 
 Resets
 ------
@@ -507,18 +515,26 @@ through to a ready pin would not fit in the two port budgets.
 
 After ``rst_n`` rises, each slice writes every row of its banks invalid (128
 cycles) and then returns its input credits. ``hdr_ready`` and ``cmd_ready`` stay
-low until every slice has done so, about 140 cycles after ``rst_n`` rises, and
-they are low in the first cycle after the reset ends. All per-communicator state
-takes its reset value.
+low until every slice has done so, and they are first high at the 138th rising
+edge after the first one that samples ``rst_n`` high. All per-communicator state
+takes its reset value. From the end of the bank clear, a port that holds no
+operation has its ready high.
 
 Latency and rate
 ----------------
 
 With no other traffic and ``res_ready`` high, a header that matches a posted
 receive gives its result 12 cycles after it is accepted: the result transfers
-at the twelfth rising edge after the one that accepted the header. Operations on
-one bucket issue at most once every two cycles. Other operations of a slice issue
-once a cycle.
+at the twelfth rising edge after the one that accepted the header. A post that
+matches an unexpected message gives its result, and a referred operation its
+referral, at the twelfth rising edge after the one that accepted it. Operations
+on one bucket issue at most once every two cycles. Other operations of a slice
+issue once a cycle.
+
+The ports take one header and one command a cycle. The rate holds for
+operations that are matched or stored. Referrals share the referral stream's
+one record a cycle, so while every operation is referred the two ports take one
+operation a cycle between them.
 
 Slice interface
 ---------------
@@ -572,7 +588,9 @@ registered, credit-based links.
 with every other bit zero.
 
 The slice's input FIFO has 4 entries. The spine starts with no credits after
-reset and the slice returns its 4 credits, one a cycle, when its bank clear ends.
+reset and the slice returns its 4 credits, one a cycle, when its bank clear
+ends. ``op_credit`` is high at the 130th to 133rd rising edges after the first
+one that samples the slice's ``rst_n`` high.
 The spine holds 8 result entries and 8 referral entries for each slice, and the
 slice starts with 8 credits of each. The slice issues an operation only when it
 holds a result credit and a referral credit, and it takes one of each at issue.

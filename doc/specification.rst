@@ -156,7 +156,10 @@ capacity of one. The same holds with one active communicator per slice, because
 only operations on one row are held. A slice that is offered a single bucket
 issues at 0.5 operations a cycle, which equals its share with no margin. The
 result stream carries one record a cycle, which equals the match rate at full
-ingress. The spine's result buffers must absorb the slices' jitter.
+ingress. The spine's result buffers must absorb the slices' jitter. The rate
+holds for operations that are matched or stored. Referrals share the referral
+stream's one record a cycle, so when every operation is referred the ports take
+one operation a cycle between them.
 
 Spine
 -----
