@@ -14,6 +14,7 @@
     "rtl/tmu_match.sv",
     "rtl/tmu_comm_state.sv",
     "rtl/tmu_resolve.sv",
+    "rtl/tmu_resume_hold.sv",
     "rtl/tmu_slice_output.sv",
     "rtl/tmu_slice.sv",
     "rtl/tmu_reset_pipeline.sv",

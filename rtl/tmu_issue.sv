@@ -12,6 +12,9 @@ module tmu_issue
   input  logic [1:0] pass_bucket,
   input  logic pass_done,
   output logic pass_issued,
+  input  logic replay_valid,
+  input  slice_op_t replay_op,
+  output logic replay_issued,
   input  logic credits_available,
   output logic issue,
   input  logic [63:0] wildcard_held,
@@ -36,6 +39,7 @@ module tmu_issue
   logic older_holds_wildcard;
   logic head_hold;
   logic pass_hold;
+  logic replay_hold;
 
   // head decode
   assign opcode = head_data[CMD_OPCODE_LSB +: 4];
@@ -102,11 +106,15 @@ module tmu_issue
 
   assign head_hold = p0_valid & conflict(head_op, p0_op, older_holds_wildcard);
   assign pass_hold = p0_valid & conflict(pass_op, p0_op, older_holds_wildcard);
+  assign replay_hold = p0_valid & conflict(replay_op, p0_op, older_holds_wildcard);
 
-  // flush passes first
+  // Flush passes first, then replays. The head waits while any replay is
+  // left, even one held by the interlock, so that the communicator's new
+  // operations cannot keep refilling the hold buffer.
   assign pass_issued = credits_available & pass_valid & ~pass_hold;
-  assign pop = credits_available & head_valid & ~head_hold & ~(pass_valid & ~pass_hold);
-  assign issue = pass_issued | pop;
+  assign replay_issued = credits_available & replay_valid & ~replay_hold & ~(pass_valid & ~pass_hold);
+  assign pop = credits_available & head_valid & ~head_hold & ~(pass_valid & ~pass_hold) & ~replay_valid;
+  assign issue = pass_issued | replay_issued | pop;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -116,8 +124,12 @@ module tmu_issue
   end
 
   always_ff @(posedge clk) begin
-    if (issue)
-      p0_op <= pass_issued ? pass_op : head_op;
+    if (pass_issued)
+      p0_op <= pass_op;
+    else if (replay_issued)
+      p0_op <= replay_op;
+    else if (pop)
+      p0_op <= head_op;
   end
 
 endmodule

@@ -91,6 +91,11 @@ package tmu_pkg;
   localparam int RESULT_CREDITS = 8;
   localparam int REFERRAL_CREDITS = 8;
 
+  // resume hold
+  localparam int HOLD_DEPTH = 40;
+  localparam int HOLD_LIMIT = 36;
+  localparam int HOLD_CYCLES = 1024;
+
   // per-communicator count widths, sized for four slots
   localparam int QUADRANT_COUNT_WIDTH = 5;
   localparam int WILDCARD_COUNT_WIDTH = 3;
@@ -123,6 +128,7 @@ package tmu_pkg;
     logic illegal;
     logic pass;
     logic flush_done;
+    logic replay;
     logic [1:0] queue_id;
     logic [1:0] bucket;
     logic [7:0] comm;

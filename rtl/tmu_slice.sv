@@ -92,6 +92,9 @@ module tmu_slice
   slice_op_t p1_op;
   slice_op_t p2_op;
   slice_op_t p3_op;
+  logic replay_valid;
+  slice_op_t replay_op;
+  logic replay_issued;
 
   tmu_issue u_issue (
     .clk(clk),
@@ -105,6 +108,9 @@ module tmu_slice
     .pass_bucket(pass_bucket),
     .pass_done(pass_done),
     .pass_issued(pass_issued),
+    .replay_valid(replay_valid),
+    .replay_op(replay_op),
+    .replay_issued(replay_issued),
     .credits_available(credits_available),
     .issue(issue),
     .wildcard_held(wildcard_held),
@@ -252,6 +258,11 @@ module tmu_slice
   // per-communicator state, read in P2 and written in P3
   comm_state_t state;
   comm_state_t next_state;
+  logic p3_hold;
+  logic p3_resolved;
+
+  // a held operation reaches P4 only to return its credits
+  assign p3_resolved = p3_valid & ~p3_hold;
 
   tmu_comm_state u_comm_state (
     .clk(clk),
@@ -259,7 +270,7 @@ module tmu_slice
     .scan_en(scan_en),
     .p2_valid(p2_valid),
     .p2_comm(p2_op.comm[7:2]),
-    .p3_valid(p3_valid),
+    .p3_valid(p3_resolved),
     .p3_comm(p3_op.comm[7:2]),
     .next_state(next_state),
     .state(state),
@@ -275,7 +286,7 @@ module tmu_slice
   tmu_resolve #(
     .SLOTS(SLOTS)
   ) u_resolve (
-    .p3_valid(p3_valid),
+    .p3_valid(p3_resolved),
     .op(p3_op),
     .posted_row(p3_posted_row),
     .unexpected_row(p3_unexpected_row),
@@ -301,6 +312,26 @@ module tmu_slice
   );
 
   assign done_resolved = p3_valid & p3_op.flush_done;
+
+  // resume hold
+  tmu_resume_hold u_resume_hold (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .p0_replay(p0_valid & p0_op.replay),
+    .p1_replay(p1_valid & p1_op.replay),
+    .p2_valid(p2_valid),
+    .p2_op(p2_op),
+    .p3_valid(p3_valid),
+    .p3_op(p3_op),
+    .firmware(state.firmware),
+    .flush_pending(state.flush_pending),
+    .referral_valid(referral_valid),
+    .p3_hold(p3_hold),
+    .replay_valid(replay_valid),
+    .replay_op(replay_op),
+    .replay_issued(replay_issued)
+  );
 
   // P4 record and output registers
   tmu_slice_output u_output (
@@ -339,6 +370,7 @@ module tmu_slice
   end
 
   a_interlock: assert property (@(posedge clk) disable iff (reset || !reset_seen) !p2_reads_written_row);
+  a_held_record: assert property (@(posedge clk) disable iff (reset || !reset_seen) !(p3_valid && p3_hold && (result_valid || referral_valid || resolve_write)));
 `endif
 
 endmodule

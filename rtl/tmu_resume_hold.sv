@@ -1,0 +1,197 @@
+module tmu_resume_hold
+  import tmu_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+  input  logic p0_replay,
+  input  logic p1_replay,
+  input  logic p2_valid,
+  // a held operation keeps only the fields that its replay needs
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  slice_op_t p2_op,
+  input  logic p3_valid,
+  input  slice_op_t p3_op,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic firmware,
+  input  logic flush_pending,
+  input  logic referral_valid,
+  output logic p3_hold,
+  output logic replay_valid,
+  output slice_op_t replay_op,
+  input  logic replay_issued
+);
+
+  localparam int COUNT_WIDTH = $clog2(HOLD_DEPTH + 1);
+  localparam int TIMER_WIDTH = $clog2(HOLD_CYCLES);
+
+  typedef struct packed {
+    logic arrival;
+    logic any_source;
+    logic any_tag;
+    logic [1:0] queue_id;
+    logic [1:0] bucket;
+    logic [15:0] counter;
+    logic [15:0] source;
+    logic [15:0] tag;
+    logic [13:0] handle;
+  } held_t;
+
+  logic holding;
+  logic [7:0] owner;
+  logic [TIMER_WIDTH-1:0] timer;
+  logic [COUNT_WIDTH-1:0] count;
+  logic [HOLD_DEPTH-1:0] write_select;
+  logic [HOLD_DEPTH-1:0] read_select;
+  logic append;
+  logic start;
+  logic finish;
+
+  // start, by a PROBE in firmware mode while the hold is idle
+  logic idle;
+
+  assign idle = ~holding & (count == '0) & ~p0_replay & ~p1_replay & ~(p2_valid & p2_op.replay);
+  assign start = p3_valid & p3_op.probe & firmware & ~flush_pending & idle;
+
+  // Decided in P2 and registered, so resolve sees only a flop. An operation is
+  // also held while a replay issued after it is still in P0 or P1, because that
+  // replay comes first in its communicator's order.
+  logic p2_data;
+  logic busy;
+  logic hold_next;
+
+  assign p2_data = p2_valid & (p2_op.arrival | p2_op.post | p2_op.wildcard_post) & ~p2_op.replay;
+  assign busy = holding | (count != '0) | p0_replay | p1_replay | (p3_valid & p3_hold);
+  assign hold_next = p2_data & (((p2_op.comm[7:2] == owner[7:2]) & busy) | (start & (p2_op.comm[7:2] == p3_op.comm[7:2])));
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      p3_hold <= 1'b0;
+    else
+      p3_hold <= hold_next;
+  end
+
+  // end of holding
+  logic owner_resolved;
+
+  assign append = p3_valid & p3_hold;
+  assign owner_resolved = p3_valid & ~p3_hold & (p3_op.comm[7:2] == owner[7:2]);
+  assign finish = (owner_resolved & (p3_op.resume | p3_op.flush | referral_valid))
+                | (append & (count == COUNT_WIDTH'(HOLD_LIMIT - 1)))
+                | (timer == '1);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      holding <= 1'b0;
+    else if (start)
+      holding <= 1'b1;
+    else if (finish)
+      holding <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      owner <= '0;
+      timer <= '0;
+    end else if (start) begin
+      owner <= p3_op.comm;
+      timer <= '0;
+    end else if (holding) begin
+      timer <= timer + 1'b1;
+    end
+  end
+
+  // buffer, in the communicator's order
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count <= '0;
+      write_select <= HOLD_DEPTH'(1);
+      read_select <= HOLD_DEPTH'(1);
+    end else begin
+      count <= count + COUNT_WIDTH'(append) - COUNT_WIDTH'(replay_issued);
+      if (append)
+        write_select <= {write_select[HOLD_DEPTH-2:0], write_select[HOLD_DEPTH-1]};
+      if (replay_issued)
+        read_select <= {read_select[HOLD_DEPTH-2:0], read_select[HOLD_DEPTH-1]};
+    end
+  end
+
+  held_t held;
+  held_t entry [HOLD_DEPTH];
+
+  always_comb begin
+    held.arrival = p3_op.arrival;
+    held.any_source = p3_op.any_source;
+    held.any_tag = p3_op.any_tag;
+    held.queue_id = p3_op.queue_id;
+    held.bucket = p3_op.bucket;
+    held.counter = p3_op.counter;
+    held.source = p3_op.source;
+    held.tag = p3_op.tag;
+    held.handle = p3_op.handle;
+  end
+
+  for (genvar i = 0; i < HOLD_DEPTH; i++) begin : g_entry
+    logic entry_clock;
+    held_t data;
+
+    tmu_clock_gate u_gate (
+      .clk(clk),
+      .enable(append & write_select[i]),
+      .scan_en(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      data <= held;
+    end
+
+    assign entry[i] = data;
+  end
+
+  // replay, oldest first
+  held_t head;
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < HOLD_DEPTH; i++)
+      head = head | (entry[i] & {$bits(held_t){read_select[i]}});
+  end
+
+  assign replay_valid = ~holding & (count != '0);
+
+  // a data operation's opcode is OPC_POST, and a header's opcode bits are zero
+  always_comb begin
+    replay_op = '0;
+    replay_op.arrival = head.arrival;
+    replay_op.post = ~head.arrival & ~head.any_source;
+    replay_op.wildcard_post = ~head.arrival & head.any_source;
+    replay_op.replay = 1'b1;
+    replay_op.queue_id = head.queue_id;
+    replay_op.bucket = head.bucket;
+    replay_op.comm = owner;
+    replay_op.opcode = OPC_POST;
+    replay_op.any_source = head.any_source;
+    replay_op.any_tag = head.any_tag;
+    replay_op.counter = head.counter;
+    replay_op.source = head.source;
+    replay_op.tag = head.tag;
+    replay_op.handle = head.handle;
+  end
+
+`ifndef SYNTHESIS
+  // Checked from a reset held for two edges on. The state before it is
+  // arbitrary, and a single reset edge may come from that state alone.
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= reset;
+    if ((reset) && reset_held)
+      reset_seen <= 1'b1;
+  end
+
+  a_hold_overflow: assert property (@(posedge clk) disable iff (reset || !reset_seen) !(append && count == COUNT_WIDTH'(HOLD_DEPTH)));
+`endif
+
+endmodule
