@@ -1,7 +1,14 @@
 #!/bin/bash
-# usage: run_model.sh pass|fail NAME SOURCE [CONSTANT=VALUE ...]
+# usage: run_model.sh pass|fail|unreached:COVER NAME SOURCE [CONSTANT=VALUE ...]
 set -u
 expect=$1
+target=
+case $expect in
+  unreached:*)
+    target=${expect#unreached:}
+    expect=unreached
+    ;;
+esac
 name=$2
 source=$3
 shift 3
@@ -49,6 +56,28 @@ if [ $status -eq 124 ]; then
   echo "FAIL $name: did not finish within $limit s"
   exit 1
 fi
+
+# a cover that must stay unreached is the run's one expected finding; others may
+# go unreached too, since the variant leaves out the rules that reach them
+if [ $expect = unreached ]; then
+  errors=$(sed -nE 's/^[[:space:]]*([0-9]+) error\(s\) found.*/\1/p' $out/$name.log | tail -1)
+  missed=$(grep -c " not hit$" $out/$name.log)
+  if [ -z "$error" ] && [ "${states:-0}" -gt 0 ] && [ "${errors:-0}" -eq "$missed" ] \
+    && grep -qF "cover \"$target\" not hit" $out/$name.log; then
+    echo "PASS $name: cover \"$target\" not reached, as expected, $states states, $seconds s"
+    grep " not hit$" $out/$name.log | grep -vF "\"$target\"" | sed -E 's/^[[:space:]]+/  also /'
+    exit 0
+  fi
+  if grep -qF "cover \"$target\" hit" $out/$name.log; then
+    echo "FAIL $name: cover \"$target\" was reached"
+  elif [ -n "$error" ]; then
+    echo "FAIL $name: $error"
+  else
+    echo "FAIL $name: no verdict from the verifier (exit $status), see $out/$name.log"
+  fi
+  exit 1
+fi
+
 if grep -q "not hit" $out/$name.log; then
   echo "FAIL $name: a cover was not reached"
   grep "not hit" $out/$name.log

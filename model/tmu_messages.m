@@ -15,6 +15,19 @@ const
   -- resume acceptance: 2 probe mark and sequence number, 1 sequence number only, 0 neither
   RESUME_CHECKS: 2;
 
+  -- After a probe the slice's resume hold keeps the communicator's arrivals and posts aside
+  -- until its resume and then replays them in order. Holding stops once HOLD_LIMIT are held.
+  RESUME_HOLD: true;
+  HOLD_LIMIT: 2;
+  HOLD_TIMEOUT: true;
+  HOLD_BEHIND_REPLAY: true;
+
+  -- firmware resumes only after an arrival or post has followed its probe into the slice
+  CONTINUOUS_TRAFFIC: false;
+
+  -- a resume with fewer than HOLD_LIMIT operations after an undisturbed probe must be accepted
+  RESUME_BOUND: true;
+
   QUADRANT_SIZE: COUNTER_SIZE / 4;
   POSTED_ROW: 0;
   UNEXPECTED_ROW: 1;
@@ -28,7 +41,8 @@ type
   Message: 0..MAX_ARRIVALS - 1;
   MessageRef: 0..MAX_ARRIVALS;
   Handle: 0..HELD - 1;
-  Source: 0..SOURCES - 1;
+  -- sources are only compared, so states that differ by a renaming of sources are merged
+  Source: scalarset(SOURCES);
   SlotIndex: 0..SLOTS - 1;
   SlotRef: 0..SLOTS;
   RowIndex: 0..ROWS - 1;
@@ -89,6 +103,16 @@ var
   flush_pending: boolean;
   probe: boolean;
   flush_row: 0..ROWS;
+
+  -- resume hold of the slice, held operations in order
+  holding: boolean;
+  held: array[0..HOLD_LIMIT - 1] of Handle;
+  held_count: 0..HOLD_LIMIT;
+
+  -- observer of the resume that firmware is working towards: the probe found firmware mode,
+  -- no flush and an idle hold, and no time-out or other configuration referral followed
+  attempt: boolean;
+  probe_operations: 0..HOLD_LIMIT;
 
   -- referral stream, in order
   stream: array[0..CREDITS - 1] of Referral;
@@ -216,6 +240,15 @@ begin
   message_done[m] := true;
 end;
 
+-- the count of operations after the probe matters only while the attempt lasts
+procedure end_attempt();
+begin
+  attempt := false;
+  if !CONTINUOUS_TRAFFIC then
+    probe_operations := 0;
+  end;
+end;
+
 -- referrals
 
 procedure refer(k: Kind; why: Reason; op: Opcode; h: Handle; c: Counter);
@@ -225,6 +258,10 @@ begin
   sequence := (sequence + 1) % SEQUENCE_SIZE;
   if why != PROBE_RETURNED then
     probe := false;
+  end;
+  if why != FIRMWARE_MODE then
+    holding := false;
+    end_attempt();
   end;
   undefine ref;
   ref.kind := k;
@@ -245,6 +282,8 @@ end;
 
 procedure start_flush();
 begin
+  holding := false;
+  end_attempt();
   firmware := true;
   if !flush_pending then
     flush_pending := true;
@@ -397,9 +436,16 @@ begin
 end;
 
 procedure slice_resume(n: Sequence);
+var accepted: boolean;
 begin
-  if firmware & !flush_pending & (probe | RESUME_CHECKS < 2) & (n = sequence | RESUME_CHECKS < 1) then
+  accepted := firmware & !flush_pending & (probe | RESUME_CHECKS < 2) & (n = sequence | RESUME_CHECKS < 1);
+  assert accepted | !attempt | probe_operations = HOLD_LIMIT | !RESUME_BOUND
+    "resume refused within the hold's limits";
+  holding := false;
+  if accepted then
     cover "resume accepted" true;
+    cover "resume accepted with an operation after the probe" probe_operations > 0;
+    cover "resume accepted with the hold ended early" !attempt;
     assert stream_count = 0 "resume accepted while a referral is in the stream";
     firmware := false;
     probe := false;
@@ -413,10 +459,44 @@ begin
   end;
 end;
 
+-- a second probe ends the hold through its referral and starts none
 procedure slice_probe();
+var start: boolean;
 begin
+  start := firmware & !flush_pending & !holding & held_count = 0;
+  cover "probe finds the hold replaying" firmware & !flush_pending & held_count > 0;
   probe := true;
   refer(COMMAND_KIND, PROBE_RETURNED, PROBE_OP, 0, 0);
+  holding := RESUME_HOLD & start;
+  attempt := start;
+  probe_operations := 0;
+end;
+
+-- an arrival or post reaching the slice, held while the hold holds
+procedure slice_operation(h: Handle);
+begin
+  if (attempt | CONTINUOUS_TRAFFIC) & (fw_mode = PROBING | fw_mode = RESTORING)
+     & probe_operations < HOLD_LIMIT then
+    probe_operations := probe_operations + 1;
+  end;
+  if holding then
+    cover "operation held" true;
+    held[held_count] := h;
+    held_count := held_count + 1;
+    if held_count = HOLD_LIMIT then
+      cover "hold ended by its limit" true;
+      holding := false;
+    end;
+  elsif is_receive(h) then
+    slice_post(h);
+  else
+    slice_arrival(h - MAX_POSTS);
+  end;
+end;
+
+function replay_pending(): boolean;
+begin
+  return !holding & held_count > 0;
 end;
 
 -- mpi order, decided when the slice accepts an operation
@@ -697,6 +777,7 @@ begin
     else
       cover "probe given up, entries do not fit" true;
       fw_mode := HOLDING;
+      probe_operations := 0;
       undefine fw_posting_base;
       undefine fw_arrival_base;
       undefine fw_gap;
@@ -717,11 +798,17 @@ begin
   end;
 end;
 
-function drained(): boolean;
+function traffic_over(): boolean;
 begin
   return (posts = MAX_POSTS | posts + arrivals = MAX_OPERATIONS)
-       & (arrivals = MAX_ARRIVALS | posts + arrivals = MAX_OPERATIONS) & stream_count = 0 & !flush_pending
-       & (fw_mode = NORMAL | fw_mode = HOLDING) & fw_pending_count = 0 & !fw_flush_sent;
+       & (arrivals = MAX_ARRIVALS | posts + arrivals = MAX_OPERATIONS);
+end;
+
+function drained(): boolean;
+begin
+  return traffic_over() & stream_count = 0 & !flush_pending
+       & (fw_mode = NORMAL | fw_mode = HOLDING) & fw_pending_count = 0 & !fw_flush_sent
+       & held_count = 0;
 end;
 
 procedure initialise();
@@ -752,6 +839,12 @@ begin
   flush_pending := false;
   probe := false;
   flush_row := ROWS;
+
+  holding := false;
+  undefine held;
+  held_count := 0;
+  attempt := false;
+  probe_operations := 0;
 
   undefine stream;
   stream_count := 0;
@@ -791,38 +884,77 @@ begin
 end;
 
 -- host and network
+-- An operation that reaches the slice during a replay is appended to the hold and comes out
+-- after the replay, so here it waits instead.
 
 ruleset s: Source do
   rule "host posts a receive"
     posts < MAX_POSTS & posts + arrivals < MAX_OPERATIONS & stream_count < CREDITS
+    & !(HOLD_BEHIND_REPLAY & replay_pending())
   ==>
   begin
     wildcard[posts] := false;
     receive_source[posts] := s;
     pair_post(posts);
-    slice_post(posts);
+    slice_operation(receive_handle(posts));
     posts := posts + 1;
   end;
 
   rule "network delivers a message"
     arrivals < MAX_ARRIVALS & posts + arrivals < MAX_OPERATIONS & stream_count < CREDITS
+    & !(HOLD_BEHIND_REPLAY & replay_pending())
   ==>
   begin
     message_source[arrivals] := s;
     pair_arrival(arrivals);
-    slice_arrival(arrivals);
+    slice_operation(message_handle(arrivals));
     arrivals := arrivals + 1;
   end;
 end;
 
 rule "host posts a wildcard receive"
   posts < MAX_POSTS & posts + arrivals < MAX_OPERATIONS & stream_count < CREDITS
+  & !(HOLD_BEHIND_REPLAY & replay_pending())
 ==>
 begin
   wildcard[posts] := true;
   pair_post(posts);
-  slice_post(posts);
+  slice_operation(receive_handle(posts));
   posts := posts + 1;
+end;
+
+-- The time-out waits for a held operation, because timing out just after the first one and
+-- replaying it refers that operation as a slice without a hold would. It also stands for a
+-- probe that finds the slice's hold taken by another communicator.
+rule "hold times out"
+  HOLD_TIMEOUT & holding & held_count > 0
+==>
+begin
+  cover "hold timed out" true;
+  holding := false;
+  end_attempt();
+end;
+
+rule "slice replays a held operation"
+  replay_pending() & stream_count < CREDITS
+==>
+var h: Handle;
+begin
+  h := held[0];
+  for i: 0..HOLD_LIMIT - 2 do
+    if i + 1 < held_count then
+      held[i] := held[i + 1];
+    end;
+  end;
+  held_count := held_count - 1;
+  undefine held[held_count];
+  cover "replay in hardware mode" !firmware;
+  cover "replay in firmware mode" firmware;
+  if is_receive(h) then
+    slice_post(h);
+  else
+    slice_arrival(h - MAX_POSTS);
+  end;
 end;
 
 -- flush passes; a pass over an empty slot sends nothing, so it is folded into the next one
@@ -928,9 +1060,12 @@ end;
 -- the restored entries now sit in the slice, so firmware drops its copies
 rule "firmware resumes"
   fw_mode = RESTORING & fw_loaded & stream_count < CREDITS
+  & (!CONTINUOUS_TRAFFIC | probe_operations > 0 | traffic_over())
 ==>
 begin
   slice_resume(fw_probe_sequence);
+  attempt := false;
+  probe_operations := 0;
   fw_mode := NORMAL;
   fw_resume_sent := true;
   undefine fw_posted;
@@ -978,6 +1113,11 @@ begin
   for i: 0..HELD - 1 do
     if i < fw_pending_count then
       n[fw_pending[i].handle] := n[fw_pending[i].handle] + 1;
+    end;
+  end;
+  for i: 0..HOLD_LIMIT - 1 do
+    if i < held_count then
+      n[held[i]] := n[held[i]] + 1;
     end;
   end;
   for i: 0..MAX_POSTS - 1 do
@@ -1043,6 +1183,10 @@ begin
 end;
 
 invariant "ownership" owned();
+
+-- no referral since the probe, so the sequence number has not moved either
+invariant "the hold keeps the probe mark"
+  !holding | (firmware & !flush_pending & probe & attempt);
 
 invariant "order of held entries" ordered();
 

@@ -8,6 +8,8 @@ SLICES = 4
 BUCKETS = 4
 COUNTER_MASK = 0xFFFF
 SEQUENCE_MASK = 0xFF
+HOLD_LIMIT = 36
+HOLD_CYCLES = 1024
 
 OPCODES = {"POST": 0, "FLUSH": 1, "RESTORE": 2, "COUNTER_LOAD": 3, "RESUME": 4, "PROBE": 5}
 KINDS = {"ARRIVAL": 0, "COMMAND": 1, "POSTED": 2, "UNEXPECTED": 3, "WILDCARD": 4, "FLUSH_DONE": 5}
@@ -122,6 +124,17 @@ class Communicator:
 
 
 @dataclass
+class Hold:
+    owner: int = 0
+    holding: bool = False
+    start: object = None
+    operations: list = field(default_factory=list)
+
+    def busy(self):
+        return self.holding or bool(self.operations)
+
+
+@dataclass
 class FlushJob:
     comm: int
     countdown: int
@@ -133,12 +146,17 @@ class TmuModel:
 
     Flush passes run right after the operation that starts the flush, unless
     in_flight is set: then that many later operations of the same slice, which
-    the pipeline has already issued, are resolved first.
+    the pipeline has already issued, are resolved first. Operations that a
+    resume hold kept aside are replayed after the operation that ends the hold
+    and after the flush passes that run with it. The hold times out at the
+    first operation of its slice accepted HOLD_CYCLES or more after the probe,
+    when both carry a cycle (now).
     """
 
     def __init__(self, slots=SLOTS, in_flight=0):
         self.slots = slots
         self.in_flight = in_flight
+        self.now = None
         self.results = {}
         self.referrals = {}
         self.log = []
@@ -147,17 +165,28 @@ class TmuModel:
     def reset(self):
         self.state = [Communicator() for _ in range(COMMUNICATORS)]
         self.flushes = [[] for _ in range(SLICES)]
+        self.holds = [Hold() for _ in range(SLICES)]
 
     # ports
 
     def header(self, word):
         f = unpack(HEADER_FIELDS, word)
-        self._arrival(f["comm"], f["source"], f["tag"], f["handle"])
-        self._issued(slice_of(f["comm"]))
+        number = slice_of(f["comm"])
+        self._expire(number)
+        if not self._hold_takes(f["comm"], ("hdr", f)):
+            self._arrival(f["comm"], f["source"], f["tag"], f["handle"])
+        self._issued(number)
+        self._replay(number)
 
     def command(self, word):
         f = unpack(COMMAND_FIELDS, word)
         f["word"] = word
+        number = slice_of(f["comm"])
+        self._expire(number)
+        if f["opcode"] == OPCODES["POST"] and self._hold_takes(f["comm"], ("cmd", f)):
+            self._issued(number)
+            self._replay(number)
+            return
         handlers = {
             OPCODES["POST"]: self._post,
             OPCODES["FLUSH"]: self._flush_packet,
@@ -167,7 +196,8 @@ class TmuModel:
             OPCODES["PROBE"]: self._probe,
         }
         handlers.get(f["opcode"], self._illegal)(f)
-        self._issued(slice_of(f["comm"]))
+        self._issued(number)
+        self._replay(number)
 
     def run(self, records):
         for kind, word in records:
@@ -184,6 +214,8 @@ class TmuModel:
 
     def drain(self):
         for number in range(SLICES):
+            self.holds[number].holding = False
+            self._replay(number)
             while self.flushes[number]:
                 self._flush_passes(self.flushes[number].pop(0).comm)
 
@@ -199,6 +231,7 @@ class TmuModel:
         st.sequence = (st.sequence + 1) & SEQUENCE_MASK
         if reason != REASONS["PROBE"]:
             st.probe = False
+        self._end_hold(comm)
         word = pack(REFERRAL_FIELDS, kind=kind, reason=reason, sequence=st.sequence, comm=comm, **fields)
         self.referrals.setdefault(comm, []).append(word)
         self.log.append(("ref", comm, word))
@@ -236,6 +269,7 @@ class TmuModel:
     def _start_flush(self, comm):
         st = self.state[comm]
         st.firmware = True
+        self._end_hold(comm)
         if st.flush_pending:
             return
         st.flush_pending = True
@@ -273,6 +307,39 @@ class TmuModel:
                 self._refer_slot(comm, kind, REASONS["FLUSH_ENTRY"], slot)
         self._refer(comm, KINDS["FLUSH_DONE"], REASONS["FLUSH_DONE"])
         st.flush_pending = False
+
+    # resume hold
+
+    def _end_hold(self, comm):
+        hold = self.holds[slice_of(comm)]
+        if hold.holding and hold.owner == comm:
+            hold.holding = False
+
+    def _hold_takes(self, comm, operation):
+        hold = self.holds[slice_of(comm)]
+        if hold.owner != comm or not hold.busy():
+            return False
+        hold.operations.append(operation)
+        if hold.holding and len(hold.operations) >= HOLD_LIMIT:
+            hold.holding = False
+        return True
+
+    def _expire(self, number):
+        hold = self.holds[number]
+        if hold.holding and hold.start is not None and self.now is not None:
+            if self.now - hold.start >= HOLD_CYCLES:
+                hold.holding = False
+                self._replay(number)
+
+    def _replay(self, number):
+        hold = self.holds[number]
+        while not hold.holding and hold.operations:
+            kind, f = hold.operations.pop(0)
+            if kind == "hdr":
+                self._arrival(f["comm"], f["source"], f["tag"], f["handle"])
+            else:
+                self._post(f)
+            self._issued(number)
 
     @staticmethod
     def _decrement(quadrants, counter):
@@ -426,15 +493,25 @@ class TmuModel:
         if st.firmware and not st.flush_pending and st.probe and sequence == st.sequence:
             st.firmware = False
             st.probe = False
+            self._end_hold(comm)
         elif st.firmware:
             self._refer_command(f, REASONS["RESUME_REFUSED"])
             self._start_flush(comm)
         else:
             self._refer_command(f, REASONS["CONFIG_REFUSED"])
 
+    # a probe of a held communicator ends the hold through its referral and starts none
     def _probe(self, f):
-        self.state[f["comm"]].probe = True
+        comm = f["comm"]
+        st = self.state[comm]
+        hold = self.holds[slice_of(comm)]
+        start = st.firmware and not st.flush_pending and not hold.busy()
+        st.probe = True
         self._refer_command(f, REASONS["PROBE"])
+        if start:
+            hold.owner = comm
+            hold.holding = True
+            hold.start = self.now
 
     def _illegal(self, f):
         self._refer_command(f, REASONS["ILLEGAL"])
@@ -555,7 +632,8 @@ def run_case(text):
     Values are numbers or the interface's names. An expect takes the next record of its
     communicator's stream, which must already be out, and checks the fields given.
     Every record must be expected by the end. at= is the cycle at which a port accepts
-    the operation; the bench uses it, and this model only checks that it rises.
+    the operation; the bench uses it, and this model checks that it rises and times the
+    resume hold by it.
     """
     model = TmuModel()
     consumed = {}
@@ -580,6 +658,7 @@ def run_case(text):
                         raise CaseError("at= cycles must rise, with a command before a header in one cycle")
                     last_cycle = cycle
                     last_port = verb
+                    model.now = cycle
                 started = True
                 if verb == "hdr":
                     model.header(header_word(values))
