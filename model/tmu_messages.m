@@ -445,7 +445,6 @@ begin
   if accepted then
     cover "resume accepted" true;
     cover "resume accepted with an operation after the probe" probe_operations > 0;
-    cover "resume accepted with the hold ended early" !attempt;
     assert stream_count = 0 "resume accepted while a referral is in the stream";
     firmware := false;
     probe := false;
@@ -464,7 +463,6 @@ procedure slice_probe();
 var start: boolean;
 begin
   start := firmware & !flush_pending & !holding & held_count = 0;
-  cover "probe finds the hold replaying" firmware & !flush_pending & held_count > 0;
   probe := true;
   refer(COMMAND_KIND, PROBE_RETURNED, PROBE_OP, 0, 0);
   holding := RESUME_HOLD & start;
@@ -885,7 +883,7 @@ end;
 
 -- host and network
 -- An operation that reaches the slice during a replay is appended to the hold and comes out
--- after the replay, so here it waits instead.
+-- after the replay, so here it waits instead. Firmware's packets wait in the same way.
 
 ruleset s: Source do
   rule "host posts a receive"
@@ -1007,6 +1005,7 @@ end;
 
 rule "firmware sends a flush"
   fw_mode = NORMAL & !fw_flush_sent & !fw_resume_sent & stream_count < CREDITS
+  & !(HOLD_BEHIND_REPLAY & replay_pending())
 ==>
 begin
   fw_flush_sent := true;
@@ -1018,6 +1017,7 @@ end;
 ruleset base: 0..BASES - 1; gap: 0..GAPS - 1 do
   rule "firmware sends a probe"
     fw_mode = HOLDING & !fw_flush_sent & fits() & stream_count < CREDITS
+    & !(HOLD_BEHIND_REPLAY & replay_pending())
   ==>
   begin
     fw_mode := PROBING;
@@ -1030,6 +1030,7 @@ end;
 
 rule "firmware restores an entry"
   fw_mode = RESTORING & fw_restored < fw_posted_count + fw_unexpected_count & stream_count < CREDITS
+  & !(HOLD_BEHIND_REPLAY & replay_pending())
 ==>
 var h: Handle;
 begin
@@ -1049,7 +1050,7 @@ end;
 
 rule "firmware loads the counters"
   fw_mode = RESTORING & fw_restored = fw_posted_count + fw_unexpected_count & !fw_loaded
-  & stream_count < CREDITS
+  & stream_count < CREDITS & !(HOLD_BEHIND_REPLAY & replay_pending())
 ==>
 begin
   slice_counter_load((fw_posting_base + fw_posted_count + fw_gap) % COUNTER_SIZE,
@@ -1059,7 +1060,7 @@ end;
 
 -- the restored entries now sit in the slice, so firmware drops its copies
 rule "firmware resumes"
-  fw_mode = RESTORING & fw_loaded & stream_count < CREDITS
+  fw_mode = RESTORING & fw_loaded & stream_count < CREDITS & !(HOLD_BEHIND_REPLAY & replay_pending())
   & (!CONTINUOUS_TRAFFIC | probe_operations > 0 | traffic_over())
 ==>
 begin

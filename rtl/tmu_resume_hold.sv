@@ -27,6 +27,7 @@ module tmu_resume_hold
 
   typedef struct packed {
     logic arrival;
+    logic [3:0] opcode;
     logic any_source;
     logic any_tag;
     logic [1:0] queue_id;
@@ -64,12 +65,25 @@ module tmu_resume_hold
   assign busy = holding | (count != '0) | p0_replay | p1_replay | (p3_valid & p3_hold);
   assign hold_next = p2_data & (((p2_op.comm[7:2] == owner[7:2]) & busy) | (start & (p2_op.comm[7:2] == p3_op.comm[7:2])));
 
+  logic p3_data_hold;
+
   always_ff @(posedge clk) begin
     if (reset)
-      p3_hold <= 1'b0;
+      p3_data_hold <= 1'b0;
     else
-      p3_hold <= hold_next;
+      p3_data_hold <= hold_next;
   end
+
+  // Once holding has stopped, every later operation of the owner waits for
+  // the held ones, configuration packets too. Those are let through while the
+  // hold holds, so that the restores and the RESUME reach resolve, and the
+  // first one after the stop is caught here in P3.
+  logic p3_command;
+  logic draining;
+
+  assign p3_command = ~(p3_op.arrival | p3_op.post | p3_op.wildcard_post | p3_op.pass | p3_op.flush_done | p3_op.replay);
+  assign draining = ~holding & ((count != '0) | p0_replay | p1_replay | (p2_valid & p2_op.replay));
+  assign p3_hold = p3_data_hold | (p3_valid & p3_command & draining & (p3_op.comm[7:2] == owner[7:2]));
 
   // end of holding
   logic owner_resolved;
@@ -121,6 +135,7 @@ module tmu_resume_hold
 
   always_comb begin
     held.arrival = p3_op.arrival;
+    held.opcode = p3_op.opcode;
     held.any_source = p3_op.any_source;
     held.any_tag = p3_op.any_tag;
     held.queue_id = p3_op.queue_id;
@@ -160,17 +175,27 @@ module tmu_resume_hold
 
   assign replay_valid = ~holding & (count != '0);
 
-  // a data operation's opcode is OPC_POST, and a header's opcode bits are zero
+  // decoded as at issue
+  logic head_command;
+
+  assign head_command = ~head.arrival;
+
   always_comb begin
     replay_op = '0;
     replay_op.arrival = head.arrival;
-    replay_op.post = ~head.arrival & ~head.any_source;
-    replay_op.wildcard_post = ~head.arrival & head.any_source;
+    replay_op.post = head_command & (head.opcode == OPC_POST) & ~head.any_source;
+    replay_op.wildcard_post = head_command & (head.opcode == OPC_POST) & head.any_source;
+    replay_op.flush = head_command & (head.opcode == OPC_FLUSH);
+    replay_op.restore = head_command & (head.opcode == OPC_RESTORE);
+    replay_op.counter_load = head_command & (head.opcode == OPC_COUNTER_LOAD);
+    replay_op.resume = head_command & (head.opcode == OPC_RESUME);
+    replay_op.probe = head_command & (head.opcode == OPC_PROBE);
+    replay_op.illegal = head_command & (head.opcode > OPC_PROBE);
     replay_op.replay = 1'b1;
     replay_op.queue_id = head.queue_id;
     replay_op.bucket = head.bucket;
     replay_op.comm = owner;
-    replay_op.opcode = OPC_POST;
+    replay_op.opcode = head.opcode;
     replay_op.any_source = head.any_source;
     replay_op.any_tag = head.any_tag;
     replay_op.counter = head.counter;

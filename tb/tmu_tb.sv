@@ -133,6 +133,24 @@ module tmu_tb;
   logic [7:0] agent_sequence [COMMS];
   logic [95:0] agent_entries [COMMS][$];
 
+  // firmware that answers a probe's referral with a resume
+  logic [7:0] answer_comms [$];
+  int answer_delay [COMMS];
+  int answer_probes [COMMS];
+  int answer_at [COMMS];
+  logic [7:0] answer_sequence [COMMS];
+
+  // firmware of the rate case: a probe at each flush-done, a resume at the probe's referral
+  bit rate_enabled;
+  logic [7:0] rate_comms [4];
+  int rate_state [4];
+  int rate_attempts [4];
+  int rate_flushes [4];
+  int rate_probes [4];
+  int rate_refusals [4];
+  int rate_probe_cycle [4];
+  int rate_referral_cycle [4];
+
   // records
   function automatic logic [63:0] header_record(logic [7:0] comm, logic [15:0] source, logic [15:0] tag, logic [13:0] handle);
     logic [63:0] h;
@@ -239,6 +257,7 @@ module tmu_tb;
       agent_probes[c] = 0;
       agent_entries[c].delete();
     end
+    answer_comms.delete();
   endfunction
 
   // workload: post j goes to slice j mod 4 and its header follows stream_lag posts later
@@ -375,7 +394,7 @@ module tmu_tb;
       case (agent_state[comm])
         0:
           if (agent_enabled && firmware_mode[comm] && !flush_pending[comm] && deferred[comm].size() == 0
-              && random_below(8) == 0) begin
+              && probe_allowed(comm) && random_below(8) == 0) begin
             while (flushed[comm].size() != 0) begin
               logic [95:0] entry;
               entry = flushed[comm].pop_front();
@@ -390,9 +409,11 @@ module tmu_tb;
         1:
           if (reason_seen[comm][REASON_PROBE] > agent_probes[comm]) begin
             agent_sequence[comm] = reason_sequence[comm][REASON_PROBE];
-            agent_state[comm] = 2;
+            agent_state[comm] = packet_allowed(comm) ? 2 : 4;
           end
         2: begin
+          if (!packet_allowed(comm))
+            continue;
           if (agent_entries[comm].size() != 0) begin
             logic [95:0] entry;
             int queue;
@@ -413,16 +434,119 @@ module tmu_tb;
         3:
           if (flush_pending[comm] || !firmware_mode[comm])
             agent_state[comm] = 0;
-          else if (resume_allowed(comm, header_stays)) begin
+          else if (packet_allowed(comm) && resume_allowed(comm, header_stays)) begin
             agent_state[comm] = 0;
             data = resume_command(comm, random_below(16) == 0 ? agent_sequence[comm] + 8'd1 : agent_sequence[comm]);
             return 1'b1;
           end
+        // a probe answered too late for the hold: start again once the hold is over
+        4:
+          if (packet_allowed(comm) && !(hold_holding[slice_of(comm)] && hold_owner[slice_of(comm)] == int'(comm)))
+            agent_state[comm] = 0;
         default:
           agent_state[comm] = 0;
       endcase
     end
     return 1'b0;
+  endfunction
+
+  function automatic void arm_answer(logic [7:0] comm, int delay);
+    answer_comms.push_back(comm);
+    answer_delay[comm] = delay;
+    answer_probes[comm] = reason_seen[comm][REASON_PROBE];
+    answer_at[comm] = -1;
+  endfunction
+
+  // the resume goes ahead of every queued command, so it is accepted in the cycle after the probe's referral
+  function automatic void answer_firmware();
+    for (int i = 0; i < answer_comms.size(); i++) begin
+      logic [7:0] comm;
+      comm = answer_comms[i];
+      if (answer_at[comm] < 0 && reason_seen[comm][REASON_PROBE] > answer_probes[comm]) begin
+        answer_at[comm] = cycle + answer_delay[comm];
+        answer_sequence[comm] = reason_sequence[comm][REASON_PROBE];
+      end
+      if (answer_at[comm] >= 0 && cycle >= answer_at[comm]) begin
+        item_t item;
+        item.at = '0;
+        item.data = resume_command(comm, answer_sequence[comm]);
+        command_items.push_front(item);
+        answer_comms.delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void rate_firmware();
+    for (int s = 0; s < 4; s++) begin
+      logic [7:0] comm;
+      item_t item;
+      comm = rate_comms[s];
+      item.at = '0;
+      case (rate_state[s])
+        0, 1:
+          if (flushes_done[comm] > rate_flushes[s]) begin
+            rate_flushes[s] = flushes_done[comm];
+            rate_probes[s] = reason_seen[comm][REASON_PROBE];
+            rate_attempts[s]++;
+            rate_probe_cycle[s] = cycle;
+            item.data = command_record(OPCODE_PROBE, comm);
+            command_items.push_front(item);
+            rate_state[s] = 2;
+            return;
+          end
+        2:
+          if (reason_seen[comm][REASON_PROBE] > rate_probes[s]) begin
+            rate_referral_cycle[s] = cycle;
+            rate_refusals[s] = reason_seen[comm][REASON_RESUME_REFUSED];
+            loose_resume_index[comm] = 1 << 30;
+            item.data = resume_command(comm, reason_sequence[comm][REASON_PROBE]);
+            command_items.push_front(item);
+            rate_state[s] = 3;
+            return;
+          end
+        default:
+          if (reason_seen[comm][REASON_RESUME_REFUSED] > rate_refusals[s]
+              || loose_latest_result[comm] >= loose_resume_index[comm]) begin
+            rate_state[s] = loose_latest_result[comm] >= loose_resume_index[comm] ? 0 : 1;
+            $display("rate case: communicator %0d attempt %0d, probe at cycle %0d, its referral %0d cycles later, %0d operations between probe and resume, resume %0s",
+                     comm, rate_attempts[s], rate_probe_cycle[s], rate_referral_cycle[s] - rate_probe_cycle[s],
+                     loose_resume_index[comm] - loose_probe_index[comm], rate_state[s] == 0 ? "accepted" : "refused");
+            // fewer operations than the limit between the probe and the resume, well inside the time-out
+            if (rate_state[s] != 0 && loose_resume_index[comm] - loose_probe_index[comm] < HOLD_LIMIT
+                && loose_resume_cycle[comm] - loose_probe_cycle[comm] < HOLD_CYCLES - 100)
+              fail($sformatf("rate case: resume of communicator %0d refused with %0d operations after its probe", comm,
+                             loose_resume_index[comm] - loose_probe_index[comm]));
+          end
+      endcase
+    end
+  endfunction
+
+  // Firmware's packets to a communicator whose hold is running, or whose held operations may still be replayed,
+  // could pass those operations or meet the hold's limit or time-out, which the model cannot order.
+  // A header of the last owner that the other port takes first can still put an operation in the hold, so the
+  // whole window after a hold is kept clear, not only the part with operations held.
+  function automatic bit packet_allowed(logic [7:0] comm);
+    int slice;
+    slice = slice_of(comm);
+    if (hold_holding[slice] && hold_owner[slice] == int'(comm))
+      return hold_ops[slice].size() <= HOLD_LIMIT - 4 && cycle - hold_started[slice] <= 600;
+    return !(hold_window[slice] && hold_previous[slice] == int'(comm));
+  endfunction
+
+  function automatic bit probe_allowed(logic [7:0] comm);
+    int slice;
+    slice = slice_of(comm);
+    if (!packet_allowed(comm))
+      return 1'b0;
+    if (hold_holding[slice])
+      return hold_ops[slice].size() <= HOLD_LIMIT - 4 && cycle - hold_started[slice] <= 600;
+    return !hold_window[slice];
+  endfunction
+
+  // new operations of a slice wait while its window is open, so that the slice drains
+  function automatic bit slice_paused(logic [7:0] comm);
+    return !hold_holding[slice_of(comm)] && hold_window[slice_of(comm)];
   endfunction
 
   function automatic void generate_random_command(bit header_stays);
@@ -437,7 +561,11 @@ module tmu_tb;
     if (random_below(100) >= random_command_percent)
       return;
     comm = pick_comm();
+    if (slice_paused(comm))
+      return;
     choice = random_below(100);
+    if (choice >= 85 && !(choice < 89 ? probe_allowed(comm) : packet_allowed(comm)))
+      return;
     if (choice < 82) begin
       logic [15:0] source;
       logic [15:0] tag;
@@ -478,7 +606,7 @@ module tmu_tb;
     if (random_below(100) >= random_header_percent)
       return;
     comm = pick_comm();
-    if (resume_hold == int'(comm))
+    if (resume_hold == int'(comm) || slice_paused(comm))
       return;
     item.at = '0;
     if (random_below(2) == 0 || !held_key(random_below(4) == 0 ? QUEUE_WILDCARD : QUEUE_POSTED, comm, source, tag)) begin
@@ -491,7 +619,7 @@ module tmu_tb;
 
   function automatic void note_command(logic [79:0] data);
     touched[data[11:4]] = 1'b1;
-    if (traffic == TRAFFIC_WORKLOAD || traffic == TRAFFIC_BUCKET)
+    if ((traffic == TRAFFIC_WORKLOAD || traffic == TRAFFIC_BUCKET) && data[3:0] == OPCODE_POST)
       stream_posts_accepted++;
   endfunction
 
@@ -511,6 +639,7 @@ module tmu_tb;
     bit reset_edge;
 
     cycle++;
+    hold_tick(res_ready && ref_ready);
     command_fire = cmd_valid && cmd_ready;
     header_fire = hdr_valid && hdr_ready;
     result_fire = res_valid && res_ready;
@@ -634,6 +763,12 @@ module tmu_tb;
     if (errors >= ERROR_LIMIT || cycle >= watchdog_limit || quiet_edges > STALL_LIMIT)
       finish_bench();
 
+    if (rst_n) begin
+      answer_firmware();
+      if (rate_enabled)
+        rate_firmware();
+    end
+
     // command port
     header_stays = hdr_valid && !header_fire;
     if (!cmd_valid || command_fire) begin
@@ -724,7 +859,12 @@ module tmu_tb;
   endtask
 
   task automatic wait_sent();
-    while (command_items.size() != 0 || header_items.size() != 0 || cmd_valid || hdr_valid)
+    while (command_items.size() != 0 || header_items.size() != 0 || cmd_valid || hdr_valid || answer_comms.size() != 0)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_replayed(logic [7:0] comm);
+    while (hold_replaying(slice_of(comm)))
       @(negedge clk);
   endtask
 
@@ -749,6 +889,7 @@ module tmu_tb;
 
   task automatic enter_firmware(logic [7:0] comm);
     int count;
+    wait_replayed(comm);
     count = flushes_done[comm];
     send_command(command_record(OPCODE_FLUSH, comm));
     while (flushes_done[comm] == count)
@@ -758,6 +899,7 @@ module tmu_tb;
 
   task automatic probe(logic [7:0] comm, output logic [7:0] sequence_value);
     int count;
+    wait_replayed(comm);
     count = reason_seen[comm][REASON_PROBE];
     send_command(command_record(OPCODE_PROBE, comm));
     while (reason_seen[comm][REASON_PROBE] == count)
@@ -800,6 +942,8 @@ module tmu_tb;
   endtask
 
   task automatic audit(bit every_comm);
+    for (int s = 0; s < 4; s++)
+      wait_replayed(comm_in_slice(s, 0));
     for (int c = 0; c < COMMS; c++)
       if (every_comm || touched[c])
         send_command(command_record(OPCODE_FLUSH, c[7:0]));
@@ -1064,7 +1208,7 @@ module tmu_tb;
     if (on_header_port)
       send_header_at(header_record(comm, 16'h0001, 16'hF00D, 14'h3333), at);
     else
-      send_command_at(command_record(OPCODE_PROBE, comm), at);
+      send_command_at(command_record(4'd15, comm), at);
   endtask
 
   task automatic check_spacing(int command_at, int header_at);
@@ -1799,6 +1943,11 @@ module tmu_tb;
     logic [7:0] sequence_value;
     int count;
 
+    // resume of a communicator that keeps receiving headers
+    for (int round = 0; round < 4; round++)
+      resume_under_traffic(8'd144, round, 8, 0);
+    resume_under_traffic(8'd144, 4, 128, 400);
+
     comm = comm_in_slice(3, 18);
 
     // refused in hardware mode
@@ -1869,7 +2018,7 @@ module tmu_tb;
     send_command(resume_command(comm, sequence_value), 4);
     wait_drained();
 
-    // resume racing a referral: a header one cycle ahead clears the probe mark
+    // a header one cycle ahead of the resume waits in the hold, so the resume is accepted
     enter_firmware(comm);
     probe(comm, sequence_value);
     begin
@@ -1878,6 +2027,22 @@ module tmu_tb;
       send_header_at(header_record(comm, 16'h0001, 16'h0050, 14'h0130), base);
       send_command_at(resume_command(comm, sequence_value), base + 1);
     end
+    wait_drained();
+    if (firmware_mode[comm])
+      fail("bench: resume behind a held header was refused");
+
+    // resume racing a referral: a reserved opcode one cycle ahead clears the probe mark
+    enter_firmware(comm);
+    probe(comm, sequence_value);
+    count = flushes_done[comm];
+    begin
+      int base;
+      base = cycle + 4;
+      send_command_at(command_record(4'd13, comm), base);
+      send_command_at(resume_command(comm, sequence_value), base + 1);
+    end
+    while (flushes_done[comm] == count)
+      @(negedge clk);
     wait_drained();
 
     // a header in the same cycle as the resume comes after it
@@ -1894,7 +2059,8 @@ module tmu_tb;
     if (firmware_mode[comm])
       fail("communicator left in firmware mode after a resume in the same cycle as a header");
 
-    // the probe mark: cleared by a later referral even with the newest sequence number
+    // the probe mark: cleared by a later referral even with the newest sequence number; the header waits in the hold
+    // until its time-out and is referred then
     enter_firmware(comm);
     probe(comm, sequence_value);
     send_header(header_record(comm, 16'h0001, 16'h0053, 14'h0134));
@@ -1937,7 +2103,8 @@ module tmu_tb;
     probe(comm, sequence_value);
     resume(comm, sequence_value, posting_counter[comm], arrival_counter[comm]);
 
-    // 256 referrals after the probe bring the sequence number back to the probe's
+    // 256 referrals after the probe bring the sequence number back to the probe's; the first twelve operations fill
+    // the hold and are referred when it ends
     enter_firmware(comm);
     probe(comm, sequence_value);
     for (int i = 0; i < 256; i++)
@@ -1948,6 +2115,7 @@ module tmu_tb;
     wait_drained();
     if (observed_sequence[comm] != sequence_value)
       fail("bench: sequence number did not wrap back to the probe's");
+    wait_replayed(comm);
     count = flushes_done[comm];
     send_command(resume_command(comm, sequence_value));
     while (flushes_done[comm] == count)
@@ -1966,7 +2134,535 @@ module tmu_tb;
     send_command(post_command(comm, 16'h0001, 16'h0070, 14'h0150, 1'b0));
     send_header(header_record(comm, 16'h0002, 16'h0071, 14'h0151));
     wait_drained();
+
+    resume_cases();
     end_test(1'b0);
+  endtask
+
+  // A header of the communicator every spacing cycles from the probe on, and firmware that sends the resume delay
+  // cycles after the probe's referral. The headers that reach the slice between the probe and the resume wait in the
+  // hold, the resume is accepted, and they are stored after it in their order, so that posts of any tag take each
+  // source's headers in arrival order.
+  task automatic resume_under_traffic(logic [7:0] comm, int round, int spacing, int delay);
+    int refused;
+    int accepted;
+    int base;
+    logic [15:0] tag;
+    if (!firmware_mode[comm])
+      enter_firmware(comm);
+    wait_replayed(comm);
+    refused = reason_seen[comm][REASON_RESUME_REFUSED];
+    accepted = resumes_accepted;
+    tag = 16'(16'h0C00 + 16 * round);
+    base = cycle + 4;
+    arm_answer(comm, delay);
+    send_command_at(command_record(OPCODE_PROBE, comm), base);
+    for (int k = 0; k < 12; k++)
+      send_header_at(header_record(comm, 16'(k / 3), tag + 16'(k), 14'(tag + 16'(k))), base + spacing * k);
+    wait_drained();
+    if (reason_seen[comm][REASON_RESUME_REFUSED] != refused || resumes_accepted != accepted + 1)
+      fail($sformatf("round %0d: resume of communicator %0d with a header every %0d cycles not accepted", round, comm,
+                     spacing));
+    for (int k = 0; k < 12; k++)
+      send_command(post_command(comm, 16'(k / 3), 16'hFFFF, 14'(16'h0D00 + 16 * round + k), 1'b1));
+    wait_drained();
+  endtask
+
+  // a refused resume with operations held: the restored entries come back by the flush, the held operations as
+  // firmware-mode referrals between its entries
+  task automatic hold_refused(logic [7:0] comm);
+    logic [7:0] sequence_value;
+    int ends;
+    int count;
+    int base;
+    enter_firmware(comm);
+    probe(comm, sequence_value);
+    ends = hold_ends[END_RESUME];
+    count = flushes_done[comm];
+    base = cycle + 4;
+    send_command_at(restore_command(comm, QUEUE_POSTED, 16'h0001, 16'h0E01, 14'h0E01, 16'h0010, 1'b0), base);
+    send_command_at(restore_command(comm, QUEUE_UNEXPECTED, 16'h0002, 16'h0E02, 14'h0E02, 16'h0020, 1'b0), base + 1);
+    send_header_at(header_record(comm, 16'h0001, 16'h0E01, 14'h0E03), base + 2);
+    send_command_at(post_command(comm, 16'h0002, 16'h0E02, 14'h0E04, 1'b0), base + 3);
+    send_command_at(wildcard_command(comm, 16'h0E05, 14'h0E05, 1'b0), base + 4);
+    send_header_at(header_record(comm, 16'h0003, 16'h0E06, 14'h0E06), base + 4);
+    send_command_at(resume_command(comm, sequence_value + 8'd1), base + 5);
+    while (flushes_done[comm] == count)
+      @(negedge clk);
+    wait_drained();
+    if (hold_ends[END_RESUME] != ends + 1)
+      fail("bench: the refused resume did not end a hold");
+  endtask
+
+  // A restore to queue 3 (kind 0), a reserved opcode (1) or a second probe (2) is referred and ends the hold. The
+  // held operations are referred after it, so a resume with the latest probe's number is refused.
+  task automatic hold_ended_by_referral(logic [7:0] comm, int kind);
+    logic [7:0] sequence_value;
+    int ends;
+    int count;
+    int base;
+    if (!firmware_mode[comm] || flush_pending[comm])
+      enter_firmware(comm);
+    probe(comm, sequence_value);
+    ends = hold_ends[END_REFERRAL];
+    base = cycle + 4;
+    send_header_at(header_record(comm, 16'h0001, 16'(16'h0E10 + kind), 14'(16'h0E10 + kind)), base);
+    send_command_at(post_command(comm, 16'h0005, 16'(16'h0E14 + kind), 14'(16'h0E14 + kind), 1'b0), base);
+    case (kind)
+      0: send_command_at(restore_command(comm, 3, 16'h0001, 16'h0E18, 14'h0E18, 16'h0030, 1'b0), base + 1);
+      1: send_command_at(command_record(4'd11, comm), base + 1);
+      default: send_command_at(command_record(OPCODE_PROBE, comm), base + 1);
+    endcase
+    send_header_at(header_record(comm, 16'h0002, 16'(16'h0E1C + kind), 14'(16'h0E1C + kind)), base + 2);
+    wait_drained();
+    if (hold_ends[END_REFERRAL] != ends + 1)
+      fail($sformatf("bench: packet %0d did not end the hold by its referral", kind));
+    wait_replayed(comm);
+    count = flushes_done[comm];
+    send_command(resume_command(comm, reason_sequence[comm][REASON_PROBE]));
+    while (flushes_done[comm] == count)
+      @(negedge clk);
+    wait_drained();
+  endtask
+
+  // a flush ends the hold, and the held operations are referred between its entries
+  task automatic hold_ended_by_flush(logic [7:0] comm);
+    logic [7:0] sequence_value;
+    int ends;
+    int count;
+    int base;
+    enter_firmware(comm);
+    probe(comm, sequence_value);
+    ends = hold_ends[END_FLUSH];
+    send_command(restore_command(comm, QUEUE_WILDCARD, 16'h0000, 16'h0E20, 14'h0E20, 16'h0040, 1'b1));
+    send_command(restore_command(comm, QUEUE_POSTED, 16'h0003, 16'h0E21, 14'h0E21, 16'h0041, 1'b0));
+    wait_drained();
+    count = flushes_done[comm];
+    base = cycle + 4;
+    send_header_at(header_record(comm, 16'h0003, 16'h0E21, 14'h0E22), base);
+    send_command_at(post_command(comm, 16'h0003, 16'h0E23, 14'h0E23, 1'b0), base);
+    send_command_at(command_record(OPCODE_FLUSH, comm), base + 1);
+    send_header_at(header_record(comm, 16'h0007, 16'h0E24, 14'h0E24), base + 1);
+    while (flushes_done[comm] == count)
+      @(negedge clk);
+    wait_drained();
+    if (hold_ends[END_FLUSH] != ends + 1)
+      fail("bench: the flush did not end the hold");
+  endtask
+
+  // Posts and the headers that match them, one a cycle over both ports. One fewer than the limit are held and
+  // matched after the resume. The limit ends the hold, which refers them, and the resume is then refused.
+  task automatic hold_limit(logic [7:0] comm, int count);
+    logic [7:0] sequence_value;
+    int ends;
+    int flushes;
+    int base;
+    if (!firmware_mode[comm] || flush_pending[comm])
+      enter_firmware(comm);
+    probe(comm, sequence_value);
+    ends = hold_ends[END_LIMIT];
+    base = cycle + 4;
+    for (int k = 0; k < count; k++) begin
+      logic [15:0] source;
+      logic [15:0] tag;
+      source = 16'((k / 2) % 4 + 4 * (k / 8));
+      tag = 16'(16'h0E40 + count * 16 + k / 2);
+      if (k % 2 == 0)
+        send_command_at(post_command(comm, source, tag, 14'(16'h0E40 + count * 16 + k), 1'b0), base + k);
+      else
+        send_header_at(header_record(comm, source, tag, 14'(16'h0E40 + count * 16 + k)), base + k);
+    end
+    wait_sent();
+    if (count >= HOLD_LIMIT) begin
+      wait_drained();
+      if (cycle - base > count + 100)
+        fail($sformatf("%0d operations after the probe of communicator %0d referred %0d cycles after the first, not at the hold's limit",
+                       count, comm, cycle - base));
+      wait_replayed(comm);
+    end
+    flushes = flushes_done[comm];
+    send_command(resume_command(comm, sequence_value));
+    if (count >= HOLD_LIMIT)
+      while (flushes_done[comm] == flushes)
+        @(negedge clk);
+    wait_drained();
+    if (hold_ends[END_LIMIT] != ends + int'(count >= HOLD_LIMIT))
+      fail($sformatf("bench: %0d held operations, hold ended by the limit %0d times", count, hold_ends[END_LIMIT] - ends));
+  endtask
+
+  // In case 0 a header 700 cycles after the probe is held and the resume at 950 cycles is accepted. In case 1 a
+  // header held at 100 cycles is referred at the time-out and the resume is refused. In case 2 nothing is held, and
+  // a header after the time-out is referred at once, so the resume is refused.
+  task automatic hold_timeout(logic [7:0] comm, int kind);
+    logic [7:0] sequence_value;
+    int ends;
+    int start;
+    int count;
+    if (!firmware_mode[comm] || flush_pending[comm])
+      enter_firmware(comm);
+    wait_replayed(comm);
+    ends = hold_ends[END_TIMEOUT];
+    count = reason_seen[comm][REASON_PROBE];
+    start = cycle + 4;
+    send_command_at(command_record(OPCODE_PROBE, comm), start);
+    while (reason_seen[comm][REASON_PROBE] == count)
+      @(negedge clk);
+    sequence_value = reason_sequence[comm][REASON_PROBE];
+    send_command(restore_command(comm, QUEUE_POSTED, 16'h0004, 16'(16'h0E60 + kind), 14'(16'h0E60 + kind),
+                                 posting_counter[comm], 1'b0));
+    send_header_at(header_record(comm, 16'h0004, 16'(16'h0E60 + kind), 14'(16'h0E64 + kind)),
+                   start + (kind == 0 ? 700 : kind == 1 ? 100 : HOLD_CYCLES + 80));
+    if (kind == 0)
+      send_command_at(resume_command(comm, sequence_value), start + 950);
+    wait_drained();
+    if (kind == 1 && cycle - start > HOLD_CYCLES + 60)
+      fail($sformatf("header held by communicator %0d referred %0d cycles after the probe, the time-out is %0d", comm,
+                     cycle - start, HOLD_CYCLES));
+    if (kind == 2 && last_referral_transfer - last_header_accept != IDLE_LATENCY)
+      fail($sformatf("header of communicator %0d after the hold's time-out referred after %0d cycles, expected %0d", comm,
+                     last_referral_transfer - last_header_accept, IDLE_LATENCY));
+    if (hold_ends[END_TIMEOUT] != ends + int'(kind != 0))
+      fail($sformatf("bench: time-out case %0d ended %0d holds by the time-out", kind, hold_ends[END_TIMEOUT] - ends));
+    if (kind != 0) begin
+      wait_replayed(comm);
+      count = flushes_done[comm];
+      send_command(resume_command(comm, sequence_value));
+      while (flushes_done[comm] == count)
+        @(negedge clk);
+      wait_drained();
+    end
+  endtask
+
+  // a probe of a second communicator of the slice while the hold is busy starts nothing: its header is referred and
+  // its resume refused, while the first communicator's resume is accepted with its header held
+  task automatic hold_busy(logic [7:0] first, logic [7:0] second);
+    logic [7:0] first_sequence;
+    logic [7:0] second_sequence;
+    int started;
+    int count;
+    enter_firmware(first);
+    enter_firmware(second);
+    started = holds_started;
+    probe(first, first_sequence);
+    send_command(restore_command(first, QUEUE_POSTED, 16'h0006, 16'h0E70, 14'h0E70, 16'h0100, 1'b0));
+    send_header(header_record(first, 16'h0006, 16'h0E70, 14'h0E71));
+    probe(second, second_sequence);
+    send_header(header_record(second, 16'h0006, 16'h0E72, 14'h0E72));
+    wait_drained();
+    count = flushes_done[second];
+    send_command(resume_command(second, second_sequence));
+    send_command(counter_load_command(first, 16'h0101, 16'h0000));
+    send_command(resume_command(first, first_sequence));
+    while (flushes_done[second] == count)
+      @(negedge clk);
+    wait_drained();
+    if (holds_started != started + 1)
+      fail($sformatf("bench: %0d holds started by two probes of one slice", holds_started - started));
+  endtask
+
+  // wildcard posts held and replayed after the resume: the replays append in their order and the headers behind
+  // them take the earlier of the posted and wildcard winners. Then a held wildcard post meets an unexpected message
+  // stored by a replay before it, which refers it and flushes the communicator, and the replays after it are
+  // referred between the flush entries.
+  task automatic hold_wildcard(logic [7:0] comm);
+    logic [7:0] sequence_value;
+    int base;
+    int count;
+    enter_firmware(comm);
+    probe(comm, sequence_value);
+    base = cycle + 4;
+    send_command_at(wildcard_command(comm, 16'h0F01, 14'h0F01, 1'b0), base);
+    send_command_at(post_command(comm, 16'h0002, 16'h0F02, 14'h0F02, 1'b0), base + 1);
+    send_command_at(wildcard_command(comm, 16'h0F02, 14'h0F03, 1'b0), base + 2);
+    send_command_at(wildcard_command(comm, 16'h0000, 14'h0F04, 1'b1), base + 3);
+    send_header_at(header_record(comm, 16'h0009, 16'h0F01, 14'h0F05), base + 3);
+    send_header_at(header_record(comm, 16'h0002, 16'h0F02, 14'h0F06), base + 4);
+    send_header_at(header_record(comm, 16'h0006, 16'h0F02, 14'h0F07), base + 5);
+    send_header_at(header_record(comm, 16'h0001, 16'h0F08, 14'h0F08), base + 6);
+    send_command_at(resume_command(comm, sequence_value), base + 7);
+    wait_drained();
+    if (firmware_mode[comm])
+      fail("bench: resume behind held wildcard posts refused");
+
+    enter_firmware(comm);
+    probe(comm, sequence_value);
+    count = flushes_done[comm];
+    base = cycle + 4;
+    send_header_at(header_record(comm, 16'h0003, 16'h0F10, 14'h0F10), base);
+    send_command_at(wildcard_command(comm, 16'h0F11, 14'h0F11, 1'b0), base + 1);
+    send_command_at(post_command(comm, 16'h0001, 16'h0F12, 14'h0F12, 1'b0), base + 2);
+    send_header_at(header_record(comm, 16'h0001, 16'h0F12, 14'h0F13), base + 3);
+    send_command_at(resume_command(comm, sequence_value), base + 4);
+    while (flushes_done[comm] == count)
+      @(negedge clk);
+    wait_drained();
+  endtask
+
+  // A header of another communicator of the slice one cycle behind the probe is not held. Then replays of one bucket
+  // run back to back, between headers of that communicator that arrive every cycle.
+  task automatic hold_neighbour(logic [7:0] comm, logic [7:0] other);
+    logic [7:0] sequence_value;
+    int base;
+    int count;
+    for (int k = 0; k < 9; k++)
+      send_command(post_command(other, 16'(k % 4), 16'(16'h0F20 + k), 14'(16'h0F20 + k), 1'b0));
+    wait_drained();
+    enter_firmware(comm);
+    wait_replayed(comm);
+    count = reason_seen[comm][REASON_PROBE];
+    base = cycle + 4;
+    send_command_at(command_record(OPCODE_PROBE, comm), base);
+    send_header_at(header_record(other, 16'h0000, 16'h0F28, 14'h0F3F), base + 1);
+    while (reason_seen[comm][REASON_PROBE] == count)
+      @(negedge clk);
+    sequence_value = reason_sequence[comm][REASON_PROBE];
+    wait_drained();
+    if (last_result_transfer - last_header_accept != IDLE_LATENCY)
+      fail($sformatf("header of communicator %0d behind the probe that starts a hold: latency %0d, expected %0d", other,
+                     last_result_transfer - last_header_accept, IDLE_LATENCY));
+    base = cycle + 4;
+    for (int k = 0; k < 3; k++)
+      send_command_at(post_command(comm, 16'h0001, 16'(16'h0F30 + k), 14'(16'h0F30 + k), 1'b0), base + k);
+    for (int k = 0; k < 3; k++)
+      send_header_at(header_record(comm, 16'h0001, 16'(16'h0F32 - k), 14'(16'h0F34 + k)), base + 3 + k);
+    send_command_at(resume_command(comm, sequence_value), base + 6);
+    for (int k = 0; k < 8; k++)
+      send_header_at(header_record(other, 16'(k % 4), 16'(16'h0F20 + k), 14'(16'h0F28 + k)), base + 8 + k);
+    wait_drained();
+  endtask
+
+  // Held operations with every field bit in use, through every entry of the hold. In the first round the resume is
+  // refused, so each operation comes back as a referral with its fields. In the second the resume is accepted and
+  // each replayed post is matched by the replayed header behind it.
+  task automatic hold_fields(logic [7:0] comm);
+    logic [7:0] sequence_value;
+    int base;
+    int count;
+    for (int round = 0; round < 2; round++) begin
+      logic [15:0] source;
+      logic [15:0] tag;
+      if (!firmware_mode[comm] || flush_pending[comm])
+        enter_firmware(comm);
+      probe(comm, sequence_value);
+      count = flushes_done[comm];
+      base = cycle + 4;
+      for (int k = 0; k < HOLD_LIMIT - 1; k++) begin
+        logic [79:0] data;
+        if (round == 0 && k % 3 == 2)
+          send_header_at(header_record(comm, 16'(random32()), 16'(random32()), 14'(random32())), base + k);
+        else if (round == 0) begin
+          data = command_record(OPCODE_POST, comm);
+          data[59] = k % 3 == 1;
+          send_command_at(data, base + k);
+        end else if (k % 2 == 0) begin
+          source = 16'(random32());
+          tag = 16'(random32());
+          send_command_at(post_command(comm, source, tag, 14'(random32()), 1'b0), base + k);
+        end else
+          send_header_at(header_record(comm, source, tag, 14'(random32())), base + k);
+      end
+      send_command_at(resume_command(comm, round == 0 ? sequence_value - 8'd1 : sequence_value), base + HOLD_LIMIT);
+      if (round == 0)
+        while (flushes_done[comm] == count)
+          @(negedge clk);
+      wait_drained();
+    end
+  endtask
+
+  // A resume one cycle after the operation that fills the hold comes after the held operations, which are referred
+  // ahead of it, so it is refused.
+  task automatic hold_limit_then_resume(logic [7:0] comm);
+    logic [7:0] sequence_value;
+    int base;
+    int count;
+    if (!firmware_mode[comm] || flush_pending[comm])
+      enter_firmware(comm);
+    probe(comm, sequence_value);
+    $display("communicator %0d: resume one cycle after the header that fills the hold", comm);
+    count = flushes_done[comm];
+    base = cycle + 4;
+    for (int k = 0; k < HOLD_LIMIT; k++)
+      send_header_at(header_record(comm, 16'(k % 4), 16'(16'h0F50 + k), 14'(16'h0F50 + k)), base + k);
+    send_command_at(resume_command(comm, sequence_value), base + HOLD_LIMIT);
+    while (flushes_done[comm] == count && cycle < base + 400)
+      @(negedge clk);
+    wait_drained();
+  endtask
+
+  // Two restores to one row and the resume come right behind the header that fills the hold, so they are held after
+  // it and issue again one after the other, through the interlock on that row. The headers are referred, so the
+  // resume is refused and its flush sends both restored entries back.
+  task automatic hold_limit_then_restores(logic [7:0] comm, int queue);
+    logic [7:0] sequence_value;
+    int base;
+    int count;
+    if (!firmware_mode[comm] || flush_pending[comm])
+      enter_firmware(comm);
+    probe(comm, sequence_value);
+    $display("communicator %0d: two restores to queue %0d behind the header that fills the hold", comm, queue);
+    count = flushes_done[comm];
+    base = cycle + 4;
+    for (int k = 0; k < HOLD_LIMIT; k++)
+      send_header_at(header_record(comm, 16'(k % 4), 16'(16'h1800 + k), 14'(16'h1800 + k)), base + k);
+    for (int k = 0; k < 2; k++)
+      send_command_at(restore_command(comm, queue, 16'h0001, 16'(16'h1840 + k), 14'(16'h1840 + k),
+                                      posting_counter[comm] + 16'(k), 1'b0), base + HOLD_LIMIT + k);
+    send_command_at(resume_command(comm, sequence_value), base + HOLD_LIMIT + 2);
+    while (flushes_done[comm] == count && cycle < base + 400)
+      @(negedge clk);
+    wait_drained();
+  endtask
+
+  // A header accepted in the cycle of an accepted resume, after it, and a flush one cycle later. The header comes
+  // after the resume in the communicator's order and is stored in hardware mode, so the flush sends it back as an
+  // entry.
+  task automatic hold_end_then_flush(logic [7:0] comm);
+    logic [7:0] sequence_value;
+    int base;
+    int count;
+    if (!firmware_mode[comm] || flush_pending[comm])
+      enter_firmware(comm);
+    probe(comm, sequence_value);
+    $display("communicator %0d: header behind an accepted resume, flush one cycle later", comm);
+    count = flushes_done[comm];
+    base = cycle + 4;
+    send_command_at(resume_command(comm, sequence_value), base);
+    send_header_at(header_record(comm, 16'h0002, 16'h0F90, 14'h0F90), base);
+    send_command_at(command_record(OPCODE_FLUSH, comm), base + 1);
+    while (flushes_done[comm] == count)
+      @(negedge clk);
+    wait_drained();
+  endtask
+
+  // one hold in every slice at once
+  task automatic hold_every_slice();
+    logic [7:0] comm [4];
+    logic [7:0] sequence_value [4];
+    for (int s = 0; s < 4; s++) begin
+      comm[s] = comm_in_slice(s, 59);
+      enter_firmware(comm[s]);
+    end
+    for (int s = 0; s < 4; s++)
+      probe(comm[s], sequence_value[s]);
+    for (int s = 0; s < 4; s++) begin
+      send_command(post_command(comm[s], 16'h0003, 16'h0F40, 14'(16'h0F40 + s), 1'b0));
+      send_header(header_record(comm[s], 16'h0003, 16'h0F40, 14'(16'h0F44 + s)));
+    end
+    for (int s = 0; s < 4; s++)
+      send_command(resume_command(comm[s], sequence_value[s]));
+    wait_drained();
+    for (int s = 0; s < 4; s++)
+      if (firmware_mode[comm[s]])
+        fail($sformatf("bench: resume of communicator %0d refused with a hold in every slice", comm[s]));
+  endtask
+
+  // Four communicators, one a slice, each taking a post and a header every four cycles, each header matching the
+  // post made 28 cycles before. After one flush of each, firmware sends a probe at each flush-done and a resume at
+  // the probe's referral. The outcome of each operation depends on when the slice meets it, so the four are checked
+  // as a scoreboard.
+  task automatic resume_rate();
+    int start;
+    int most;
+    real header_rate;
+    real command_rate;
+    for (int s = 0; s < 4; s++) begin
+      rate_comms[s] = comm_in_slice(s, 30);
+      loose_begin(rate_comms[s]);
+      rate_state[s] = 0;
+      rate_attempts[s] = 0;
+      rate_flushes[s] = flushes_done[rate_comms[s]];
+    end
+    stream_mix = 2;
+    stream_total = 16000;
+    stream_posts = 0;
+    stream_posts_accepted = 0;
+    stream_headers = 0;
+    stream_headers_accepted = 0;
+    stream_lag = 28;
+    traffic = TRAFFIC_WORKLOAD;
+    wait_cycles(300);
+    window_start = cycle + 1;
+    window_end = cycle + 201;
+    window_headers = 0;
+    window_commands = 0;
+    wait_cycles(201);
+    $display("rate case: %0d headers and %0d posts in 200 cycles before the flush", window_headers, window_commands);
+
+    for (int s = 0; s < 4; s++)
+      send_command(command_record(OPCODE_FLUSH, rate_comms[s]));
+    rate_enabled = 1'b1;
+    start = cycle;
+    while (cycle < start + 8000 && (rate_state[0] != 0 || rate_state[1] != 0 || rate_state[2] != 0 || rate_state[3] != 0
+           || rate_attempts[0] == 0 || rate_attempts[1] == 0 || rate_attempts[2] == 0 || rate_attempts[3] == 0))
+      @(negedge clk);
+    most = 0;
+    for (int s = 0; s < 4; s++) begin
+      $display("rate case: communicator %0d, %0d attempts, %0s", rate_comms[s], rate_attempts[s],
+               rate_state[s] == 0 ? "back in hardware mode" : "still in firmware mode");
+      if (rate_attempts[s] > most)
+        most = rate_attempts[s];
+      if (rate_state[s] != 0 || rate_attempts[s] > 4)
+        fail($sformatf("rate case: communicator %0d after %0d attempts in %0d cycles is %0s", rate_comms[s],
+                       rate_attempts[s], cycle - start, rate_state[s] == 0 ? "back" : "still in firmware mode"));
+    end
+    $display("rate case: all four back %0d cycles after the flushes", cycle - start);
+    $display("FIGURE resume_attempts %0d", most);
+
+    window_start = cycle + 1;
+    window_end = cycle + 1001;
+    window_headers = 0;
+    window_commands = 0;
+    wait_cycles(1001);
+    header_rate = real'(window_headers) / 1000.0;
+    command_rate = real'(window_commands) / 1000.0;
+    $display("rate case: %0.3f headers and %0.3f posts a cycle over 1000 cycles after the resumes", header_rate,
+             command_rate);
+    if (header_rate < 0.95 || command_rate < 0.95)
+      fail($sformatf("rate case: ingress %0.3f headers and %0.3f posts a cycle after the resumes", header_rate,
+                     command_rate));
+    for (int s = 0; s < 4; s++)
+      if (rate_state[s] != 0)
+        fail($sformatf("rate case: communicator %0d left hardware mode after its resume", rate_comms[s]));
+
+    rate_enabled = 1'b0;
+    traffic = TRAFFIC_NONE;
+    wait_sent();
+    for (int s = 0; s < 4; s++) begin
+      rate_flushes[s] = flushes_done[rate_comms[s]];
+      send_command(command_record(OPCODE_FLUSH, rate_comms[s]));
+    end
+    for (int s = 0; s < 4; s++)
+      while (flushes_done[rate_comms[s]] == rate_flushes[s])
+        @(negedge clk);
+    wait_cycles(64);
+    for (int s = 0; s < 4; s++)
+      loose_end(rate_comms[s]);
+    for (int s = 0; s < 4; s++)
+      wait_replayed(rate_comms[s]);
+  endtask
+
+  task automatic resume_cases();
+    for (int s = 0; s < 4; s++)
+      hold_refused(comm_in_slice(s, 45));
+    for (int kind = 0; kind < 3; kind++)
+      hold_ended_by_referral(comm_in_slice(kind, 46), kind);
+    hold_ended_by_flush(comm_in_slice(3, 46));
+    hold_limit(comm_in_slice(0, 47), HOLD_LIMIT - 1);
+    hold_limit(comm_in_slice(0, 47), HOLD_LIMIT + 2);
+    hold_limit(comm_in_slice(1, 47), HOLD_LIMIT);
+    for (int kind = 0; kind < 3; kind++)
+      hold_timeout(comm_in_slice((kind + 2) % 3, 48), kind);
+    hold_busy(comm_in_slice(0, 49), comm_in_slice(0, 50));
+    hold_wildcard(comm_in_slice(2, 51));
+    hold_neighbour(comm_in_slice(3, 52), comm_in_slice(3, 53));
+    hold_every_slice();
+    for (int s = 0; s < 4; s++)
+      hold_fields(comm_in_slice(s, 57));
+    resume_rate();
+    hold_end_then_flush(comm_in_slice(3, 58));
+    hold_limit_then_resume(comm_in_slice(2, 58));
+    hold_limit_then_restores(comm_in_slice(1, 58), QUEUE_WILDCARD);
+    hold_limit_then_restores(comm_in_slice(0, 58), QUEUE_POSTED);
   endtask
 
   // output streams held back
@@ -2154,6 +2850,26 @@ module tmu_tb;
     end
     result_ready_percent = 100;
     referral_ready_percent = 100;
+
+    // a reset while the hold keeps operations: they are lost, and afterwards the communicator matches at the idle
+    // latency
+    comm = comm_in_slice(1, 45);
+    enter_firmware(comm);
+    probe(comm, sequence_value);
+    send_header(header_record(comm, 16'h0002, 16'h0041, 14'h0041));
+    send_command(post_command(comm, 16'h0003, 16'h0042, 14'h0042, 1'b0));
+    wait_cycles(20);
+    apply_reset(2);
+    wait_ready();
+    send_command(post_command(comm, 16'h0002, 16'h0041, 14'h0043, 1'b0));
+    wait_drained();
+    send_header(header_record(comm, 16'h0002, 16'h0041, 14'h0044));
+    wait_drained();
+    if (last_result_transfer - last_header_accept != IDLE_LATENCY)
+      fail($sformatf("header of communicator %0d after a reset during its hold: latency %0d, expected %0d", comm,
+                     last_result_transfer - last_header_accept, IDLE_LATENCY));
+    send_command(resume_command(comm, sequence_value));
+    wait_drained();
 
     // valid already high through the reset, and raised in the first cycle after it
     send_command(post_command(comm_in_slice(1, 26), 16'h0001, 16'h0031, 14'h0031, 1'b0));

@@ -65,6 +65,35 @@ package tmu_tb_model;
   bit flush_pending [COMMS];
   bit probe_mark [COMMS];
 
+  // resume hold, one in each slice
+  localparam int HOLD_LIMIT = 36;
+  localparam int HOLD_CYCLES = 1024;
+  localparam int HOLD_MARGIN = 16;
+  localparam int HOLD_QUIET = 64;
+  localparam int FLUSH_PASS_CYCLES = 2 * (9 * SLOTS + 1);
+
+  localparam int END_RESUME = 0;
+  localparam int END_REFERRAL = 1;
+  localparam int END_FLUSH = 2;
+  localparam int END_LIMIT = 3;
+  localparam int END_TIMEOUT = 4;
+
+  bit hold_holding [4];
+  int hold_owner [4];
+  int hold_started [4];
+  logic [80:0] hold_ops [4][$];
+
+  // After a hold ends, its replays and any operation of its last owner that was held behind them may still be in the
+  // slice, and a probe of another communicator may then find the hold busy or idle. The bench keeps such probes, and
+  // the last owner's packets, out of this window. It closes after HOLD_QUIET cycles with nothing of the slice
+  // outstanding, or, while the output streams flow, once the replays must have issued.
+  bit hold_window [4];
+  bit hold_pending [4];
+  int hold_previous [4];
+  int hold_busy_until [4];
+  bit hold_flowing [4];
+  int hold_quiet [4];
+
   // expected and observed streams
   logic [47:0] expected_results [COMMS][$];
   logic [47:0] early_results [COMMS][$];
@@ -92,6 +121,22 @@ package tmu_tb_model;
   int deferred_after_done;
   int results_seen;
   int referrals_seen;
+  int holds_started;
+  int hold_ends [5];
+  int operations_held;
+
+  // communicators whose outcomes depend on timing, checked as a scoreboard
+  bit loose [COMMS];
+  logic [80:0] loose_ops [COMMS][$];
+  bit loose_accounted [COMMS][$];
+  int loose_post_index [COMMS][int];
+  int loose_header_index [COMMS][int];
+  int loose_last_referred [COMMS];
+  int loose_resume_index [COMMS];
+  int loose_probe_index [COMMS];
+  int loose_resume_cycle [COMMS];
+  int loose_probe_cycle [COMMS];
+  int loose_latest_result [COMMS];
 
   int errors;
   int cycle;
@@ -171,6 +216,10 @@ package tmu_tb_model;
     deferred_after_done = 0;
     results_seen = 0;
     referrals_seen = 0;
+    holds_started = 0;
+    for (int i = 0; i < 5; i++)
+      hold_ends[i] = 0;
+    operations_held = 0;
   endfunction
 
   function automatic void reset_model();
@@ -206,6 +255,18 @@ package tmu_tb_model;
         reason_seen[c][r] = 0;
         reason_sequence[c][r] = '0;
       end
+      loose[c] = 1'b0;
+      loose_ops[c].delete();
+      loose_accounted[c].delete();
+      loose_post_index[c].delete();
+      loose_header_index[c].delete();
+    end
+    for (int s = 0; s < 4; s++) begin
+      hold_holding[s] = 1'b0;
+      hold_ops[s].delete();
+      hold_window[s] = 1'b0;
+      hold_pending[s] = 1'b0;
+      hold_previous[s] = -1;
     end
   endfunction
 
@@ -215,12 +276,28 @@ package tmu_tb_model;
     for (int c = 0; c < COMMS; c++)
       total += expected_results[c].size() + early_results[c].size() + expected_referrals[c].size()
              + expected_flush[c].size() + deferred[c].size();
+    for (int s = 0; s < 4; s++)
+      total += hold_ops[s].size();
     return total;
   endfunction
 
   function automatic int outstanding_of(int comm);
+    int slice;
+    int held;
+    slice = slice_of(comm[7:0]);
+    held = hold_holding[slice] && hold_owner[slice] == comm ? hold_ops[slice].size() : 0;
     return expected_results[comm].size() + early_results[comm].size() + expected_referrals[comm].size()
-         + expected_flush[comm].size() + deferred[comm].size();
+         + expected_flush[comm].size() + deferred[comm].size() + held;
+  endfunction
+
+  function automatic int outstanding_in(int slice);
+    int total;
+    total = hold_ops[slice].size();
+    for (int c = 0; c < COMMS; c++)
+      if (slice_of(c[7:0]) == slice)
+        total += expected_results[c].size() + early_results[c].size() + expected_referrals[c].size()
+               + expected_flush[c].size() + deferred[c].size();
+    return total;
   endfunction
 
   // rows
@@ -561,7 +638,7 @@ package tmu_tb_model;
     restores_accepted++;
   endfunction
 
-  function automatic void evaluate(logic [80:0] op);
+  function automatic void resolve(logic [80:0] op);
     int comm;
     comm = op[11:4];
     if (op[80]) begin
@@ -604,11 +681,142 @@ package tmu_tb_model;
         end else
           push_referral(comm, op_referral(op, REASON_CONFIG_REFUSED));
       OPCODE_PROBE: begin
+        if (firmware_mode[comm] && !flush_pending[comm])
+          probe_hold(comm);
         push_referral(comm, op_referral(op, REASON_PROBE));
       end
       default:
         push_referral(comm, op_referral(op, REASON_ILLEGAL));
     endcase
+  endfunction
+
+  // resume hold
+  function automatic bit data_op(logic [80:0] op);
+    return op[80] || op[3:0] == OPCODE_POST;
+  endfunction
+
+  function automatic bit hold_replaying(int slice);
+    if (hold_window[slice]
+        && (hold_quiet[slice] >= HOLD_QUIET || (hold_flowing[slice] && cycle > hold_busy_until[slice]))) begin
+      hold_window[slice] = 1'b0;
+      hold_pending[slice] = 1'b0;
+    end
+    return hold_window[slice] && hold_pending[slice];
+  endfunction
+
+  function automatic bit hold_near_timeout(int slice);
+    int age;
+    age = cycle - hold_started[slice];
+    return age >= HOLD_CYCLES - HOLD_MARGIN && age <= HOLD_CYCLES + HOLD_MARGIN;
+  endfunction
+
+  // a probe in firmware mode with no flush pending
+  function automatic void probe_hold(int comm);
+    int slice;
+    slice = slice_of(comm[7:0]);
+    if (hold_holding[slice]) begin
+      if (hold_owner[slice] != comm && (hold_ops[slice].size() >= HOLD_LIMIT - 1 || hold_near_timeout(slice)))
+        fail($sformatf("bench: probe of communicator %0d while the hold of communicator %0d may be ending", comm,
+                       hold_owner[slice]));
+      return;
+    end
+    if (hold_replaying(slice))
+      fail($sformatf("bench: probe of communicator %0d while the hold of slice %0d may still replay", comm, slice));
+    if (verbose)
+      $display("cycle %0d hold of communicator %0d starts in slice %0d", cycle, comm, slice);
+    hold_holding[slice] = 1'b1;
+    hold_owner[slice] = comm;
+    hold_started[slice] = cycle;
+    hold_window[slice] = 1'b0;
+    hold_pending[slice] = 1'b0;
+    holds_started++;
+  endfunction
+
+  function automatic void end_hold(int slice, int reason);
+    logic [80:0] held [$];
+    int comm;
+    comm = hold_owner[slice];
+    held = hold_ops[slice];
+    if (verbose)
+      $display("cycle %0d hold of communicator %0d ends (%0d) with %0d held", cycle, comm, reason, held.size());
+    hold_ops[slice].delete();
+    hold_holding[slice] = 1'b0;
+    hold_ends[reason]++;
+    hold_window[slice] = 1'b1;
+    hold_pending[slice] = held.size() != 0;
+    hold_previous[slice] = comm;
+    hold_flowing[slice] = 1'b1;
+    hold_quiet[slice] = 0;
+    foreach (held[i])
+      resolve(held[i]);
+    hold_busy_until[slice] = cycle + (held.size() != 0 ? 2 * held.size() + 6 : 3)
+                           + (flush_pending[comm] ? FLUSH_PASS_CYCLES : 0);
+  endfunction
+
+  // Called at every edge before the operations accepted at it. A hold times out 1,024 cycles after its probe, and
+  // an operation takes as long from the port to resolve as the probe did, so the count runs from the probe's
+  // acceptance.
+  function automatic void hold_tick(bit flowing);
+    for (int s = 0; s < 4; s++) begin
+      if (hold_holding[s] && cycle - hold_started[s] >= HOLD_CYCLES)
+        end_hold(s, END_TIMEOUT);
+      if (hold_window[s]) begin
+        int waiting;
+        waiting = outstanding_in(s);
+        if (!flowing || waiting > 6)
+          hold_flowing[s] = 1'b0;
+        hold_quiet[s] = waiting == 0 ? hold_quiet[s] + 1 : 0;
+        void'(hold_replaying(s));
+      end
+    end
+  endfunction
+
+  // a configuration packet of the owner is never held, and ends the hold when it is a resume or is referred or
+  // starts a flush
+  function automatic void owner_packet(logic [80:0] op, int slice);
+    int comm;
+    int pushed;
+    bit pending;
+    comm = op[11:4];
+    if (hold_near_timeout(slice))
+      fail($sformatf("bench: packet of communicator %0d %0d cycles after its probe, at the hold's time-out", comm,
+                     cycle - hold_started[slice]));
+    pushed = referrals_pushed[comm];
+    pending = flush_pending[comm];
+    resolve(op);
+    if (op[3:0] == OPCODE_RESUME)
+      end_hold(slice, END_RESUME);
+    else if (flush_pending[comm] && !pending)
+      end_hold(slice, END_FLUSH);
+    else if (referrals_pushed[comm] != pushed)
+      end_hold(slice, END_REFERRAL);
+  endfunction
+
+  function automatic void evaluate(logic [80:0] op);
+    int comm;
+    int slice;
+    comm = op[11:4];
+    slice = slice_of(comm[7:0]);
+
+    if (hold_holding[slice] && hold_owner[slice] == comm) begin
+      if (!data_op(op)) begin
+        owner_packet(op, slice);
+        return;
+      end
+      hold_ops[slice].push_back(op);
+      operations_held++;
+      if (hold_ops[slice].size() == HOLD_LIMIT)
+        end_hold(slice, END_LIMIT);
+      return;
+    end
+
+    if (hold_window[slice] && hold_previous[slice] == comm && data_op(op)) begin
+      hold_pending[slice] = 1'b1;
+      hold_quiet[slice] = 0;
+      if (hold_busy_until[slice] < cycle + 6)
+        hold_busy_until[slice] = cycle + 6;
+    end
+    resolve(op);
   endfunction
 
   // configuration packets that meet a pending flush of their communicator can issue before or after its
@@ -620,6 +828,10 @@ package tmu_tb_model;
   function automatic void accept(logic [80:0] op);
     int comm;
     comm = op[11:4];
+    if (loose[comm]) begin
+      loose_accept(op);
+      return;
+    end
     if (deferred[comm].size() != 0 || (flush_pending[comm] && follows_flush(op)))
       deferred[comm].push_back(op);
     else
@@ -635,6 +847,153 @@ package tmu_tb_model;
     end
   endfunction
 
+  // scoreboard: every arrival and post comes back exactly once, as a result with a partner of its key, a referral
+  // in its communicator's order or a flush entry
+  function automatic void loose_begin(int comm);
+    loose[comm] = 1'b1;
+    loose_ops[comm].delete();
+    loose_accounted[comm].delete();
+    loose_post_index[comm].delete();
+    loose_header_index[comm].delete();
+    loose_last_referred[comm] = -1;
+    loose_resume_index[comm] = 1 << 30;
+    loose_latest_result[comm] = -1;
+  endfunction
+
+  // Back to exact prediction after a flush, in firmware mode with empty rows. The counters are not known, so the
+  // communicator takes no further operations.
+  function automatic void loose_end(int comm);
+    int slice;
+    foreach (loose_accounted[comm][i])
+      if (!loose_accounted[comm][i]) begin
+        fail($sformatf("communicator %0d: %s %0d of %0d never came back", comm, loose_ops[comm][i][80] ? "header" : "post",
+                       i, loose_ops[comm].size()));
+        break;
+      end
+    loose[comm] = 1'b0;
+    for (int queue = 0; queue < 3; queue++)
+      for (int b = 0; b < 4; b++)
+        for (int i = 0; i < SLOTS; i++)
+          set_row_slot(queue, comm, b, i, '0);
+    for (int q = 0; q < 4; q++) begin
+      posted_quadrant[comm][q] = 0;
+      arrival_quadrant[comm][q] = 0;
+    end
+    wildcard_count[comm] = 0;
+    posting_counter[comm] = '0;
+    arrival_counter[comm] = '0;
+    firmware_mode[comm] = 1'b1;
+    flush_pending[comm] = 1'b0;
+    probe_mark[comm] = 1'b0;
+    sequence_number[comm] = observed_sequence[comm];
+    slice = slice_of(comm[7:0]);
+    hold_window[slice] = 1'b1;
+    hold_pending[slice] = 1'b1;
+    hold_previous[slice] = comm;
+    hold_flowing[slice] = 1'b0;
+    hold_quiet[slice] = 0;
+  endfunction
+
+  function automatic void loose_accept(logic [80:0] op);
+    int comm;
+    comm = op[11:4];
+    if (!data_op(op)) begin
+      if (op[3:0] == OPCODE_RESUME) begin
+        loose_resume_index[comm] = loose_ops[comm].size();
+        loose_resume_cycle[comm] = cycle;
+      end
+      if (op[3:0] == OPCODE_PROBE) begin
+        loose_probe_index[comm] = loose_ops[comm].size();
+        loose_probe_cycle[comm] = cycle;
+      end
+      return;
+    end
+    if (op[80])
+      loose_header_index[comm][int'(op[25:12])] = loose_ops[comm].size();
+    else
+      loose_post_index[comm][int'(op[25:12])] = loose_ops[comm].size();
+    loose_ops[comm].push_back(op);
+    loose_accounted[comm].push_back(1'b0);
+  endfunction
+
+  function automatic int loose_take(int comm, bit header, logic [13:0] handle, string what);
+    int index;
+    if (header ? !loose_header_index[comm].exists(int'(handle)) : !loose_post_index[comm].exists(int'(handle))) begin
+      fail($sformatf("communicator %0d: %s names %s handle %h, which was never accepted", comm, what,
+                     header ? "message" : "receive", handle));
+      return -1;
+    end
+    index = header ? loose_header_index[comm][int'(handle)] : loose_post_index[comm][int'(handle)];
+    if (loose_accounted[comm][index]) begin
+      fail($sformatf("communicator %0d: %s names %s handle %h a second time", comm, what, header ? "message" : "receive",
+                     handle));
+      return -1;
+    end
+    loose_accounted[comm][index] = 1'b1;
+    return index;
+  endfunction
+
+  function automatic void loose_result(logic [47:0] r);
+    int comm;
+    int post_index;
+    int header_index;
+    logic [80:0] posted_op;
+    logic [80:0] header;
+    comm = r[35:28];
+    post_index = loose_take(comm, 1'b0, r[13:0], "a result");
+    header_index = loose_take(comm, 1'b1, r[27:14], "a result");
+    if (post_index < 0 || header_index < 0)
+      return;
+    posted_op = loose_ops[comm][post_index];
+    header = loose_ops[comm][header_index];
+    if (posted_op[57:42] != header[57:42] || (posted_op[41:26] != header[41:26] && !posted_op[58]))
+      fail($sformatf("result pairs a post and a header of different keys: %s", describe_result(r)));
+    if (r[36] != (header_index < post_index))
+      fail($sformatf("result origin %0d, but the post is operation %0d and the header %0d: %s", r[36], post_index,
+                     header_index, describe_result(r)));
+    loose_latest_result[comm] = post_index > header_index ? post_index : header_index;
+  endfunction
+
+  function automatic void loose_referral(logic [95:0] r);
+    int comm;
+    int index;
+    logic [3:0] kind;
+    logic [3:0] reason;
+    logic [80:0] op;
+    comm = r[87:80];
+    kind = r[67:64];
+    reason = r[71:68];
+    case (kind)
+      KIND_ARRIVAL, KIND_COMMAND: begin
+        if (kind == KIND_COMMAND && r[91:88] != OPCODE_POST)
+          return;
+        index = loose_take(comm, kind == KIND_ARRIVAL, r[13:0], "a referral");
+        if (index < 0)
+          return;
+        op = loose_ops[comm][index];
+        if (op[57:42] != r[45:30] || op[41:26] != r[29:14] || !(reason inside {REASON_FIRMWARE_MODE,
+            REASON_BUCKET_FULL, REASON_WILDCARD_FULL, REASON_WILDCARD_UNEXPECTED, REASON_COUNTER_WINDOW}))
+          fail($sformatf("referral does not carry its operation: %s", describe_referral(r)));
+        if (index < loose_last_referred[comm])
+          fail($sformatf("operation %0d referred after operation %0d of its communicator: %s", index,
+                         loose_last_referred[comm], describe_referral(r)));
+        loose_last_referred[comm] = index;
+      end
+      KIND_POSTED, KIND_UNEXPECTED: begin
+        index = loose_take(comm, kind == KIND_UNEXPECTED, r[13:0], "a flush entry");
+        if (index < 0)
+          return;
+        op = loose_ops[comm][index];
+        if (op[57:42] != r[45:30] || op[41:26] != r[29:14] || reason != REASON_FLUSH_ENTRY)
+          fail($sformatf("flush entry does not carry its operation: %s", describe_referral(r)));
+      end
+      KIND_FLUSH_DONE:
+        flushes_done[comm]++;
+      default:
+        fail($sformatf("unexpected referral %s", describe_referral(r)));
+    endcase
+  endfunction
+
   // observed records
   function automatic void observe_result(logic [47:0] r);
     int comm;
@@ -643,6 +1002,10 @@ package tmu_tb_model;
     origin_count[r[36]]++;
     if (verbose)
       $display("cycle %0d result %s", cycle, describe_result(r));
+    if (loose[comm]) begin
+      loose_result(r);
+      return;
+    end
     if (expected_results[comm].size() != 0) begin
       if (expected_results[comm][0] !== r)
         fail($sformatf("result mismatch\n  got      %s\n  expected %s", describe_result(r),
@@ -674,6 +1037,10 @@ package tmu_tb_model;
     reason_sequence[comm][reason] = r[79:72];
     stripped = r;
     stripped[79:72] = '0;
+    if (loose[comm]) begin
+      loose_referral(r);
+      return;
+    end
 
     if (reason == REASON_FLUSH_ENTRY || reason == REASON_FLUSH_DONE) begin
       if (expected_flush[comm].size() == 0) begin
@@ -713,7 +1080,16 @@ package tmu_tb_model;
   endfunction
 
   function automatic void report_outstanding();
+    for (int s = 0; s < 4; s++)
+      if (hold_ops[s].size() != 0)
+        fail($sformatf("slice %0d: %0d operations of communicator %0d still held", s, hold_ops[s].size(), hold_owner[s]));
     for (int c = 0; c < COMMS; c++) begin
+      if (loose[c])
+        foreach (loose_accounted[c][i])
+          if (!loose_accounted[c][i]) begin
+            fail($sformatf("communicator %0d: operation %0d of the scoreboard never came back", c, i));
+            break;
+          end
       if (expected_results[c].size() != 0)
         fail($sformatf("communicator %0d: %0d results never came, first %s", c, expected_results[c].size(),
                        describe_result(expected_results[c][0])));
@@ -740,6 +1116,9 @@ package tmu_tb_model;
     $display("accepted: flushes %0d restores %0d counter loads %0d resumes %0d; held for a flush: before done %0d, after done %0d",
              flushes_accepted, restores_accepted, counter_loads_accepted, resumes_accepted, deferred_before_done,
              deferred_after_done);
+    $display("holds %0d, ended by resume %0d referral %0d flush %0d limit %0d time-out %0d; operations held %0d",
+             holds_started, hold_ends[END_RESUME], hold_ends[END_REFERRAL], hold_ends[END_FLUSH], hold_ends[END_LIMIT],
+             hold_ends[END_TIMEOUT], operations_held);
   endfunction
 
 endpackage
