@@ -2662,7 +2662,8 @@ module tmu_tb;
     hold_end_then_flush(comm_in_slice(3, 58));
     hold_limit_then_resume(comm_in_slice(2, 58));
     hold_limit_then_restores(comm_in_slice(1, 58), QUEUE_WILDCARD);
-    hold_limit_then_restores(comm_in_slice(0, 58), QUEUE_POSTED);
+    for (int s = 0; s < 4; s++)
+      hold_limit_then_restores(comm_in_slice(s, 60), QUEUE_POSTED);
   endtask
 
   // output streams held back
