@@ -3,7 +3,8 @@ Moncalieri-TMU design review
 
 The plan was reviewed before any design work, against the requirements alone,
 by working concrete cases through it. A second review of the plan found five
-more cases. Each row below gives the failing case, its severity, the fix that
+more cases. A case found after release 1.1, in which a communicator under
+continuous traffic cannot resume, is in the third table with its fix. Each row below gives the failing case, its severity, the fix that
 the Moncalieri-TMU specification or the Moncalieri-TMU interface now gives, and
 the test or run that covers it.
 Bench runs are named by their plusargs. The pipeline and message models are the
@@ -165,3 +166,37 @@ Second review
        communicator on the other port, with the command first in a tie
        (Moncalieri-TMU interface, Dispatch).
      - ``+test=ordering``, the reference model, which follows port order
+
+Resume under continuous traffic
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 34 22
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Communicator 144 is in firmware mode and takes a header every 8
+       cycles. The header accepted with its ``PROBE`` is referred in the
+       cycle after the probe's referral, which clears the probe mark, so the
+       ``RESUME`` sent at once is refused and a flush follows. Every later
+       attempt meets another header, so a communicator whose operations come
+       closer together than the probe's round trip never leaves firmware
+       mode. Four such communicators, one a slice, at full load then took
+       under half of the ingress rate. The mark and the sequence number must
+       still keep a resume from overtaking a referral, from matching after a
+       wrap, and from leaving restored entries behind after a refusal.
+     - high
+     - A ``PROBE`` in firmware mode starts its slice's resume hold, which
+       keeps the communicator's later arrivals and posts aside in order, with
+       no referral, until its ``RESUME``, and then hands them on in the
+       communicator's new mode ahead of its later operations, configuration
+       packets included (Moncalieri-TMU interface, Configuration packets). The hold has 40 entries and stops at 36 operations or 1,024
+       cycles (Moncalieri-TMU specification, Resume hold). Stalling the ports
+       instead would deadlock, because the ``RESUME`` comes behind the
+       communicator's own posts.
+     - message model (with and without the hold under continuous traffic),
+       ``+test=firmware`` (the case above, the four communicators at full
+       load, and each way the hold ends), the reference model's cases

@@ -383,7 +383,8 @@ Operations
 ----------
 
 The checks of each operation are made in the order listed, and the first that
-applies decides the outcome. Every referral increments the communicator's
+applies decides the outcome. An operation kept by a resume hold (Configuration
+packets) is checked when the hold hands it on. Every referral increments the communicator's
 sequence number and carries the new value. Every referral other than a
 ``PROBE`` clears the probe mark.
 
@@ -484,7 +485,9 @@ Configuration packets
        in hardware mode: referred (kind 1, ``CONFIG_REFUSED``)
    * - ``PROBE``
      - always
-     - sets the probe mark; referred (kind 1, ``PROBE``)
+     - sets the probe mark; referred (kind 1, ``PROBE``); in firmware mode
+       with no flush pending, starts the slice's resume hold when the hold is
+       idle
      - none
 
 Firmware restores the entries of one row in counter order, so the row stays in
@@ -497,6 +500,34 @@ pending starts no second flush, and the pending flush's flush-done follows the
 refusal. After a refused resume firmware discards its copies of the restored
 entries and rebuilds its state from every entry up to the next flush-done,
 including entries that came before the refusal.
+
+Each slice has one resume hold, so that a communicator can resume while its
+traffic continues. A ``PROBE`` that starts the hold makes its communicator the
+hold's owner. While the hold holds, every arrival, post and wildcard post of the
+owner is kept aside in its order and has no other effect, so no result or
+referral is sent for it and the communicator's state, its sequence number and
+probe mark included, stays as the probe left it. The owner's configuration
+packets are not held and take effect in their order. The hold stops holding at
+the first of these events:
+
+* the owner's ``RESUME`` is resolved, accepted or refused;
+* another operation of the owner is referred or starts a flush;
+* 36 operations are held;
+* 1,024 cycles have passed since the ``PROBE`` was resolved.
+
+The held operations are then handled in their order, ahead of the owner's
+later operations, configuration packets included, by the checks of Operations
+in the mode that the communicator has at that time. After an accepted ``RESUME`` they are matched or
+stored. Otherwise they are referred (``FIRMWARE_MODE``) after the referral of
+the event that stopped the hold, and may come between the entries of a flush
+that it started. The hold is idle again once every held operation has been
+handled. A ``PROBE`` while the hold is not idle, and a ``PROBE`` in hardware
+mode or with a flush pending, start no hold, and that communicator resumes only
+if none of its operations is referred between its probe and its resume. With
+the hold, a resume is accepted at the first attempt when at most 35 arrivals
+and posts of the communicator reach its slice between the ``PROBE`` and the
+``RESUME`` and firmware sends the ``RESUME`` within about 1,000 cycles of the
+probe's referral.
 
 Resets
 ------
@@ -527,7 +558,9 @@ With no other traffic and ``res_ready`` high, a header that matches a posted
 receive gives its result 12 cycles after it is accepted: the result transfers
 at the twelfth rising edge after the one that accepted the header. A post that
 matches an unexpected message gives its result, and a referred operation its
-referral, at the twelfth rising edge after the one that accepted it. Operations
+referral, at the twelfth rising edge after the one that accepted it. An
+operation kept by a resume hold gives its result or referral after the hold
+stops holding. Operations
 on one bucket issue at most once every two cycles. Other operations of a slice
 issue once a cycle.
 

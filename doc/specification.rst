@@ -137,6 +137,7 @@ credit (Moncalieri-TMU interface, Slice interface). A stalled output stream
 therefore cannot stop an operation in flight. A flush pass is issued like any
 other operation and sends at most one referral. Flush passes have priority at
 issue.
+
 A flush takes ``SLOTS`` passes over each of nine rows and one flush-done pass,
 37 passes with ``SLOTS`` = 4 and 28 with ``SLOTS`` = 3.
 
@@ -160,6 +161,46 @@ ingress. The spine's result buffers must absorb the slices' jitter. The rate
 holds for operations that are matched or stored. Referrals share the referral
 stream's one record a cycle, so when every operation is referred the ports take
 one operation a cycle between them.
+
+Resume hold
+~~~~~~~~~~~
+
+Each slice has one resume hold (``tmu_resume_hold``), which lets a communicator
+leave firmware mode while its traffic continues (Moncalieri-TMU interface,
+Configuration packets). The communicator's arrivals and posts that reach P3
+after its ``PROBE`` would otherwise be referred, and each referral would refuse
+the ``RESUME``. The hold keeps them in a buffer of 40 entries instead, in their
+order, until the ``RESUME``. The hold decision for the operation in P3 is made in
+P2 and registered, so that resolve sees one flop, and a held operation reaches
+resolve and the per-communicator registers as not valid but still returns both
+of its output credits. Once holding stops, the held operations issue again with
+the priority after flush passes, through the same interlock as any other
+operation, and the input FIFO waits until every one of them has issued. An
+operation of the owner that reaches P3 while a replay issued after it is still
+in P0 or P1 is appended to the buffer, so the owner's order is kept. A
+configuration packet of the owner passes while the hold holds, so that the
+restores and the ``RESUME`` reach resolve. Once holding has stopped, one that
+reaches P3 while held operations remain, or while a replay is in P0 to P2, is
+appended too. That decision is made in P3 from registers alone, because the
+packet that stops the hold may be in P3 when the next one is in P2. Entries
+keep the opcode, so a replayed packet is decoded as at issue.
+
+The buffer must take every operation of the communicator that reaches P3
+between the ``PROBE`` and the ``RESUME``. With every slice in firmware mode the
+referral stream is full, and the probe's referral waits behind the records of
+the other slices' spine buffers, taken one a cycle in turn. In the
+four-communicator case of ``+test=firmware`` (one communicator a slice, a
+header and a post every cycle until each is flushed) the probe's referral left
+46 to 58 cycles after the ``PROBE``, and 15 to 20 operations of each
+communicator came between its ``PROBE`` and its ``RESUME``. Holding stops at
+36, about twice that, and four more operations can be between issue and P3 by
+then, so 40 entries never overflow. With 16 entries and a stop at 12 every
+first attempt of that case was refused, and two of the four communicators were
+still in firmware mode after 56 attempts in 8,000 cycles. Holding also stops 1,024 cycles after the ``PROBE``, so that a
+``PROBE`` that firmware sends only to mark the referral stream delays the
+communicator's operations by at most that long. The hold adds 3,030
+flip-flops to the slice (73 bits an entry and the control, 11,999 scan
+flip-flops in all against 8,969 in release 1.1) and 40 clock gates.
 
 Spine
 -----

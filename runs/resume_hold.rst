@@ -1,0 +1,204 @@
+Resume hold: resume under continuous traffic
+=============================================
+
+A communicator in firmware mode could come back to hardware matching only
+when none of its operations reached the slice between its ``PROBE`` and its
+``RESUME``. Every arrival and post in firmware mode is referred, every
+referral clears the probe mark and advances the sequence number, and the
+``RESUME`` check wants the mark set and the number equal. With a header of
+communicator 144 every 8 cycles, the header accepted with the ``PROBE`` was
+referred in the cycle after the probe's referral, and the ``RESUME`` sent at
+once was refused (``RESUME_REFUSED``, sequence 5) and a flush followed. Every
+later attempt met another header.
+
+The mend is a resume hold in each slice (70ca8e0, Moncalieri-TMU
+specification, Resume hold, and Moncalieri-TMU interface, Configuration
+packets). A ``PROBE`` in firmware mode makes its communicator the owner of the
+slice's hold, the owner's later arrivals and posts are kept in a buffer in
+their order with no referral, and they issue again once the ``RESUME`` (or an
+earlier end) stops the hold. Stalling the ports would deadlock, because the
+``RESUME`` comes on the command stream behind the owner's own posts. The
+case and the fix are in the design review's third table.
+
+Configuration packets behind the hold
+-------------------------------------
+
+The first sign-off bench run on 70ca8e0 (``signoff run --only
+lock,design,bench,mutants,coverage`` on both configurations) failed
+``+test=firmware`` at both levels, and so ``coverage`` and ``mutants``,
+which need a passing run:
+
+.. code-block:: text
+
+   communicator 232: header behind an accepted resume, flush one cycle later
+   BENCH FAIL: cycle 18592: unexpected referral comm 232 kind 0 reason 0 seq 3 ...
+   BENCH FAIL: cycle 18657: flush referral mismatch
+
+The header reached P2 while the ``RESUME`` that stopped the hold was in P3,
+so it was held, and the ``FLUSH`` behind it passed, since configuration
+packets were never held. The flush therefore took effect before the header,
+which was then referred as ``FIRMWARE_MODE`` in place of being stored and
+flushed as an unexpected entry. A packet directly behind the one that stops
+the hold has the same fault. The fix lets the owner's configuration packets
+pass only while the hold holds. Once it has stopped, a packet of the owner
+that reaches P3 while held operations remain, or while a replay is in P0 to
+P2, is appended as well. The decision is made in P3 from registers alone,
+because the packet that stops the hold can be in P3 while the next one is in
+P2, and entries keep the opcode (73 bits), so that a replayed packet is decoded
+as at issue. With it the twelve bench runs passed in a build with
+Verilator's ``--assert``, so the two assertions of the hold were armed. The
+message model's firmware now waits behind a replay as the host does
+(Models, below). The reference model replays held operations at once, so its
+cases were already in this order.
+
+Size of the hold
+----------------
+
+The first form had 16 entries and stopped at 12 held operations. With every
+slice in firmware mode the referral stream is full, and the probe's referral
+waits behind the other slices' records, so more operations come between the
+``PROBE`` and the ``RESUME`` than the referral's 12-cycle latency suggests.
+The hold therefore has 40 entries and stops at 36.
+
+The four-communicator case is now part of ``+test=firmware`` in the
+project's bench. On the RTL with the fix above (dev build with
+``--assert``, seed 1) each communicator resumed at its first attempt:
+
+.. code-block:: text
+
+   rate case: communicator 121 attempt 1, probe at cycle 17127, its referral 46 cycles later, 15 operations between probe and resume, resume accepted
+   rate case: communicator 122 attempt 1, probe at cycle 17130, its referral 58 cycles later, 20 operations between probe and resume, resume accepted
+   rate case: all four back 216 cycles after the flushes
+   rate case: 1.000 headers and 1.000 posts a cycle over 1000 cycles after the resumes
+
+The same bench and seed with the hold cut to 16 entries and a stop at 12 (in
+the RTL package and the bench's model, in a scratch copy) refused every first
+attempt, with 15 to 22 operations between probe and resume. Communicators 120
+and 121 came back at their second attempt, 122 and 123 were still in firmware
+mode after 56 attempts in 8,000 cycles, and the unit then took 0.682 headers
+and 0.708 posts a cycle, so ``+test=firmware`` fails there.
+
+In the synthesized slice (``make slice-scan`` in a clone of the work tree
+with the fix) the scan stage swapped 11,999 flip-flops, against 8,969 in
+release 1.1, so the hold adds 3,030, and the synthesized cell area is
+6,202.1 um2 against 5,027.4 um2, which gives a die of 121.446 x 182.250 um
+at the planned 53% utilization.
+
+Models
+------
+
+The message model holds a probe's later operations behind the constant
+``RESUME_HOLD``, with a stop at two held operations, a time-out rule that may
+fire at any step once an operation is held, and replay ahead of later
+operations, firmware's packets included. Sources became a scalarset, which
+keeps the state count near the old model's. Once firmware's packets wait
+behind a replay, a probe never finds the hold replaying and a resume after an
+early end always follows the replayed operations' referrals, so the covers of
+those two events can no longer be reached and were removed. ``make model``
+and ``make model-counterexamples`` ended with status 0 on the model with the
+fix (rumur, four threads for ``make model``, one for the variants, beside
+other runs):
+
+=============================  =====================================  ============  =======
+run                            verdict                                states        time
+=============================  =====================================  ============  =======
+``messages``                   no error, every cover hit              27,093,253    195 s
+``messages_traffic``           no error, every cover hit              27,091,057    254 s
+``messages_sequence_only``     fails: resume with a referral in       1,203,234     22 s
+                               the stream
+``messages_no_resume_checks``  fails: the same                        245,407       4 s
+``messages_no_hold``           fails: resume refused within the       68,573        1 s
+                               hold's limits
+``messages_no_hold_traffic``   cover "resume accepted with an         13,312,742    83 s
+                               operation after the probe" unreached
+``messages_replay_overtaken``  fails: result out of MPI order         344,760       4 s
+``messages_hold_no_timeout``   fails: deadlock                        1,065,303     18 s
+=============================  =====================================  ============  =======
+
+The old rule's trace is a flush, its flush-done, the probe, a post referred
+(the mark cleared), the counter load and the resume refused. The pipeline
+model has no hold, so the registered hold decision, the replay's issue
+priority and the buffer's bound are not model-checked. The message model's
+firmware never sends a ``FLUSH`` or a second ``PROBE`` while the hold holds,
+so that end of the hold is covered only by the reference model's cases and
+the bench.
+
+The reference model (``model/tmu_model.py``) holds up to 36 operations for
+1,024 cycles. ``tests/cases/resume_hold.txt`` is the fault's first case and a
+128-cycle case with a restore, and it fails on the model before the change
+(the header comes back as ``FIRMWARE_MODE`` sequence 3, then
+``RESUME_REFUSED`` sequence 5). ``tests/cases/resume_hold_ends.txt`` covers
+the time-out, 35 held operations (accepted), 36 (refused), a hold owned by
+another communicator, a second ``PROBE`` and a refused resume. With the stop
+set to 35 in a copy of the model, its 35-operation case fails. The two older
+race cases now take the hold with another communicator of the slice first,
+so that their probe starts none and the race they test still occurs.
+
+First layout with the hold
+--------------------------
+
+``make signoff`` at 70ca8e0 ran in a clone at /var/cache/tmu-r16
+(``resume_hold_first``) from 16:56 on 27 December, beside a ``make signoff``
+of 7340027 in another clone (/var/cache/tmu-r15) and the bench and model runs
+of this change. The clone's bench is the one before this change, so its
+whole runs could not have passed ``bench``, but the run was started for the
+layout. It stopped at 18:12 in the slice's timing ECO stage: after the
+stage's slew repair, ``repair_timing -setup`` ended with GRT-0703 ("No
+segment was found in the routing that connects to the pin position") at
+eco.tcl line 263, with setup at -35.7 ps on the extraction. No stage that
+needs the timing ECO's database ran. The flow's reports against the same
+stages of 7340027 (its clone, the same flow):
+
+=====================================  ==================  ==================
+figure (slow corner for setup)         7340027             70ca8e0, the hold
+=====================================  ==================  ==================
+synthesized cell area                  5,027.4 um2         6,122.3 um2
+die                                    115.182 x 172.800   121.014 x 181.710
+                                       um                  um
+setup after the tree's repair          +119.8 ps           +32.7 ps
+setup after global route's repair      +84.0 ps            +5.1 ps
+setup routed, on its extraction        +8.9 ps             -65.3 ps
+hold routed, at fast                   -3.4 ps             +1.4 ps
+tree's mean register arrival           331.5 ps            379.1 ps
+=====================================  ==================  ==================
+
+The worst routed path is the same in both: from a write register of the
+forwarding logic (``u_forward.write_valid`` at 7340027,
+``u_forward.write_queue[1]`` with the hold) to a wildcard counter register in
+P3 (``u_match.p3_wildcard_counter``). With the hold its data path is 90 ps
+longer (1,214.1 against 1,123.7 ps from the launch clock) and its clocks
+53 to 59 ps later, with about the same skew (-47.5 against -41.8 ps). The
+outline grows with the cells at the planned 53% utilization, and the paths
+that cross the macro field grow with it.
+
+A trial in a third clone (/var/cache/tmu-r17, 70ca8e0 with the floorplan's
+utilization at 0.585 in place of 0.53, uncommitted) kept the die at
+115.236 x 172.800 um. Its tree's repair left setup at +21.3 ps, and global
+routing stopped the route stage with GRT-0116: 4,015 overflows on M6 and 40
+on M5, where the run above had none. M6 is the only free horizontal layer
+across the bank columns, so the slice does not fit in its old outline.
+
+The tree stage at 70ca8e0 was run again in a clone (/var/cache/tmu-r18, same
+flow and thread count) and repeated the first run's figures: setup +32.7 ps
+after the tree's repair, the tree's mean register arrival 379.1 ps, and
+register arrivals from 316.0 ps (``u_forward.history_row[169]``) to 425.2 ps
+(an entry register of the hold) at SS. Its worst path, from
+``u_forward.history_valid[0]`` to ``u_match.p3_wildcard_counter[12]``, has a
+data path of 1,081 ps from its launch clock, 78 ps more than the worst path
+of release 1.1's RTL at the same stage (``u_forward.write_valid`` to
+``u_match.p3_wildcard_counter[14]``, 1,003 ps, rebuilt in /var/cache/tmu-r19
+with the same +119.8 ps), and its clocks are 72 ps apart against 52 ps.
+Half of that path is one AND4 whose output slews 260 ps into three placement
+buffers, which the tree stage does not repair while setup is positive. A
+trial that gave early clock leaves delay stages, as the early gated branches
+get, found one leaf of 1,295 more than 15 ps before the mean, so the path's
+clocks do not come from an unbalanced leaf (with the 5% derates, a launch and
+a capture of the same arrival differ by about 36 ps at this latency), and the
+trial was dropped.
+
+Not run or open: the slice with the hold has not been routed to a met setup,
+and no level with the hold has reached sign-off. The hold's 40 entries cost
+more area and setup than the slice has to spare in this floorplan; the
+layout needs a smaller hold entry, another place for the held operations or a
+floorplan that shortens the forwarding path across the macro field, and the
+GRT-0703 stop of the timing ECO stage is not traced.
