@@ -14,6 +14,12 @@ on it. Both levels of both sign off in the release run (``release_1_1``,
 and the weaknesses that stand, are listed under Not run and open, and the runs
 that give every figure here under Runs cited.
 
+The Moncalieri-TMU interface describes the RTL after release 1.1, which adds
+the slice's resume hold (Configuration packets). Release 1.1's layout
+predates it: on it a ``PROBE`` starts no hold, so a ``RESUME`` is accepted only
+when no operation of its communicator is referred between the ``PROBE`` and
+the ``RESUME``.
+
 Hand-off views
 --------------
 

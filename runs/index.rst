@@ -404,3 +404,30 @@ run did not reach the stage that gives the figure.
      - 0 (global route)
      - 0 (router, slice ECO stages and late change), 0 (deck, 44 of 216 and 202 of 1,008 windows)
      - 672 spares in the slice, 504 in the spine; 34 cells added and 0 moved in the late change, 0 in the top
+   * - ``resume_hold_first`` (``runs/resume_hold.rst``)
+     - ``tmu_slice``
+     - ``make signoff`` at 70ca8e0 in a clone, stopped in the slice's timing ECO stage (GRT-0703 in ``repair_timing``)
+     - +32.7 (tree), +5.1 (global route), -65.3 (routed, flow extraction), -35.7 (timing ECO, before the stop)
+     - -
+     - +1.4 (routed, FF)
+     - 0 (global route)
+     - -
+     - cells 6,122.3 um2 synthesized, die 121.014 x 181.710 um
+   * - ``resume_hold_first``, outline trial
+     - ``tmu_slice``
+     - 70ca8e0 with the floorplan's utilization at 0.585 (not committed), stopped at global route (GRT-0116)
+     - +21.3 (tree)
+     - -
+     - -
+     - 4,015 on M6, 40 on M5
+     - -
+     - die 115.236 x 172.800 um
+   * - ``resume_hold_function``
+     - ``tmu_top``, ``tmu_slice``
+     - ``signoff run --only lock,design,bench,mutants,coverage`` at 642effa, the hold with configuration packets held: ``tmu_top`` bench 15 of 15, lines 100% and branches 99.4%, mutants 28 of 30 and control 19 of 20 (survivors 17, 21, 106); ``tmu_slice`` bench 15 of 15, lines 100% and branches 99.2%, mutants 30 of 30 and control 19 of 20 (survivor 108)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11,999 scan flops in the slice (8,969 in release 1.1), cells 6,202.1 um2 synthesized

@@ -16,6 +16,24 @@ The routed slice of the same run is in `runs/slice_release_1_1.png`.
 
 ## Status
 
+**The RTL after release 1.1 has no signed-off layout yet.** The slice now
+has a resume hold (70ca8e0, and ca5a55a for configuration packets behind it),
+so that a communicator in firmware mode can return to hardware matching while
+its traffic continues (Moncalieri-TMU specification, Resume hold;
+`runs/resume_hold.rst`). The hold has 40 entries of 73 bits and adds 3,030
+flip-flops and 40 clock gates to each slice. On this RTL both configurations
+pass `lock`, `design`, `bench`, `coverage` and `mutants`
+(`resume_hold_function`, 642effa), and the message and pipeline models and
+the reference model's cases pass. The only layout of the hold is that of
+`resume_hold_first` (a `make signoff` at 70ca8e0 in a clone): the slice's
+synthesized cell area grew from 5,027 to 6,122 um2 and its die from
+115.2 x 172.8 um to 121.0 x 181.7 um, setup read -65.3 ps at SS after
+routing (+8.9 ps for the same stage in release 1.1), and the slice's timing
+ECO stage stopped with GRT-0703. No later stage ran. `make signoff` at this
+commit therefore stops at that stage, no level with the hold is signed off,
+and `signoff/pending` lists the slice's setup miss. The last signed-off
+design is release 1.1 below, whose layout has no hold.
+
 **Release 1.1 is commit c697720.** Its whole runs sign off every level; the
 `signoff run --release` of `tmu_top` had not ended at the stop (table below). It adds islands
 of spare cells to both levels for metal-only fixes (Moncalieri-TMU
@@ -55,6 +73,24 @@ stage after another, by the stage times of `runs/release.rst`).
 
 Listed weaknesses and items not done:
 
+- the slice with the resume hold has no layout that meets setup: the first
+  layout (`resume_hold_first`, 70ca8e0) read -65.3 ps at SS after routing,
+  and a trial in the old outline overflowed M6 at global route
+  (`runs/resume_hold.rst`). The tree stage's worst path, from the forwarding
+  history to a P3 wildcard counter, is 78 ps longer than release 1.1's worst
+  path at that stage. The GRT-0703 stop of the slice's timing ECO stage on
+  that layout is not traced;
+- the pipeline model has no hold, so the hold decisions, the replay's issue
+  priority and the buffer's bound rest on the bench and on the RTL's
+  assertions `a_hold_overflow`, `a_held_record` and `a_interlock`. The bench
+  arms them (Verilator's default), but the mutants check runs the bench on
+  Yosys's reading of the RTL, which leaves them out;
+- slice mutant 108 (in the replay's interlock, the wildcard pass term of
+  the operation ahead of the replay inverted) survives the mutants check. It
+  breaks the interlock, and the RTL's `a_interlock` fires on it in
+  `+test=firmware`, but by reasoning, not by proof, the replay that it lets
+  through follows a pass of its own communicator's flush, so it is referred
+  or refused whatever the row holds and no port shows it;
 - the slice's hold at FF is +5.6 ps (`release_1_1`, c697720; +7.6 ps in
   release 1.0, +3.8 ps in the third run at 9e4ead0), on the path from
   `scan_in[3]` to a scan input. The slew stage repairs hold after the
@@ -123,10 +159,17 @@ the new cells (flow report of `release_1_1`, c697720). On the ECO slice's views
 the frozen top meets setup and hold as it stands, so `make eco-top` adds no
 cell and touches no net (`runs/release_1_1.rst`, `runs/slice_eco.rst`).
 
-The RTL is frozen at c204ad5, the last change that a run called for: the
-assertions are armed only after a reset held for two edges, so that gate-level
-simulation of the final netlists from a random start passes. A later RTL change
-needs a reason from a report, a review or a failing test.
+The RTL of release 1.1 is that of c204ad5. The next change, the resume hold
+(70ca8e0), came from a failing test: a communicator taking a header every 8
+cycles was refused every resume. Its first sign-off bench run failed again
+(a flush overtook a held header), which ca5a55a mends by holding the owner's
+configuration packets behind the held operations once the hold has stopped.
+A later RTL change needs a reason from a report, a review or a failing test.
+On the RTL with the hold the bench gives 800 M/s, 12 cycles and 2 cycles for
+the first three rows below and resumes each communicator of its
+four-communicator case at the first attempt (`resume_hold_function`,
+642effa). The table below gives release 1.1's figures, measured on its RTL
+and layout.
 
 | target (specification) | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -173,12 +216,16 @@ needs a reason from a report, a review or a failing test.
 Slice mutant 94 (the wildcard restore term of `older_adds_wildcard` stuck at
 1) is caught since 2a5aa48 by the idle run, which now checks the latency of an
 arrival pair behind another operation of the communicator: slice mutants 30 of
-30, control 20 of 20 (release 1.0 and release 1.1 runs, frozen design and late change). The top's three survivors change no port, as SymbiYosys
+30, control 20 of 20 (release 1.0 and release 1.1 runs, frozen design and late change). Release 1.1's three top survivors change no port, as SymbiYosys
 proofs in `tests/cases/mutant_proofs/` show (`make mutant-proofs`, outside CI):
 16 (the header block of ingress order stuck at 0) and 20 (the early reset of
 the command port stuck at 1) over the spine, 20 only under the interface's rule
 that a reset is held for two edges, and 105 (the posted read enable stuck at 1)
-over the slice's bank set and pipeline registers. A proof of 105 over the
+over the slice's bank set and pipeline registers. On the RTL with the hold the
+check draws them as 17, 21 and 106, and the proofs pass again on it
+(`make mutant-proofs` at ca5a55a). Top mutant 92 (a replayed restore's
+bucket term in the replay's interlock) is caught by the two-restore case of
+`+test=firmware` since 642effa, and slice mutant 108 is listed above. A proof of 105 over the
 whole slice also passed, but its observable variant timed out, so only the cut
 proof counts. On the late change's copy of the sources, the top's mutants check
 (`make eco-function`) drew survivor 101 as well (the P2 valid of
