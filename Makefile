@@ -153,6 +153,18 @@ check-cases: $(CHECKS)/tmu_slice/place.v $(SLICE_BUILD)/synth.v
 			--slice-lef $(SLICE_VIEWS)/tmu_slice.lef > $(CHECKS)/cases/top_$$fault.log; then exit 1; fi; \
 	done
 
+# the slice interface check fails on the top's tree with one slice port
+# register read 80 ps late, and with the slice's mean read 35 ps late
+INTERFACE_CASES := $(CHECKS)/cases/interfaces
+
+.PHONY: interface-cases
+interface-cases: $(TOP_BUILD)/cts.odb $(TOP_SLICE_CLOCK)
+	for fault in late-register late-mean; do \
+		$(FLOW_PYTHON) tests/cases/slice_clock_faults.py $$fault $(TOP_BUILD) $(INTERFACE_CASES)/$$fault || exit 1; \
+	done
+	INTERFACE_CASES=$(INTERFACE_CASES) $(TOP_RUN) -log $(INTERFACE_CASES)/cases.log tests/cases/slice_interfaces.tcl > /dev/null 2>&1; \
+		status=$$?; grep '^INTERFACE CASE' $(INTERFACE_CASES)/cases.log; exit $$status
+
 # flat timing of both levels from their sign-off runs, one session a mode and corner
 FLAT_SLICE_RUN ?= build/signoff/tmu_slice
 FLAT_TOP_RUN ?= build/signoff/tmu_top
@@ -178,12 +190,13 @@ flat-synth: slice-synth top-synth
 
 # whole sign-off
 # Every level from its sources to GDS, the whole run of each configuration
-# with --record, and the project's own checks on the final netlists, for the
-# frozen design and for the late change. make signoff runs them as one graph
-# with -k and 5 jobs (or the -j given to make), so that a failed step stops
-# only the steps that need it, and the target fails at the end. A step leaves
-# its stamp in build/signoff only when it ends with status 0; removing
-# build/signoff/*.done runs the sign-off steps again on the same databases.
+# with --record, and the project's own checks on the final netlists and on
+# each slice's TT extraction, for the frozen design and for the late change.
+# make signoff runs them as one graph with -k and 5 jobs (or the -j given to
+# make), so that a failed step stops only the steps that need it, and the
+# target fails at the end. A step leaves its stamp in build/signoff only when
+# it ends with status 0; removing build/signoff/*.done runs the sign-off steps
+# again on the same databases.
 #
 # The stages keep their thread counts, since their results repeat only at a
 # fixed count. Each whole run takes the cores left beside it, and its time
@@ -212,10 +225,12 @@ signoff:
 	$(MAKE) --no-print-directory $(if $(filter -j%,$(MAKEFLAGS)),,-j $(SIGNOFF_JOBS)) -k signoff-eco signoff-frozen
 
 signoff-frozen: $(SIGNOFF_RUNS)/tmu_slice.done $(SIGNOFF_RUNS)/tmu_top.done $(SIGNOFF_RUNS)/flat.done \
-	$(SIGNOFF_RUNS)/four_state.done $(SIGNOFF_RUNS)/scan_shift.done slice-check slice-final-check top-check
+	$(SIGNOFF_RUNS)/four_state.done $(SIGNOFF_RUNS)/scan_shift.done $(SIGNOFF_RUNS)/clock_slew.done \
+	slice-check slice-final-check top-check
 
 signoff-eco: $(SIGNOFF_RUNS)/tmu_slice_eco.done $(SIGNOFF_RUNS)/tmu_top_eco.done $(SIGNOFF_RUNS)/flat_eco.done \
-	$(SIGNOFF_RUNS)/eco_slice_checks.done $(SIGNOFF_RUNS)/eco_top_checks.done eco-slice-check eco-top-check
+	$(SIGNOFF_RUNS)/eco_slice_checks.done $(SIGNOFF_RUNS)/eco_top_checks.done $(SIGNOFF_RUNS)/clock_slew_eco.done \
+	eco-slice-check eco-top-check
 
 # what a whole run reads besides its configuration and databases
 SIGNOFF_SOURCES = $(wildcard rtl/*.sv tb/*.sv models/*.v constraints/*.sdc) design.json designs/tmu_slice.json \
@@ -268,6 +283,40 @@ $(SIGNOFF_RUNS)/four_state.done: $(SLICE_BUILD)/synth.v $(TOP_BUILD)/synth.v $(S
 		$(SIGNOFF_RUNS)/tmu_top.done
 	@status=0; $(call four_state,$(SLICE_FINAL_NETLIST),$(TOP_FINAL_NETLIST)) exit $$status
 	touch $@
+
+# clock pin slew of every register and bank of a slice at TT, on its whole
+# run's extraction; sign-off's own clocks check covers the registers only
+CLOCK_SLEW = ARRIVAL_CORNER=TT openroad -threads 1 -no_init -no_splash -exit scripts/clock_arrival.tcl
+
+$(SIGNOFF_RUNS)/clock_slew.done: $(SIGNOFF_RUNS)/tmu_slice.done scripts/clock_arrival.tcl
+	@mkdir -p $(CHECKS)/clock_arrival
+	ARRIVAL_DB=$(SLICE_BUILD)/final.odb ARRIVAL_SPEF=$(SIGNOFF_RUNS)/tmu_slice/parasitics/TT.spef \
+		ARRIVAL_OUT=$(CHECKS)/clock_arrival/TT.txt $(CLOCK_SLEW) > $(CHECKS)/clock_arrival/TT.log 2>&1; \
+		status=$$?; grep '^ARRIVAL ' $(CHECKS)/clock_arrival/TT.log; exit $$status
+	touch $@
+
+$(SIGNOFF_RUNS)/clock_slew_eco.done: $(SIGNOFF_RUNS)/tmu_slice_eco.done scripts/clock_arrival.tcl
+	@mkdir -p $(ECO_CHECKS)/clock_arrival
+	ARRIVAL_DB=$(ECO_SLICE)/final.odb ARRIVAL_SPEF=$(SIGNOFF_RUNS)/tmu_slice_eco/parasitics/TT.spef \
+		ARRIVAL_OUT=$(ECO_CHECKS)/clock_arrival/TT.txt $(CLOCK_SLEW) > $(ECO_CHECKS)/clock_arrival/TT.log 2>&1; \
+		status=$$?; grep '^ARRIVAL ' $(ECO_CHECKS)/clock_arrival/TT.log; exit $$status
+	touch $@
+
+# the clock slew check fails on the frozen slice's TT extraction with 20 fF
+# more at one bank's write clock pin
+CLOCK_SLEW_DB ?= $(SLICE_BUILD)/final.odb
+CLOCK_SLEW_SPEF ?= $(SIGNOFF_RUNS)/tmu_slice/parasitics/TT.spef
+BANK_CLOCK_PIN := u_bank_set.g_queue_bank[0].u_posted.u_macro/wclk
+
+.PHONY: clock-slew-case
+clock-slew-case: $(CLOCK_SLEW_DB) $(CLOCK_SLEW_SPEF)
+	@mkdir -p $(CHECKS)/cases
+	$(FLOW_PYTHON) tests/cases/spef_load.py --pin '$(BANK_CLOCK_PIN)' --farads 20e-15 $(CLOCK_SLEW_SPEF) \
+		$(CHECKS)/cases/bank_clock.spef
+	if ARRIVAL_DB=$(CLOCK_SLEW_DB) ARRIVAL_SPEF=$(CHECKS)/cases/bank_clock.spef ARRIVAL_OUT=$(CHECKS)/cases/bank_clock.txt \
+		$(CLOCK_SLEW) > $(CHECKS)/cases/bank_clock.log 2>&1; then exit 1; fi
+	grep -F ' ps $(BANK_CLOCK_PIN)' $(CHECKS)/cases/bank_clock.log | grep '^ARRIVAL OVER'
+	grep '^ARRIVAL FAIL' $(CHECKS)/cases/bank_clock.log
 
 $(SIGNOFF_RUNS)/eco_slice_checks.done: $(SIGNOFF_RUNS)/tmu_slice_eco.done $(ECO_SRC)/patched
 	@status=0; $(call eco_scan_shift,$(ECO_SLICE_FINAL_NETLIST)) \

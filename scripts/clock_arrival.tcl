@@ -142,26 +142,60 @@ puts $channel [format "port registers: %d, mean %.1f ps, worst %s at %.1f ps (%.
   [llength $port_arrivals] $mean [lindex $worst 2] [lindex $worst 1] [lindex $worst 0]]
 
 # clock pin slew
+# The specification's 60 ps holds at typical, and every register and bank
+# clock pin is judged there. At the other corners the slew is only reported,
+# unless ARRIVAL_SLEW_LIMIT is given.
+set slew_limit [setting ARRIVAL_SLEW_LIMIT [expr {$corner eq "TT" ? 60.0 : ""}]]
+set sink_names {}
+foreach pin $sinks {
+  dict set sink_names [get_full_name $pin] 1
+}
+set bank_pins {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"] {
+  foreach lib_pin [get_lib_pins */[get_property $cell ref_name]/*] {
+    if {[get_property $lib_pin is_clock]} {
+      lappend bank_pins [get_full_name $cell]/[get_property $lib_pin name]
+    }
+  }
+}
+set bank_pins [lsort -unique $bank_pins]
+if {[llength $bank_pins] == 0} { fail "no bank clock pins in $db" }
+foreach name $bank_pins {
+  if {![dict exists $sink_names $name]} { fail "bank clock pin $name is not a clock sink" }
+}
 set worst_slew 0.0
 set worst_pin ""
-set over 0
 set over_pins {}
-set slew_limit [setting ARRIVAL_SLEW_LIMIT 60.0]
+set bank_worst 0.0
 foreach pin $sinks {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew > $slew_limit} {
-    incr over
-    lappend over_pins [format "%.1f %s" $slew [get_full_name $pin]]
+  set name [get_full_name $pin]
+  if {$slew_limit ne "" && $slew > $slew_limit} {
+    lappend over_pins [list $slew $name]
   }
   if {$slew > $worst_slew} {
     set worst_slew $slew
-    set worst_pin [get_full_name $pin]
+    set worst_pin $name
+  }
+  if {$name in $bank_pins} {
+    set bank_worst [expr {max($bank_worst, $slew)}]
   }
 }
-puts $channel [format "clock pin slew: worst %.1f ps on %s, %d of %d pins over %.1f ps" \
-  $worst_slew $worst_pin $over [llength $sinks] $slew_limit]
-foreach line [lrange [lsort -real -decreasing -index 0 $over_pins] 0 19] {
-  puts $channel "  $line"
+set over_pins [lsort -real -decreasing -index 0 $over_pins]
+set limit_text [expr {$slew_limit eq "" ? "no limit at $corner" : [format "%d of %d pins over %.1f ps" \
+  [llength $over_pins] [llength $sinks] $slew_limit]}]
+set summary [format "clock pin slew: worst %.1f ps on %s, %d bank clock pins at most %.1f ps, %s" \
+  $worst_slew $worst_pin [llength $bank_pins] $bank_worst $limit_text]
+puts $channel $summary
+foreach entry [lrange $over_pins 0 19] {
+  puts $channel [format "  %.1f %s" {*}$entry]
 }
 close $channel
-puts "ARRIVAL DONE $corner: $out"
+
+if {[llength $over_pins]} {
+  foreach entry [lrange $over_pins 0 19] {
+    puts [format "ARRIVAL OVER %.1f ps %s" {*}$entry]
+  }
+  fail "$summary ($out)"
+}
+puts "ARRIVAL PASS $corner: $summary ($out)"

@@ -33,15 +33,17 @@ worst_slack -max
 # the view's max clock tree path, the slice's latest register, about 100 ps
 # after the slice's mean at the slow corner, and it leaves the gated branches
 # of one interface up to 50 ps apart. The spine registers at each slice's
-# ports are balanced here to the slice's mean register arrival, at both
-# corners. Each slice clock pin takes BUFx12 stages while a stage brings the
-# furthest of the slice's spine registers nearer to that mean. Then a branch
-# whose registers are still over 12 ps early takes stages of its own, at its
-# clock gate or, ungated, at its registers' clock pins. Every stage adds
-# delay, so the branches are moved as few as possible, since each one moves
-# away from the spine registers that it exchanges data with. The 12 ps leave
-# room for routing, after which the slice clock pins arrived 3 to 11 ps
-# earlier than on placement parasitics.
+# ports, through logic too, are balanced here at both corners to the slice's
+# mean register arrival and to every slice register that they meet across a
+# port, which the slice's views put up to 15 ps from that mean. Each slice
+# clock pin takes BUFx12 stages while a stage brings the furthest of the
+# slice's spine registers nearer to those. Then a branch whose registers are
+# still over 12 ps early takes stages of its own, at its clock gate or,
+# ungated, at its registers' clock pins. Every stage adds delay, so the
+# branches are moved as few as possible, since each one moves away from the
+# spine registers that it exchanges data with. The 12 ps leave room for
+# routing, after which the slice clock pins arrived 3 to 11 ps earlier than
+# on placement parasitics.
 proc balance_point {register} {
   global block
   set iterm [[$block findInst $register] findITerm CLK]
@@ -60,21 +62,27 @@ proc balance_point {register} {
   return [list leaf [[$iterm getNet] getName]]
 }
 
-# the range of a branch's registers at each corner against their slices' means
+# the range of a branch's registers at each corner against their slices'
+# means and the slice registers that they meet across a port
 proc point_range {members references} {
+  global partners
   set range {}
   foreach corner {slow fast} {
-    set offsets {}
+    set lows {}
+    set highs {}
     foreach member $members {
       lassign $member register slice
-      lappend offsets [expr {[clock_arrival $register/CLK $corner] - [dict get $references $slice $corner]}]
+      set offset [expr {[clock_arrival $register/CLK $corner] - [dict get $references $slice $corner]}]
+      lassign [partner_range $partners $register $slice $corner] first last
+      lappend lows [expr {$offset - $last}]
+      lappend highs [expr {$offset - $first}]
     }
-    lappend range [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]
+    lappend range [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs]
   }
   return $range
 }
 
-# the largest distance from the mean after some more stages
+# the largest distance after some more stages
 proc distance {range stages {early_limit 1e9}} {
   global stage_delay
   lassign $range slow_low slow_high fast_low fast_high
@@ -90,6 +98,7 @@ foreach inst $slices {
     dict lappend points [balance_point $register] [list $register [$inst getName]]
   }
 }
+set partners [partner_offsets $slices]
 set stage_delay {slow 22.0 fast 13.0}
 set tolerance 12.0
 set dbu [$block getDbUnitsPerMicron]
@@ -291,22 +300,6 @@ for {set round 0} {$round < 4} {incr round} {
 }
 utl::info FLW 67 "top port registers: $port_stages delay stages"
 
-# arrivals at the slice interfaces
-# The registers on both sides of a slice port must be clocked within 30 ps.
-set report [open $build/cts_clock.rpt w]
-set worst [report_interfaces $slices $report]
-utl::info FLW 43 [format "slice interfaces: spine registers within %.1f ps of the slices' mean register arrival" $worst]
-if {$worst > 30.0} {
-  utl::warn FLW 44 [format "slice interface registers are %.1f ps from the slices' mean, over 30 ps" $worst]
-}
-foreach corner {slow fast} {
-  tee -variable text -quiet [list report_clock_skew -setup -scenes $corner -digits 1]
-  puts $report "skew at $corner\n$text"
-  tee -variable text -quiet [list report_clock_latency -scenes $corner -digits 1]
-  puts $report "latency at $corner\n$text"
-}
-close $report
-
 proc slack {corner delay} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $delay]]
 }
@@ -347,5 +340,16 @@ close $report
 utl::info FLW 47 [format "after repair: setup %.1f ps, total %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow" \
   [slack slow max] [negative_slack slow max] [slack fast min] [slack slow min]]
 report_design_area
+
+# arrivals at the slice interfaces, held to 30 ps
+set report [open $build/cts_clock.rpt w]
+foreach corner {slow fast} {
+  tee -variable text -quiet [list report_clock_skew -setup -scenes $corner -digits 1]
+  puts $report "skew at $corner\n$text"
+  tee -variable text -quiet [list report_clock_latency -scenes $corner -digits 1]
+  puts $report "latency at $corner\n$text"
+}
+check_interfaces $slices $report "after the tree" 43 44
+close $report
 
 write_db $build/cts.odb

@@ -122,8 +122,8 @@ proc clock_arrival {pin corner} {
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
 }
 
-# The spine registers at a slice pin, found through buffers and inverters in
-# the database. The timer's fanin search crashes on this netlist.
+# The registers at a pin, found through buffers and inverters in the
+# database. The timer's fanin search crashes on this netlist.
 proc port_registers {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -148,15 +148,23 @@ proc interface_registers {inst} {
   set registers {}
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} continue
-    lappend registers {*}[port_registers $iterm]
+    lappend registers {*}[pin_registers $iterm]
   }
   return [lsort -unique $registers]
 }
 
-# The mean clock arrival at a slice's registers, in ps: its clock pin's
-# arrival, and the mean from the pin that slice_clock.tcl measured from the
-# views at two slews, taken at the pin's own slew.
-proc slice_arrival {inst corner} {
+# slice_clock.tcl measures the slice from its views at two slews of the
+# clock pin. A figure at the pin's own slew is interpolated between them.
+proc at_pin_slew {inst corner values} {
+  lassign [lsort -real [dict keys $values]] low high
+  set vertex [lindex [[sta::find_pin [$inst getName]/clk] vertices] 0]
+  set slew [sta::time_sta_ui [$vertex slew rise [expr {$corner eq "slow" ? "max" : "min"}]]]
+  return [expr {[dict get $values $low] + ($slew - $low) / double($high - $low) \
+    * ([dict get $values $high] - [dict get $values $low])}]
+}
+
+# the slice's mean register arrival from its clock pin, by slew
+proc slice_means {corner} {
   global build
   set channel [open $build/slice_clock.txt]
   set lines [split [string trim [read $channel]] "\n"]
@@ -171,35 +179,206 @@ proc slice_arrival {inst corner} {
   if {[dict size $means] != 2} {
     utl::error FLW 106 "$build/slice_clock.txt has no two slews at $corner"
   }
-  lassign [lsort -real [dict keys $means]] low high
-  set pin [$inst getName]/clk
-  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
-  set slew [sta::time_sta_ui [$vertex slew rise [expr {$corner eq "slow" ? "max" : "min"}]]]
-  set mean [expr {[dict get $means $low] + ($slew - $low) / double($high - $low) \
-    * ([dict get $means $high] - [dict get $means $low])}]
-  return [expr {[clock_arrival $pin $corner] + $mean}]
+  return $means
 }
 
-# The spine registers at each slice's ports against the slice's own mean
-# arrival, one line a slice and corner. Returns the largest distance.
-proc report_interfaces {slices channel} {
-  set worst 0.0
+# The mean clock arrival at a slice's registers, in ps: its clock pin's
+# arrival and the slice's own mean from the pin.
+proc slice_arrival {inst corner} {
+  return [expr {[clock_arrival [$inst getName]/clk $corner] + [at_pin_slew $inst $corner [slice_means $corner]]}]
+}
+
+# The slice's port registers with their clock arrival from the slice's clock
+# pin, as {corner {port {register {slew ps}}}}, read once.
+proc slice_port_latencies {} {
+  global build slice_port_latencies
+  if {[info exists slice_port_latencies]} {
+    return $slice_port_latencies
+  }
+  set channel [open $build/slice_ports.txt]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  set slice_port_latencies {}
+  foreach line $lines {
+    lassign [split $line " "] corner slew port register latency
+    dict set slice_port_latencies $corner $port $register $slew $latency
+  }
   foreach corner {slow fast} {
-    foreach inst $slices {
-      set inside [slice_arrival $inst $corner]
-      set offsets {}
-      foreach register [interface_registers $inst] {
-        lappend offsets [expr {[clock_arrival $register/CLK $corner] - $inside}]
-      }
-      set low [tcl::mathfunc::min {*}$offsets]
-      set high [tcl::mathfunc::max {*}$offsets]
-      set worst [expr {max($worst, abs($low), abs($high))}]
-      puts $channel [format "%s %-9s slice registers at %6.1f ps, %4d spine registers %+6.1f to %+6.1f ps from them, mean %+6.1f ps" \
-        $corner [$inst getName] $inside [llength $offsets] $low $high \
-        [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]]
+    if {![dict exists $slice_port_latencies $corner] || [dict size [dict get $slice_port_latencies $corner]] < 100} {
+      utl::error FLW 113 "$build/slice_ports.txt gives too few slice ports at $corner"
     }
   }
-  return $worst
+  return $slice_port_latencies
+}
+
+# The spine's flops at a slice pin, found in the database through any logic
+# up to sixteen cells away: those that drive a slice input and those that a
+# slice output reaches. Clock gates, latches and the slices end the search.
+# The timer's fanin search crashes on this netlist.
+proc pin_registers {iterm} {
+  set forward [$iterm isOutputSignal]
+  set found {}
+  set seen {}
+  set nets [list [$iterm getNet]]
+  for {set level 0} {$level < 16 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach other [$net getITerms] {
+        if {$forward ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
+        set inst [$other getInst]
+        set master [$inst getMaster]
+        if {[regexp {^(SDF|DFF)} [$master getName]]} {
+          lappend found [$inst getName]
+        } elseif {![$master isBlock] && ![regexp {^(ICG|DLL|DHL)} [$master getName]]} {
+          foreach pin [$inst getITerms] {
+            if {$forward ? [$pin isOutputSignal] : [$pin isInputSignal]} {
+              lappend next [$pin getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $found]
+}
+
+# The slice registers that each spine register meets across a port, as the
+# lowest and highest distance from their slice's mean, with the mean itself
+# in the range: {register {slice {corner {low high}}}}. A spine register's
+# distance from each of them and from the mean is its own distance from the
+# mean less these.
+proc partner_offsets {slices} {
+  set latencies [slice_port_latencies]
+  set partners {}
+  foreach inst $slices {
+    set slice [$inst getName]
+    set means {}
+    foreach corner {slow fast} {
+      dict set means $corner [at_pin_slew $inst $corner [slice_means $corner]]
+    }
+    foreach iterm [$inst getITerms] {
+      set port [[$iterm getMTerm] getName]
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || ![dict exists $latencies slow $port]} continue
+      set registers [pin_registers $iterm]
+      foreach corner {slow fast} {
+        set offsets {0.0}
+        dict for {register values} [dict get $latencies $corner $port] {
+          lappend offsets [expr {[at_pin_slew $inst $corner $values] - [dict get $means $corner]}]
+        }
+        set low [tcl::mathfunc::min {*}$offsets]
+        set high [tcl::mathfunc::max {*}$offsets]
+        foreach register $registers {
+          if {[dict exists $partners $register $slice $corner]} {
+            lassign [dict get $partners $register $slice $corner] known_low known_high
+            dict set partners $register $slice $corner [list [expr {min($low, $known_low)}] [expr {max($high, $known_high)}]]
+          } else {
+            dict set partners $register $slice $corner [list $low $high]
+          }
+        }
+      }
+    }
+  }
+  return $partners
+}
+
+proc partner_range {partners register slice corner} {
+  if {[dict exists $partners $register $slice $corner]} {
+    return [dict get $partners $register $slice $corner]
+  }
+  return {0.0 0.0}
+}
+
+# The registers at each slice's ports, one line a slice and corner: the
+# spine's registers against the slice's mean register arrival, and every
+# spine register against every slice register at the same port. The slice's
+# registers are its clock pin's arrival in the top plus their own latency
+# from slice_clock.tcl. Returns the largest distance of each kind.
+proc report_interfaces {slices channel} {
+  set latencies [slice_port_latencies]
+  set worst_mean 0.0
+  set worst_pair 0.0
+  foreach corner {slow fast} {
+    set arrivals {}
+    foreach inst $slices {
+      set slice [$inst getName]
+      set inside [slice_arrival $inst $corner]
+      set pin [clock_arrival $slice/clk $corner]
+      set offsets {}
+      set ports 0
+      set one_sided 0
+      set pair 0.0
+      set pair_text "none"
+      foreach iterm [$inst getITerms] {
+        set port [[$iterm getMTerm] getName]
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || $port in {clk scan_en}} continue
+        set spine {}
+        foreach register [pin_registers $iterm] {
+          if {![dict exists $arrivals $register]} {
+            dict set arrivals $register [clock_arrival $register/CLK $corner]
+          }
+          set time [dict get $arrivals $register]
+          dict set offsets $register [expr {$time - $inside}]
+          lappend spine [list $time $register]
+        }
+        set inner {}
+        if {[dict exists $latencies $corner $port]} {
+          dict for {register values} [dict get $latencies $corner $port] {
+            lappend inner [list [expr {$pin + [at_pin_slew $inst $corner $values]}] $register]
+          }
+        }
+        if {![llength $spine] || ![llength $inner]} {
+          if {[llength $spine] || [llength $inner]} {
+            incr one_sided
+          }
+          continue
+        }
+        incr ports
+        set spine [lsort -real -index 0 $spine]
+        set inner [lsort -real -index 0 $inner]
+        foreach {early late} [list [lindex $spine 0] [lindex $inner end] [lindex $inner 0] [lindex $spine end]] {
+          set distance [expr {[lindex $late 0] - [lindex $early 0]}]
+          if {$distance > $pair} {
+            set pair $distance
+            set pair_text [format "%.1f ps at %s, %s at %.1f ps and %s at %.1f ps" $distance $port \
+              [lindex $early 1] [lindex $early 0] [lindex $late 1] [lindex $late 0]]
+          }
+        }
+      }
+      if {![dict size $offsets] || !$ports} {
+        utl::error FLW 114 "$slice: no registers found on both sides of its ports"
+      }
+      set offsets [dict values $offsets]
+      set low [tcl::mathfunc::min {*}$offsets]
+      set high [tcl::mathfunc::max {*}$offsets]
+      set worst_mean [expr {max($worst_mean, abs($low), abs($high))}]
+      set worst_pair [expr {max($worst_pair, $pair)}]
+      puts $channel [format "%s %-9s slice registers at %6.1f ps, %4d spine registers %+6.1f to %+6.1f ps from them, mean %+6.1f ps" \
+        $corner $slice $inside [llength $offsets] $low $high [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]]
+      puts $channel [format "%s %-9s %d ports with registers on both sides (%d on one side only), registers apart by %s" \
+        $corner $slice $ports $one_sided $pair_text]
+    }
+  }
+  return [list $worst_mean $worst_pair]
+}
+
+# The spine's side of a slice port counts from the slice's mean register
+# arrival, less its own register's distance from that mean, and the registers
+# on the two sides must be clocked within 30 ps of each other. Both distances
+# are reported at both corners, and held to 30 ps where the stage gives an
+# error number.
+proc check_interfaces {slices channel stage info {error ""}} {
+  worst_slack -max
+  lassign [report_interfaces $slices $channel] worst_mean worst_pair
+  flush $channel
+  utl::info FLW $info [format "%s: spine registers within %.1f ps of their slice's mean, registers at a slice port within %.1f ps of each other" \
+    $stage $worst_mean $worst_pair]
+  if {$error ne "" && ($worst_mean > 30.0 || $worst_pair > 30.0)} {
+    utl::error FLW $error [format "%s: slice interface registers %.1f ps from their slice's mean and %.1f ps apart across a port, over 30 ps" \
+      $stage $worst_mean $worst_pair]
+  }
 }
 
 # hold across the slice edges

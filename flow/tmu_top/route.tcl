@@ -66,23 +66,65 @@ utl::info FLW 51 [format "global route: setup %.1f ps, total %.1f ps at slow, ho
   [slack slow max] [negative_slack slow max] [slack fast min]]
 
 # late balance points
-# The tree stage sets the delay stages on placement parasitics, and a few
-# single-register points route late: on run 5's slice views u_reset.reset_n
-# and g_lane[0].u_referral_buffer.credit came 33 and 28 ps after their
-# slice's mean at global route, and 39 and 37 ps after routing. A spine
-# register more than 25 ps after its slice's mean at SS loses the last
-# delay stage of its point.
-set trimmed {}
-foreach inst [check_slices $block] {
+# The tree stage sets the delay stages on placement parasitics, and some
+# points route late: on run 5's slice views u_reset.reset_n and
+# g_lane[0].u_referral_buffer.credit came 33 and 28 ps after their slice's
+# mean at global route, and 39 and 37 ps after routing. A point whose
+# registers come more than 21 ps after their slice's mean, or after a slice
+# register that they meet across a port, at SS loses its last delay stage,
+# where that leaves it nearer to both. The 21 ps leave the 6 to 9 ps that
+# detailed routing added to those two within the 30 ps.
+proc last_stage {register} {
+  global block
+  set net [[[$block findInst $register] findITerm CLK] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match clock_balance_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    if {[string match ICG* $master]} {
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match clock_balance_* [[$driver getInst] getName]]} {
+        return [[$driver getInst] getName]
+      }
+      return ""
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set slices [check_slices $block]
+set partners [partner_offsets $slices]
+set stages {}
+foreach inst $slices {
   set inside [slice_arrival $inst slow]
   foreach register [interface_registers $inst] {
-    if {[clock_arrival $register/CLK slow] - $inside <= 25.0} continue
-    set driver [[[[$block findInst $register] findITerm CLK] getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set name [[$driver getInst] getName]
-    if {[string match clock_balance_* $name] && $name ni $trimmed} {
-      lappend trimmed $name
+    set stage [last_stage $register]
+    if {$stage eq ""} continue
+    set offset [expr {[clock_arrival $register/CLK slow] - $inside}]
+    lassign [partner_range $partners $register [$inst getName] slow] first last
+    set late [expr {$offset - $first}]
+    set early [expr {$last - $offset}]
+    if {[dict exists $stages $stage]} {
+      lassign [dict get $stages $stage] known_late known_early
+      set late [expr {max($late, $known_late)}]
+      set early [expr {max($early, $known_early)}]
     }
+    dict set stages $stage [list $late $early]
+  }
+}
+set trimmed {}
+dict for {stage distances} $stages {
+  lassign $distances late early
+  if {$late > 21.0 && $early + 22.0 < $late} {
+    lappend trimmed $stage
   }
 }
 if {[llength $trimmed]} {
@@ -111,9 +153,8 @@ check_slices $block
 estimate_parasitics -global_routing
 write_timing_report $build/route_global_timing.rpt
 set report [open $build/route_global_clock.rpt w]
-set worst [report_interfaces [check_slices $block] $report]
+check_interfaces [check_slices $block] $report "global route" 57
 close $report
-utl::info FLW 57 [format "global route: spine registers within %.1f ps of the slices' mean register arrival" $worst]
 set congested [overflow $build/route_congestion_repair.rpt]
 set setup [slack slow max]
 utl::info FLW 52 [format "after repair: %d congested regions, setup %.1f ps, total %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow" \
@@ -161,10 +202,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/route.spef
 }
 write_timing_report $build/route_timing.rpt
-set report [open $build/route_clock.rpt w]
-set worst [report_interfaces [check_slices $block] $report]
-close $report
-utl::info FLW 56 [format "routed: spine registers within %.1f ps of the slices' mean register arrival" $worst]
 utl::info FLW 54 [format "routed: setup %.1f ps, total %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow" \
   [slack slow max] [negative_slack slow max] [slack fast min] [slack slow min]]
 report_design_area
+
+# arrivals at the slice interfaces, held to 30 ps as after the tree
+set report [open $build/route_clock.rpt w]
+check_interfaces [check_slices $block] $report "routed" 56 59
+close $report

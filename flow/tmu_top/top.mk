@@ -8,6 +8,7 @@ TOP_SLICE_VIEWS ?= $(SLICE_BUILD)/views
 TOP_SLICE_GDS ?= $(SLICE_BUILD)/final.gds
 TOP_VIEWS = $(TOP_SLICE_VIEWS)/tmu_slice.lef $(foreach corner,ss tt ff,$(TOP_SLICE_VIEWS)/tmu_slice_$(corner).lib)
 TOP_RUN = TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_GDS=$(TOP_SLICE_GDS) $(TOP_OPENROAD)
+TOP_SLICE_CLOCK = $(TOP_BUILD)/slice_clock.txt $(TOP_BUILD)/slice_ports.txt
 
 .PHONY: top-floorplan top-place top-cts top-route top-final
 
@@ -17,9 +18,9 @@ $(eval $(call flow_hash,$(TOP_BUILD)/place.hash,$(TOP_BUILD)/floorplan.odb $(TOP
 	flow/tmu_top/place.tcl flow/spares.tcl flow/tmu_top/libraries.tcl $(TOP_SDC),$$(TOP_SETTINGS)))
 $(eval $(call flow_hash,$(TOP_BUILD)/slice_clock.hash,$(TOP_VIEWS) $(TOP_SLICE_VIEWS)/tmu_slice.v \
 	$(TOP_SLICE_VIEWS)/tmu_slice.spef flow/tmu_top/slice_clock.tcl flow/tmu_top/libraries.tcl,$$(TOP_SETTINGS)))
-$(eval $(call flow_hash,$(TOP_BUILD)/cts.hash,$(TOP_BUILD)/place.odb $(TOP_BUILD)/slice_clock.txt $(TOP_VIEWS) \
+$(eval $(call flow_hash,$(TOP_BUILD)/cts.hash,$(TOP_BUILD)/place.odb $(TOP_SLICE_CLOCK) $(TOP_VIEWS) \
 	flow/tmu_top/cts.tcl flow/tmu_top/libraries.tcl $(TOP_SDC),$$(TOP_SETTINGS)))
-$(eval $(call flow_hash,$(TOP_BUILD)/route.hash,$(TOP_BUILD)/cts.odb $(TOP_BUILD)/slice_clock.txt $(TOP_VIEWS) \
+$(eval $(call flow_hash,$(TOP_BUILD)/route.hash,$(TOP_BUILD)/cts.odb $(TOP_SLICE_CLOCK) $(TOP_VIEWS) \
 	flow/tmu_top/route.tcl flow/tmu_top/libraries.tcl $(TOP_SDC),$$(TOP_SETTINGS)))
 $(eval $(call flow_hash,$(TOP_BUILD)/final.hash,$(TOP_BUILD)/route.odb $(TOP_VIEWS) $(TOP_SLICE_GDS) \
 	flow/tmu_top/finish.tcl flow/tmu_top/libraries.tcl,$$(TOP_SETTINGS) $$(shell klayout -v)))
@@ -34,10 +35,11 @@ top-place: $(TOP_BUILD)/place.odb
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.hash
 	$(TOP_RUN) -log $(TOP_BUILD)/place.log flow/tmu_top/place.tcl || { rm -f $@; exit 1; }
 
-# the slice's mean register arrival from its views, after placement so that
-# it never runs beside another top stage
+# the slice's mean register arrival and its port registers' arrivals from its
+# views, after placement so that it never runs beside another top stage
+$(TOP_BUILD)/slice_ports.txt: $(TOP_BUILD)/slice_clock.txt
 $(TOP_BUILD)/slice_clock.txt: $(TOP_BUILD)/slice_clock.hash | $(TOP_BUILD)/place.odb
-	$(TOP_RUN) -log $(TOP_BUILD)/slice_clock.log flow/tmu_top/slice_clock.tcl || { rm -f $@; exit 1; }
+	$(TOP_RUN) -log $(TOP_BUILD)/slice_clock.log flow/tmu_top/slice_clock.tcl || { rm -f $@ $(TOP_BUILD)/slice_ports.txt; exit 1; }
 
 # clock tree and timing repair
 top-cts: $(TOP_BUILD)/cts.odb
