@@ -241,9 +241,11 @@ Clock
 
 ``clk`` is the only clock. The top's tree drives the spine's registers and the
 four slice clock pins, and the spine's registers at each slice port are
-balanced to the slice's mean register arrival, which the top's flow takes from
-the slice's netlist and SPEF. The registers on the two sides of a slice port
-must be clocked within 30 ps of each other. The subsystem's port budgets
+balanced to the slice's mean register arrival and to the slice registers that
+they meet across the port, which the top's flow takes from the slice's netlist
+and SPEF. The registers on the two sides of a slice port must be clocked within
+30 ps of each other, and the top's flow stops after its tree and after routing
+when they are not (Moncalieri-TMU specification, Budgets, Ports). The subsystem's port budgets
 assume that the NIC's registers on these streams are clocked at the mean
 arrival of the subsystem's port registers, and any difference counts against
 the outside delay. The arrivals below are measured from the ``clk`` pin with
@@ -274,12 +276,18 @@ the outside delay. The arrivals below are measured from the ``clk`` pin with
      - not measured
      - 367.9 to 371.9 ps
      - ``release_1_1``, route stage report
-   * - 1,131 spine registers at each slice's ports, from that slice's mean
-       (at most 30 ps)
+   * - 1,131 spine registers at each slice's ports, found through buffers
+       and inverters, from that slice's mean (at most 30 ps)
      - -18.9 to +18.6 ps
      - not measured
      - -17.1 to +4.8 ps
      - ``release_1_1``, route stage report
+   * - registers on the two sides of a slice port, register to register
+       (at most 30 ps)
+     - not measured
+     - not measured
+     - not measured
+     - release 1.1's flow had no such measure
    * - mean arrival at the slice's 469 port registers, from its own ``clk``
      - 328.0 ps
      - 243.5 ps

@@ -270,9 +270,10 @@ gate would see 80 ps. That makes 40 strong gates in each slice.
 The tree is built for the registers first, and the macros' clock pins are then
 hung on it, to avoid clocking the macros ahead of the registers. The
 top's tree drives the spine's registers and the four slice clock pins. The
-spine's registers at the slice interfaces are balanced to the slice's insertion
-delay, taken from the slice's timing view, so that the registers on both sides
-of every slice port are clocked within 30 ps of each other.
+spine's registers at the slice interfaces are balanced to the slice's mean
+register arrival and to the slice registers that they meet across a port, both
+taken from the slice's netlist and SPEF, so that the registers on both sides of
+every slice port are clocked within 30 ps of each other (Budgets, Ports).
 
 ``rst_n`` is registered twice in the spine and once more in each slice. It must
 be low for at least two rising edges (Moncalieri-TMU interface, Resets). The
@@ -615,11 +616,16 @@ Each ready carries its stream's budget in the reverse direction, because it
 crosses the same distance. Each top port is registered within a few cells of
 its pin, and even the command stream's 535 ps holds a few cells and a wire.
 
-A slice port gives 600 ps to each side. The registers on the two sides are
-clocked within 30 ps of each other, and the two budgets add to 1,200 ps of the
-1,210 ps that remain after the setup uncertainty. Each side must fit its
-register's clock-to-output or setup time, its wires and the 5% derate into its
-share, which leaves about 560 ps for cells and wires. The ports are registered
+A slice port gives the slice 610 ps inside and 600 ps outside, counted from
+the slice's mean register arrival, as its constraints state. The spine's
+registers at a slice port are clocked within 30 ps of that mean and of every
+slice register that they meet across the port, so the spine's side has 570 ps,
+the outside less those 30 ps. The slice's 610 ps, the spine's 570 ps and the
+30 ps add to the 1,210 ps that remain after the setup uncertainty. The top's
+flow stops after its tree and after routing when either distance is over
+30 ps at either corner. Each side must fit its register's clock-to-output or
+setup time, its wires and the 5% derate into its share, which leaves about
+530 ps for cells and wires on the spine's side. The ports are registered
 on both sides, and the real paths use a small part of it. In ``shift`` the slice
 ports have 2.5 ns.
 

@@ -196,6 +196,29 @@ clocks do not come from an unbalanced leaf (with the 5% derates, a launch and
 a capture of the same arrival differ by about 36 ps at this latency), and the
 trial was dropped.
 
+The slice at ca5a55a (configuration packets held, 73-bit entries) was taken
+to global route in another clone (/var/cache/tmu-r20, ``make slice-route``):
+
+=====================================  ==================  ==================
+figure (slow corner for setup)         70ca8e0             ca5a55a
+=====================================  ==================  ==================
+synthesized cell area                  6,122.3 um2         6,202.1 um2
+die                                    121.014 x 181.710   121.446 x 182.250
+                                       um                  um
+clock gate clones at the tree          56                  14
+tree's mean register arrival           379.1 ps            346.4 ps
+setup after the tree's repair          +32.7 ps            +88.1 ps
+setup after global route's repair      +5.1 ps             +49.5 ps
+=====================================  ==================  ==================
+
+Placement left the registers of fewer gates spread over more than one
+region between the bank columns, so the tree stage made 14 gate clones in
+place of 56, and the tree came out 33 ps shorter. Its detailed route was stopped after 85 minutes, beside
+other runs, to free the machine for the runs of ``runs/slice_port_clocks.rst``,
+so no routed figure exists. Release 1.1 and 70ca8e0 each lost about 75 ps
+from global route to the routed extraction, which would leave this layout
+near -25 ps before the timing ECO stage.
+
 Not run or open: the slice with the hold has not been routed to a met setup,
 and no level with the hold has reached sign-off. The hold's 40 entries cost
 more area and setup than the slice has to spare in this floorplan; the

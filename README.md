@@ -85,6 +85,11 @@ Listed weaknesses and items not done:
   assertions `a_hold_overflow`, `a_held_record` and `a_interlock`. The bench
   arms them (Verilator's default), but the mutants check runs the bench on
   Yosys's reading of the RTL, which leaves them out;
+- the top's tree and route stages since f970c17 (slice port registers
+  balanced and checked register to register) have not run in a top build,
+  and `make interface-cases` has not run, so that check has not been seen to
+  fail; the distance between registers across a slice port is not measured
+  on release 1.1 (`runs/slice_port_clocks.rst`);
 - slice mutant 108 (in the replay's interlock, the wildcard pass term of
   the operation ahead of the replay inverted) survives the mutants check. It
   breaks the interlock, and the RTL's `a_interlock` fires on it in
@@ -151,6 +156,22 @@ place of 0.95 when they repair hold; in the release (`release_1_1`, c697720) the
 slice edges is +23.3 ps at FF (`runs/release_1_1.rst`, Hold across the
 slice edges).
 
+Slice port clocks and bank clock slew (since f970c17, `runs/slice_port_clocks.rst`).
+The top's tree stage balances the spine's registers at each slice port to the
+slice's mean register arrival and to the slice registers that they meet across
+the port, and the tree and route stages stop (FLW 44, FLW 59) when a spine
+register is more than 30 ps from the slice's mean or the registers on the two
+sides of a port are more than 30 ps apart, at either corner. The budgets add up
+with that skew (Moncalieri-TMU specification, Budgets, Ports). These tree and
+route stages have not yet run in any top build, so the check and `make
+interface-cases` have not been seen to fail, and the table below gives
+release 1.1's figures from its own flow.
+`scripts/clock_arrival.tcl` exits with status 1 when a register or bank clock
+pin of the slice is over 60 ps at TT, and `make signoff` runs it on sign-off's
+TT SPEF of the frozen and the ECO slice. On a rebuild of release 1.1's slice
+it passed (worst 53.6 ps, banks at most 37.1 ps) and failed with 20 fF more on
+one bank's write clock pin (64.0 ps).
+
 The late change (the XOR fold of the bucket index) is taken on the frozen
 slice by `make eco-slice`: in release 1.1, 34 cells added, no frozen cell
 moved, 380 nets routed again in two rounds with no router violation left,
@@ -182,10 +203,11 @@ and layout.
 | top setup slack at SS, routed, slices by their views | at least 0 | +75.5 ps (+87.9 ps in release 1.0; listed above) | `release_1_1` (whole run, recorded) | c697720 |
 | top hold slack at FF, routed, slices by their views | at least 0 | +11.8 ps (+9.0 ps in release 1.0) | `release_1_1` | c697720 |
 | top port registers from the level's mean clock arrival | at most 62.5 ps | 34.8 ps at SS | `release_1_1` | c697720 |
-| spine port registers from the slice's mean arrival | at most 30 ps | 18.9 ps at SS (flow report of the top's route stage) | `release_1_1` | c697720 |
+| spine port registers from the slice's mean arrival | at most 30 ps | 18.9 ps at SS (flow report of the top's route stage, spine registers found through buffers and inverters only) | `release_1_1` | c697720 |
+| registers on the two sides of a slice port, register to register | at most 30 ps | not measured on release 1.1 (its flow had no such measure; `runs/slice_port_clocks.rst`) | - | - |
 | flat timing across both levels, SS setup, FF hold | at least 0 | FLAT PASS in `func` and `shift` at SS and FF: setup +40.8 ps at SS; hold +23.9 ps at SS and +10.0 ps at FF; across the slice edges hold +40.6 ps at SS and +23.3 ps at FF (+2.5 ps at FF in release 1.0) | `release_1_1` | c697720 |
 | slice clock pin slew at TT, registers | at most 60 ps | 53.6 ps (0 of 8,969 pins over; 57.3 ps in release 1.0) | `release_1_1` | c697720 |
-| slice clock pin slew at TT, banks (own script, `scripts/clock_arrival.tcl`) | at most 60 ps | none over 60 ps (0 of 9,009 register and bank clock pins, worst 53.6 ps, on sign-off's TT SPEF; run in the release clone during the run's ECO half) | `release_1_1` | c697720 |
+| slice clock pin slew at TT, banks (own script, `scripts/clock_arrival.tcl`) | at most 60 ps | none over 60 ps (0 of 9,009 register and bank clock pins, worst 53.6 ps, on sign-off's TT SPEF; run by hand in the release clone during the run's ECO half, when the script could not fail; `make signoff` runs it since f970c17) | `release_1_1` | c697720 |
 | slice signal slew | at most 320 ps | 280.0 ps at SS (258.7 ps at FF), no pin over at any corner | `release_1_1` | c697720 |
 | top signal slew | at most 320 ps | 309.1 ps at SS, no pin over at any corner | `release_1_1` | c697720 |
 | static IR drop, slice | at most 0.6% | 0.396% (VDD), 0.368% (VSS) | `release_1_1` | c697720 |
