@@ -432,11 +432,11 @@ run did not reach the stage that gives the figure.
      - -
      - 11,999 scan flops in the slice (8,969 in release 1.1), cells 6,202.1 um2 synthesized
    * - ``slice_port_clocks`` (``runs/slice_port_clocks.rst``)
-     - ``tmu_slice`` (release 1.1's RTL)
-     - clone of the work tree with c697720's RTL, slice stages to the timing ECO's slew stage; the top's stages not reached at the stop
-     - +84.0 (global route), +8.9 (routed, flow extraction), +36.9 (slew stage, extracted and estimated)
+     - ``tmu_slice``, ``tmu_top`` (release 1.1's RTL)
+     - clone of the work tree with c697720's RTL, slice stages to the timing ECO's slew stage; a second clone took that ECO database's views through the top's tree (check passed at 19.8 and 25.3 ps, faulted cases failed it); the top's route stage 20.2 and 24.7 ps at global route, detailed route not ended at the stop
+     - slice +84.0 (global route), +8.9 (routed, flow extraction), +36.9 (slew stage, extracted and estimated); top +30.6 (tree), +24.5 (global route)
      - 0
-     - -3.4 (routed, FF), +10.0 (slew stage, FF)
+     - slice -3.4 (routed, FF), +10.0 (slew stage, FF); top +9.1 (tree, FF), +18.5 (global route, FF)
      - 0 (global route)
      - -
      - clock pin slew at TT on the ECO database: 53.6 ps worst, banks 37.1 ps; 64.0 ps and ``ARRIVAL FAIL`` with 20 fF on one bank clock pin

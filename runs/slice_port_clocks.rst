@@ -71,14 +71,38 @@ extraction. ``make clock-slew-case`` and the ``clock_slew.done`` steps of
 ``make signoff``, which read sign-off's TT SPEF of the final slices, have not
 run yet.
 
-The top's stages with the new balancing and check have not run: the clone's
-slice stages took the session's time, and a second clone
-(/var/cache/tmu-r19c) that wrote the slice's views from the ECO database and
-called the top's floorplan, placement, slice clock and tree stages directly,
-for ``make interface-cases``, had not reached the tree at the stop. Neither
-the check nor its cases have been seen to fail, release 1.1's distance
-between registers across a slice port is not measured, and the route
-stage's trimming is untried.
+The top's stages were run in a second clone (/var/cache/tmu-r19c): the
+slice's views written from that ECO database (so without the slew and
+threshold-voltage stages), then the top's floorplan, placement, slice clock
+and tree stages called directly, at 8 threads. ``slice_clock.tcl`` found 224
+slice ports with 469 registers, -14.5 to +8.7 ps from the slice's mean at SS
+and -10.8 to +10.7 ps at FF. The tree stage delayed 62 of 76 balance points
+by 81 stages, ended with setup +30.6 ps at SS and hold +9.1 ps at FF on
+placement parasitics, and passed the check:
 
-Not run or open: everything on the top above, and ``make signoff`` with
-``clock_slew.done`` and ``clock_slew_eco.done``.
+.. code-block:: text
+
+   [INFO FLW-0043] after the tree: spine registers within 19.8 ps of their slice's mean, registers at a slice port within 25.3 ps of each other
+   slow u_slice0  216 ports with registers on both sides (9 on one side only), registers apart by 25.3 ps at res_credit, ...
+
+The cases (the commands of ``make interface-cases``, called directly on that
+tree database) failed the check as they must:
+
+.. code-block:: text
+
+   INTERFACE CASE stage tables: 19.8 ps from the mean, 25.3 ps apart
+   INTERFACE CASE late-register: pair figure 90.8 ps, check failed: FLW-0044
+   INTERFACE CASE late-mean: mean figure 50.6 ps, check failed: FLW-0044
+   INTERFACE CASES PASS
+
+The route stage, run the same way, trimmed 15 late balance points at global
+route and read 20.2 ps from the mean and 24.7 ps between registers across a
+port there, with setup +24.5 ps at SS and hold +18.5 ps at FF after its
+repair. Its detailed route had not ended at the stop, so the routed check
+(FLW 59) has not run.
+
+Not run or open: ``make signoff`` with the new steps, so that neither the
+whole top nor ``clock_slew.done`` and ``clock_slew_eco.done`` has run; the
+top's setup at the tree (+30.6 ps) has no release 1.1 figure at the same stage
+beside it, so what the new balancing costs in setup is not known; release
+1.1's own distance between registers across a slice port is not measured.

@@ -85,11 +85,11 @@ Listed weaknesses and items not done:
   assertions `a_hold_overflow`, `a_held_record` and `a_interlock`. The bench
   arms them (Verilator's default), but the mutants check runs the bench on
   Yosys's reading of the RTL, which leaves them out;
-- the top's tree and route stages since f970c17 (slice port registers
-  balanced and checked register to register) have not run in a top build,
-  and `make interface-cases` has not run, so that check has not been seen to
-  fail; the distance between registers across a slice port is not measured
-  on release 1.1 (`runs/slice_port_clocks.rst`);
+- the top's stages since f970c17 (slice port registers balanced and
+  checked register to register) have run only to the tree, on a rebuild of
+  release 1.1's RTL, and not in `make signoff`; the distance between
+  registers across a slice port is not measured on release 1.1's own layout
+  (`runs/slice_port_clocks.rst`);
 - slice mutant 108 (in the replay's interlock, the wildcard pass term of
   the operation ahead of the replay inverted) survives the mutants check. It
   breaks the interlock, and the RTL's `a_interlock` fires on it in
@@ -162,10 +162,14 @@ slice's mean register arrival and to the slice registers that they meet across
 the port, and the tree and route stages stop (FLW 44, FLW 59) when a spine
 register is more than 30 ps from the slice's mean or the registers on the two
 sides of a port are more than 30 ps apart, at either corner. The budgets add up
-with that skew (Moncalieri-TMU specification, Budgets, Ports). These tree and
-route stages have not yet run in any top build, so the check and `make
-interface-cases` have not been seen to fail, and the table below gives
-release 1.1's figures from its own flow.
+with that skew (Moncalieri-TMU specification, Budgets, Ports). On a rebuild
+of release 1.1's RTL with these stages (`slice_port_clocks`, tree stage only)
+the spine registers came within 19.8 ps of their slice's mean and the
+registers across a port within 25.3 ps of each other at SS, and the cases of
+`make interface-cases` (one slice port register 80 ps late, the slice's mean
+35 ps late) failed the check. At global route the two figures were 20.2 and 24.7 ps;
+the routed check had not run at the stop. The table below gives release
+1.1's figures from its own flow.
 `scripts/clock_arrival.tcl` exits with status 1 when a register or bank clock
 pin of the slice is over 60 ps at TT, and `make signoff` runs it on sign-off's
 TT SPEF of the frozen and the ECO slice. On a rebuild of release 1.1's slice
@@ -204,7 +208,7 @@ and layout.
 | top hold slack at FF, routed, slices by their views | at least 0 | +11.8 ps (+9.0 ps in release 1.0) | `release_1_1` | c697720 |
 | top port registers from the level's mean clock arrival | at most 62.5 ps | 34.8 ps at SS | `release_1_1` | c697720 |
 | spine port registers from the slice's mean arrival | at most 30 ps | 18.9 ps at SS (flow report of the top's route stage, spine registers found through buffers and inverters only) | `release_1_1` | c697720 |
-| registers on the two sides of a slice port, register to register | at most 30 ps | not measured on release 1.1 (its flow had no such measure; `runs/slice_port_clocks.rst`) | - | - |
+| registers on the two sides of a slice port, register to register | at most 30 ps | not measured on release 1.1 (its flow had no such measure); 25.3 ps at SS after the tree on a rebuild of its RTL with the new stages | `slice_port_clocks` | f970c17 |
 | flat timing across both levels, SS setup, FF hold | at least 0 | FLAT PASS in `func` and `shift` at SS and FF: setup +40.8 ps at SS; hold +23.9 ps at SS and +10.0 ps at FF; across the slice edges hold +40.6 ps at SS and +23.3 ps at FF (+2.5 ps at FF in release 1.0) | `release_1_1` | c697720 |
 | slice clock pin slew at TT, registers | at most 60 ps | 53.6 ps (0 of 8,969 pins over; 57.3 ps in release 1.0) | `release_1_1` | c697720 |
 | slice clock pin slew at TT, banks (own script, `scripts/clock_arrival.tcl`) | at most 60 ps | none over 60 ps (0 of 9,009 register and bank clock pins, worst 53.6 ps, on sign-off's TT SPEF; run by hand in the release clone during the run's ECO half, when the script could not fail; `make signoff` runs it since f970c17) | `release_1_1` | c697720 |
