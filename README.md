@@ -24,15 +24,16 @@ its traffic continues (Moncalieri-TMU specification, Resume hold;
 flip-flops and 40 clock gates to each slice. On this RTL both configurations
 pass `lock`, `design`, `bench`, `coverage` and `mutants`
 (`resume_hold_function`, 642effa), and the message and pipeline models and
-the reference model's cases pass. The only layout of the hold is that of
-`resume_hold_first` (a `make signoff` at 70ca8e0 in a clone): the slice's
+the reference model's cases pass. The only routed layout of the hold is that
+of `resume_hold_first` (a `make signoff` at 70ca8e0 in a clone): the slice's
 synthesized cell area grew from 5,027 to 6,122 um2 and its die from
 115.2 x 172.8 um to 121.0 x 181.7 um, setup read -65.3 ps at SS after
 routing (+8.9 ps for the same stage in release 1.1), and the slice's timing
-ECO stage stopped with GRT-0703. No later stage ran. `make signoff` at this
-commit therefore stops at that stage, no level with the hold is signed off,
-and `signoff/pending` lists the slice's setup miss. The last signed-off
-design is release 1.1 below, whose layout has no hold.
+ECO stage stopped with GRT-0703, so no later stage ran. The slice at ca5a55a
+has reached global route only, at +49.5 ps after its repair. `make signoff`
+has not been run at this commit, no level with the hold is signed off, and
+`signoff/pending` lists the slice's setup miss. The last signed-off design is
+release 1.1 below, whose layout has no hold.
 
 **Release 1.1 is commit c697720.** Its whole runs sign off every level; the
 `signoff run --release` of `tmu_top` had not ended at the stop (table below). It adds islands
