@@ -440,3 +440,12 @@ run did not reach the stage that gives the figure.
      - 0 (global route)
      - -
      - clock pin slew at TT on the ECO database: 53.6 ps worst, banks 37.1 ps; 64.0 ps and ``ARRIVAL FAIL`` with 20 fF on one bank clock pin
+   * - ``resume_hold_second`` (``runs/resume_hold.rst``)
+     - ``tmu_slice``
+     - ``make slice-route`` at ca5a55a in a clone; detailed route stopped after 85 minutes to free the machine
+     - +88.1 (tree), -24.6 (global route before repair), +49.5 (global route after repair)
+     - 0 (after repair)
+     - +7.1 (global route, FF)
+     - 0 (global route)
+     - -
+     - cells 6,202.1 um2 synthesized, 11,999 scan flops, die 121.446 x 182.250 um; ``runs/slice_resume_hold_place.png``

@@ -51,6 +51,11 @@ message model's firmware now waits behind a replay as the host does
 (Models, below). The reference model replays held operations at once, so its
 cases were already in this order.
 
+The same bench on the RTL before the hold (8a51d77's ``rtl/``, dev build)
+fails ``+test=firmware`` at cycle 247 on the fault's case (communicator 144's
+header referred as ``FIRMWARE_MODE`` with sequence 3, then
+``RESUME_REFUSED``), and its ``reset`` and ``stalls`` runs fail as well.
+
 Size of the hold
 ----------------
 
@@ -178,7 +183,8 @@ routing stopped the route stage with GRT-0116: 4,015 overflows on M6 and 40
 on M5, where the run above had none. M6 is the only free horizontal layer
 across the bank columns, so the slice does not fit in its old outline.
 
-The tree stage at 70ca8e0 was run again in a clone (/var/cache/tmu-r18, same
+The tree stage at 70ca8e0 was run again in a clone (``resume_hold_first``,
+tree stage repeated, /var/cache/tmu-r18, same
 flow and thread count) and repeated the first run's figures: setup +32.7 ps
 after the tree's repair, the tree's mean register arrival 379.1 ps, and
 register arrivals from 316.0 ps (``u_forward.history_row[169]``) to 425.2 ps
@@ -197,7 +203,9 @@ a capture of the same arrival differ by about 36 ps at this latency), and the
 trial was dropped.
 
 The slice at ca5a55a (configuration packets held, 73-bit entries) was taken
-to global route in another clone (/var/cache/tmu-r20, ``make slice-route``):
+to global route in another clone (``resume_hold_second``, /var/cache/tmu-r20,
+``make slice-route``). Its placement, as the flow's placement stage draws it,
+is ``runs/slice_resume_hold_place.png``.
 
 =====================================  ==================  ==================
 figure (slow corner for setup)         70ca8e0             ca5a55a

@@ -21,18 +21,20 @@ has a resume hold (70ca8e0, and ca5a55a for configuration packets behind it),
 so that a communicator in firmware mode can return to hardware matching while
 its traffic continues (Moncalieri-TMU specification, Resume hold;
 `runs/resume_hold.rst`). The hold has 40 entries of 73 bits and adds 3,030
-flip-flops and 40 clock gates to each slice. On this RTL both configurations
+flip-flops and 40 clock gates to each slice (`resume_hold_second`, ca5a55a). On this RTL both configurations
 pass `lock`, `design`, `bench`, `coverage` and `mutants`
 (`resume_hold_function`, 642effa), and the message and pipeline models and
 the reference model's cases pass. The only routed layout of the hold is that
 of `resume_hold_first` (a `make signoff` at 70ca8e0 in a clone): the slice's
 synthesized cell area grew from 5,027 to 6,122 um2 and its die from
 115.2 x 172.8 um to 121.0 x 181.7 um, setup read -65.3 ps at SS after
-routing (+8.9 ps for the same stage in release 1.1), and the slice's timing
+routing (+8.9 ps for the same stage of release 1.1's RTL, `slice_port_clocks`), and the slice's timing
 ECO stage stopped with GRT-0703, so no later stage ran. The slice at ca5a55a
-has reached global route only, at +49.5 ps after its repair. `make signoff`
+has reached global route only, at +49.5 ps after its repair
+(`resume_hold_second`). `make signoff`
 has not been run at this commit, no level with the hold is signed off, and
-`signoff/pending` lists the slice's setup miss. The last signed-off design is
+`signoff/pending` lists the slice's setup miss and the rows of the ECO slice
+and both tops that depend on it. The last signed-off design is
 release 1.1 below, whose layout has no hold.
 
 **Release 1.1 is commit c697720.** Its whole runs sign off every level; the
@@ -66,7 +68,7 @@ checks passed on the final netlists and layouts of all four configurations.
 had not ended; the third run's hand-off views (9e4ead0) are the last
 collected (`doc/integration.rst`). In the clone `lock` is not applicable, since the
 locked copy is not beside it; in the work tree all four configurations pass
-it (`signoff run --only lock`). `signoff/pending` is empty.
+it (`signoff run --only lock`). `signoff/pending` was empty at c697720.
 
 Release 1.0 (commit 9933023) is the previous release. To rebuild it, clone
 the repository, check out 9933023 and run `make signoff` (about 6 hours one
@@ -79,7 +81,8 @@ Listed weaknesses and items not done:
   and a trial in the old outline overflowed M6 at global route
   (`runs/resume_hold.rst`). The tree stage's worst path, from the forwarding
   history to a P3 wildcard counter, is 78 ps longer than release 1.1's worst
-  path at that stage. The GRT-0703 stop of the slice's timing ECO stage on
+  path at that stage (`resume_hold_first`, 70ca8e0, against
+  `slice_port_clocks`). The GRT-0703 stop of the slice's timing ECO stage on
   that layout is not traced;
 - the pipeline model has no hold, so the hold decisions, the replay's issue
   priority and the buffer's bound rest on the bench and on the RTL's
@@ -164,7 +167,8 @@ the port, and the tree and route stages stop (FLW 44, FLW 59) when a spine
 register is more than 30 ps from the slice's mean or the registers on the two
 sides of a port are more than 30 ps apart, at either corner. The budgets add up
 with that skew (Moncalieri-TMU specification, Budgets, Ports). On a rebuild
-of release 1.1's RTL with these stages (`slice_port_clocks`, tree stage only)
+of release 1.1's RTL with these stages (`slice_port_clocks`, f970c17's flow
+with c697720's RTL, top to its route stage)
 the spine registers came within 19.8 ps of their slice's mean and the
 registers across a port within 25.3 ps of each other at SS, and the cases of
 `make interface-cases` (one slice port register 80 ps late, the slice's mean
@@ -173,7 +177,7 @@ the routed check had not run at the stop. The table below gives release
 1.1's figures from its own flow.
 `scripts/clock_arrival.tcl` exits with status 1 when a register or bank clock
 pin of the slice is over 60 ps at TT, and `make signoff` runs it on sign-off's
-TT SPEF of the frozen and the ECO slice. On a rebuild of release 1.1's slice
+TT SPEF of the frozen and the ECO slice. On the same rebuild's slice (`slice_port_clocks`)
 it passed (worst 53.6 ps, banks at most 37.1 ps) and failed with 20 fF more on
 one bank's write clock pin (64.0 ps).
 
