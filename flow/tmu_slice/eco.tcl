@@ -260,7 +260,11 @@ foreach corner {slow fast} {
 unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length 100 -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 20 -repair_tns 100
+# No buffer removal: with the incremental global route open, removing a
+# buffer merges the routes of its two nets, and the router stops with
+# GRT-0703 when a pin of the buffer lies off its net's route (70ca8e0's
+# slice, run resume_hold_first).
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
 set_clock_uncertainty -hold 28 $bank_clock_pins
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
