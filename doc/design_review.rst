@@ -196,7 +196,9 @@ Resume under continuous traffic
        packets included (Moncalieri-TMU interface, Configuration packets). The hold has 40 entries and stops at 36 operations or 1,024
        cycles (Moncalieri-TMU specification, Resume hold). Stalling the ports
        instead would deadlock, because the ``RESUME`` comes behind the
-       communicator's own posts.
+       communicator's own posts. The hold costs 1,175 um2 of cells a slice,
+       which takes the slice and top outlines over their area goals (same
+       section).
      - message model (with and without the hold under continuous traffic),
        ``+test=firmware`` (the case above, the four communicators at full
        load, and each way the hold ends), the reference model's cases

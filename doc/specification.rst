@@ -202,6 +202,15 @@ communicator's operations by at most that long. The hold adds 3,030
 flip-flops to the slice (73 bits an entry and the control, 11,999 scan
 flip-flops in all against 8,969 in release 1.1) and 40 clock gates.
 
+The hold also sets the slice's outline. Its synthesized cell area is
+6,202 um2 against 5,027 um2 without it, so at the required starting
+utilization of 53% the slice die is 121.446 x 182.250 um (22,133 um2), over
+the 20,000 um2 goal of the slice's sign-off limits, and the top die, by the
+top floorplan's rules, about 286.7 x 377.1 um (about 108,100 um2, not yet
+built), over its 98,700 um2 goal. In the old outline (58.5% at the
+floorplan) global routing overflowed M6 over the bank columns (runs
+``resume_hold_second`` and ``resume_hold_first``, outline trial).
+
 Spine
 -----
 

@@ -227,9 +227,76 @@ so no routed figure exists. Release 1.1 and 70ca8e0 each lost about 75 ps
 from global route to the routed extraction, which would leave this layout
 near -25 ps before the timing ECO stage.
 
-Not run or open: the slice with the hold has not been routed to a met setup,
-and no level with the hold has reached sign-off. The hold's 40 entries cost
-more area and setup than the slice has to spare in this floorplan; the
-layout needs a smaller hold entry, another place for the held operations or a
-floorplan that shortens the forwarding path across the macro field, and the
-GRT-0703 stop of the timing ECO stage is not traced.
+The figures of this run at global route were repeated by
+``resume_hold_third`` below, whose route stage started from the same tree
+database.
+
+The third run: route and timing ECO at ca5a55a
+----------------------------------------------
+
+``resume_hold_third`` is one ``make signoff`` in a clone
+(/var/cache/tmu-r21) of 2a0b260, started at 01:42 on 28 December, whose
+slice stages from synthesis to the tree were taken from
+``resume_hold_second``'s clone: their inputs hash equal at 2a0b260 (the RTL
+of ca5a55a, and slice flow files unchanged since), so make kept them. Before
+the timing ECO stage began, the clone took 46fe2ac (below), which changes
+only that stage's script.
+
+GRT-0703 traced. The stop of ``resume_hold_first``'s timing ECO stage came
+from ``repair_timing -setup`` (eco.tcl) removing a buffer while the
+incremental global route is open: the router then merges the routes of the
+buffer's two nets and looks for a route segment that ends at each of the
+buffer's pins (``findTopLayerOverPosition`` in OpenROAD's global router,
+called from its net merge); a pin off its net's route stops it with
+GRT-0703. That run's log is gone, so which buffer it met is not known; the
+clock leaves that the stage splits before the repair move sink pins to new
+nets that the incremental route has not routed, which is one way for a pin
+to lie off its net's route. 46fe2ac runs the setup repair with
+``-skip_buffer_removal``; sizing, buffering, cloning and pin swaps stay.
+
+=====================================  ===================================
+figure (slow corner for setup)         ``resume_hold_third``
+=====================================  ===================================
+global route                           0 congested regions; -24.6 ps before
+                                       repair, +49.5 ps after, hold +7.1 ps
+                                       at FF (equal to resume_hold_second)
+detailed route                         20 iterations to 0 violations,
+                                       1 h 05 min at 8 threads, 22.3 GB peak
+routed, flow's extraction              setup -7.9 ps (total -7.9 ps, one
+                                       endpoint), hold +1.5 ps at FF and
+                                       +12.3 ps at SS
+timing ECO, repaired on extracted      setup +20.6 ps, hold +10.0 ps at FF,
+and estimated parasitics               0 slew and capacitance violations;
+                                       53 clock leaves split, 466 cells new
+                                       or resized, 2 of them moved
+timing ECO, reroute                    55,331 nets rerouted, 1 h 15 min,
+                                       23.1 GB peak, 5 markers; round 2:
+                                       13 nets rerouted, DRT-1231 on
+                                       ``u_resume_hold.entry[1879]``'s D
+                                       pin, then the D nets of every
+                                       ``SDFHx1_ASAP7_75t_L`` (3,646)
+                                       rerouted
+=====================================  ===================================
+
+The routed worst path runs from ``u_forward.history_queue[3]`` to
+``u_match.p3_posted_counter[14]``, the forwarding path across the macro
+field; global route's worst path ended at the same register, from
+``u_forward.history_valid[1]``. The next endpoint has +36.6 ps. No GRT-0703
+came in the timing ECO stage.
+
+At the stop (about 07:10) the timing ECO stage was still routing: its
+second round, after the first round's 5 markers, met DRT-1231 (a pin with
+no access point) twice and was on its third attempt (406 nets on the SE pin
+of every ``SDFHx1_ASAP7_75t_L`` rerouted after ``u_issue.p0_op[39]``'s SE
+pin), each attempt computing pin access again (about 10 minutes) before it
+routes. No stage after the timing ECO ran, so the slice has no slew, final,
+view or whole sign-off run, and the top has no stage with the hold; the
+routed figures above are the flow's, not sign-off's. The routed slice, as
+``scripts/draw_layout.tcl`` draws the route stage's database, is
+``runs/slice_resume_hold_routed.png``.
+
+The slice's die, 121.446 x 182.250 um (22,133 um2), is over the
+20,000 um2 goal of the slice's sign-off limits (the outline at the required
+53% starting utilization), and the top die, by the top floorplan's rules
+about 286.7 x 377.1 um, over its 98,700 um2 goal; both are listed in
+``signoff/pending``.

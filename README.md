@@ -24,17 +24,23 @@ its traffic continues (Moncalieri-TMU specification, Resume hold;
 flip-flops and 40 clock gates to each slice (`resume_hold_second`, ca5a55a). On this RTL both configurations
 pass `lock`, `design`, `bench`, `coverage` and `mutants`
 (`resume_hold_function`, 642effa), and the message and pipeline models and
-the reference model's cases pass. The only routed layout of the hold is that
-of `resume_hold_first` (a `make signoff` at 70ca8e0 in a clone): the slice's
-synthesized cell area grew from 5,027 to 6,122 um2 and its die from
-115.2 x 172.8 um to 121.0 x 181.7 um, setup read -65.3 ps at SS after
-routing (+8.9 ps for the same stage of release 1.1's RTL, `slice_port_clocks`), and the slice's timing
-ECO stage stopped with GRT-0703, so no later stage ran. The slice at ca5a55a
-has reached global route only, at +49.5 ps after its repair
-(`resume_hold_second`). `make signoff`
-has not been run at this commit, no level with the hold is signed off, and
-`signoff/pending` lists the slice's setup miss and the rows of the ECO slice
-and both tops that depend on it. The last signed-off design is
+the reference model's cases pass. Its layout (`resume_hold_third`, one
+`make signoff` at 2a0b260 with 46fe2ac's timing ECO stage, in a clone):
+the slice routed with setup -7.9 ps at SS on the flow's extraction (one
+endpoint, hold +1.5 ps at FF), and its timing ECO stage, which no longer
+removes buffers (46fe2ac: that removal stopped `resume_hold_first` at
+70ca8e0 with GRT-0703), repaired it to +20.6 ps on extracted and estimated
+parasitics and hold +10.0 ps at FF. At the stop the timing ECO
+stage was still rerouting (its second round, on its third attempt after
+DRT-1231), so no later stage, whole sign-off run or top stage with the hold
+has run (`runs/resume_hold.rst`; the routed slice is
+`runs/slice_resume_hold_routed.png`). No level with the hold is
+signed off. The hold also grows the slice's synthesized cell area from 5,027
+to 6,202 um2, so at the required 53% starting utilization the slice die is
+121.446 x 182.250 um (22,133 um2), over the 20,000 um2 goal of the slice's
+limits, and the top die, by the top floorplan's rules, about 108,100 um2,
+over its 98,700 um2 goal. `signoff/pending` lists the slice's setup, both
+die goals and the rows that depend on them. The last signed-off design is
 release 1.1 below, whose layout has no hold.
 
 **Release 1.1 is commit c697720.** Its whole runs sign off every level; the
@@ -76,23 +82,21 @@ stage after another, by the stage times of `runs/release.rst`).
 
 Listed weaknesses and items not done:
 
-- the slice with the resume hold has no layout that meets setup: the first
-  layout (`resume_hold_first`, 70ca8e0) read -65.3 ps at SS after routing,
-  and a trial in the old outline overflowed M6 at global route
-  (`runs/resume_hold.rst`). The tree stage's worst path, from the forwarding
-  history to a P3 wildcard counter, is 78 ps longer than release 1.1's worst
-  path at that stage (`resume_hold_first`, 70ca8e0, against
-  `slice_port_clocks`). The GRT-0703 stop of the slice's timing ECO stage on
-  that layout is not traced;
+- the slice with the resume hold has no whole sign-off run. Its die is
+  over the slice's and the top's area goals (above); a trial in the old
+  outline overflowed M6 at global route (`runs/resume_hold.rst`). The
+  routed worst path, from the forwarding history to a P3 posted counter,
+  crosses the macro field (`resume_hold_third`);
 - the pipeline model has no hold, so the hold decisions, the replay's issue
   priority and the buffer's bound rest on the bench and on the RTL's
   assertions `a_hold_overflow`, `a_held_record` and `a_interlock`. The bench
   arms them (Verilator's default), but the mutants check runs the bench on
   Yosys's reading of the RTL, which leaves them out;
 - the top's stages since f970c17 (slice port registers balanced and
-  checked register to register) have run only to the tree, on a rebuild of
-  release 1.1's RTL, and not in `make signoff`; the distance between
-  registers across a slice port is not measured on release 1.1's own layout
+  checked register to register) have run only to the tree and global
+  route, on a rebuild of release 1.1's RTL (`slice_port_clocks`); the
+  routed check (FLW 59) has not run, and the distance between registers
+  across a slice port is not measured on release 1.1's own layout
   (`runs/slice_port_clocks.rst`);
 - slice mutant 108 (in the replay's interlock, the wildcard pass term of
   the operation ahead of the replay inverted) survives the mutants check. It
