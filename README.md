@@ -284,7 +284,7 @@ them (c697720).
 | `model/` | the Python reference model and the two Murphi models |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | synthesis settings and the project's own Tcl stages |
-| `scripts/` | the project's own checks of the floorplan and scan targets |
+| `scripts/` | the project's own checks of the floorplan and scan targets, flat timing, and the script that draws layout pictures |
 | `designs/`, `design.json` | design descriptions of `tmu_slice` and `tmu_top` for sign-off |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
