@@ -451,7 +451,7 @@ run did not reach the stage that gives the figure.
      - cells 6,202.1 um2 synthesized, 11,999 scan flops, die 121.446 x 182.250 um; ``runs/slice_resume_hold_place.png``
    * - ``resume_hold_third`` (``runs/resume_hold.rst``)
      - ``tmu_slice``
-     - ``make signoff`` at 2a0b260 (46fe2ac's timing ECO stage) in a clone, the slice's stages to the tree kept from ``resume_hold_second`` (inputs hash equal); still in the timing ECO stage's reroute at the stop (second round, third attempt after DRT-1231); no later stage ran
+     - ``make signoff`` at 2a0b260 (46fe2ac's timing ECO stage) in a clone, the slice's stages to the tree kept from ``resume_hold_second`` (inputs hash equal); still in the timing ECO stage's reroute at the stop (second round or later, after DRT-1231 twice); no later stage ran
      - +49.5 (global route after repair), -7.9 (routed, flow extraction), +20.6 (timing ECO's repair, extracted and estimated)
      - -7.9 (routed)
      - +1.5 (routed, FF), +10.0 (timing ECO's repair, FF)

@@ -284,12 +284,13 @@ field; global route's worst path ended at the same register, from
 ``u_forward.history_valid[1]``. The next endpoint has +36.6 ps. No GRT-0703
 came in the timing ECO stage.
 
-At the stop (about 07:10) the timing ECO stage was still routing: its
+At the stop (about 07:10) the timing ECO stage was still routing. Its
 second round, after the first round's 5 markers, met DRT-1231 (a pin with
-no access point) twice and was on its third attempt (406 nets on the SE pin
-of every ``SDFHx1_ASAP7_75t_L`` rerouted after ``u_issue.p0_op[39]``'s SE
-pin), each attempt computing pin access again (about 10 minutes) before it
-routes. No stage after the timing ECO ran, so the slice has no slew, final,
+no access point) twice, and its third attempt (406 nets on the SE pin of
+every ``SDFHx1_ASAP7_75t_L`` rerouted after ``u_issue.p0_op[39]``'s SE pin)
+was the last that the log, written in blocks, had shown; the router's last
+lines read 11,395 and then 839 violations of a later pass. Each attempt
+computes pin access again (about 10 minutes) before it routes. No stage after the timing ECO ran, so the slice has no slew, final,
 view or whole sign-off run, and the top has no stage with the hold; the
 routed figures above are the flow's, not sign-off's. The routed slice, as
 ``scripts/draw_layout.tcl`` draws the route stage's database, is

@@ -31,8 +31,8 @@ endpoint, hold +1.5 ps at FF), and its timing ECO stage, which no longer
 removes buffers (46fe2ac: that removal stopped `resume_hold_first` at
 70ca8e0 with GRT-0703), repaired it to +20.6 ps on extracted and estimated
 parasitics and hold +10.0 ps at FF. At the stop the timing ECO
-stage was still rerouting (its second round, on its third attempt after
-DRT-1231), so no later stage, whole sign-off run or top stage with the hold
+stage was still rerouting (its second round or later, after DRT-1231
+twice), so no later stage, whole sign-off run or top stage with the hold
 has run (`runs/resume_hold.rst`; the routed slice is
 `runs/slice_resume_hold_routed.png`). No level with the hold is
 signed off. The hold also grows the slice's synthesized cell area from 5,027
