@@ -36,11 +36,16 @@ twice), so no later stage, whole sign-off run or top stage with the hold
 has run (`runs/resume_hold.rst`; the routed slice is
 `runs/slice_resume_hold_routed.png`). No level with the hold is
 signed off. The hold also grows the slice's synthesized cell area from 5,027
-to 6,202 um2, so at the required 53% starting utilization the slice die is
-121.446 x 182.250 um (22,133 um2), over the 20,000 um2 goal of the slice's
-limits, and the top die, by the top floorplan's rules, about 108,100 um2,
-over its 98,700 um2 goal. `signoff/pending` lists the slice's setup, both
-die goals and the rows that depend on them. The last signed-off design is
+um2 (7340027, the RTL before the hold, `runs/resume_hold.rst`) to 6,202 um2 (`resume_hold_second`, ca5a55a),
+so at the required 53% starting utilization the slice die is
+121.446 x 182.250 um (22,133 um2, the floorplan of `resume_hold_second`,
+kept by `resume_hold_third`), over the 20,000 um2 goal of the slice's
+limits, and the top die, estimated by the top floorplan's rules and not
+built by any run, about 108,100 um2, over its 98,700 um2 goal.
+`signoff/pending` lists, and this README holds open: setup of `tmu_slice`
+and `tmu_slice_eco`, the die area goal of all four configurations, and the
+`levels` check of `tmu_top` and `tmu_top_eco`, which waits on the slice.
+The last signed-off design is
 release 1.1 below, whose layout has no hold.
 
 **Release 1.1 is commit c697720.** Its whole runs sign off every level; the
@@ -84,9 +89,10 @@ Listed weaknesses and items not done:
 
 - the slice with the resume hold has no whole sign-off run. Its die is
   over the slice's and the top's area goals (above); a trial in the old
-  outline overflowed M6 at global route (`runs/resume_hold.rst`). The
+  outline overflowed M6 at global route (`resume_hold_first`, outline
+  trial, 70ca8e0; `runs/resume_hold.rst`). The
   routed worst path, from the forwarding history to a P3 posted counter,
-  crosses the macro field (`resume_hold_third`);
+  crosses the macro field (`resume_hold_third`, 2a0b260 with 46fe2ac);
 - the pipeline model has no hold, so the hold decisions, the replay's issue
   priority and the buffer's bound rest on the bench and on the RTL's
   assertions `a_hold_overflow`, `a_held_record` and `a_interlock`. The bench
