@@ -15,6 +15,8 @@ module tmu_issue
   input  logic replay_valid,
   input  slice_op_t replay_op,
   output logic replay_issued,
+  input  logic [5:0] hold_owner,
+  input  logic hold_owner_wait,
   input  logic credits_available,
   output logic issue,
   input  logic [63:0] wildcard_held,
@@ -40,6 +42,7 @@ module tmu_issue
   logic head_hold;
   logic pass_hold;
   logic replay_hold;
+  logic owner_hold;
 
   // head decode
   assign opcode = head_data[CMD_OPCODE_LSB +: 4];
@@ -108,12 +111,15 @@ module tmu_issue
   assign pass_hold = p0_valid & conflict(pass_op, p0_op, older_holds_wildcard);
   assign replay_hold = p0_valid & conflict(replay_op, p0_op, older_holds_wildcard);
 
+  // an operation of the resume hold's owner that the hold makes wait
+  assign owner_hold = (head_op.comm[7:2] == hold_owner) & hold_owner_wait;
+
   // Flush passes first, then replays. The head waits while any replay is
   // left, even one held by the interlock, so that the communicator's new
   // operations cannot keep refilling the hold buffer.
   assign pass_issued = credits_available & pass_valid & ~pass_hold;
   assign replay_issued = credits_available & replay_valid & ~replay_hold & ~(pass_valid & ~pass_hold);
-  assign pop = credits_available & head_valid & ~head_hold & ~(pass_valid & ~pass_hold) & ~replay_valid;
+  assign pop = credits_available & head_valid & ~head_hold & ~owner_hold & ~(pass_valid & ~pass_hold) & ~replay_valid;
   assign issue = pass_issued | replay_issued | pop;
 
   always_ff @(posedge clk) begin

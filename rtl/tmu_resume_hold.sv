@@ -4,11 +4,13 @@ module tmu_resume_hold
   input  logic clk,
   input  logic reset,
   input  logic scan_en,
-  input  logic p0_replay,
+  input  logic p0_valid,
+  // a held operation keeps only the fields that its replay needs, and P0 is
+  // read only for its kind and communicator
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  slice_op_t p0_op,
   input  logic p1_replay,
   input  logic p2_valid,
-  // a held operation keeps only the fields that its replay needs
-  /* verilator lint_off UNUSEDSIGNAL */
   input  slice_op_t p2_op,
   input  logic p3_valid,
   input  slice_op_t p3_op,
@@ -19,7 +21,9 @@ module tmu_resume_hold
   output logic p3_hold,
   output logic replay_valid,
   output slice_op_t replay_op,
-  input  logic replay_issued
+  input  logic replay_issued,
+  output logic [5:0] owner_local,
+  output logic owner_wait
 );
 
   localparam int COUNT_WIDTH = $clog2(HOLD_DEPTH + 1);
@@ -47,6 +51,11 @@ module tmu_resume_hold
   logic append;
   logic start;
   logic finish;
+  logic timeout;
+  logic p0_replay;
+
+  assign p0_replay = p0_valid & p0_op.replay;
+  assign timeout = timer == '1;
 
   // start, by a PROBE in firmware mode while the hold is idle
   logic idle;
@@ -56,13 +65,18 @@ module tmu_resume_hold
 
   // Decided in P2 and registered, so resolve sees only a flop. An operation is
   // also held while a replay issued after it is still in P0 or P1, because that
-  // replay comes first in its communicator's order.
+  // replay comes first in its communicator's order. One that reaches P2 behind
+  // a packet of the owner that stops the hold (in P3), or as the hold times
+  // out, is held only behind held operations.
   logic p2_data;
+  logic p3_stopper;
   logic busy;
   logic hold_next;
 
   assign p2_data = p2_valid & (p2_op.arrival | p2_op.post | p2_op.wildcard_post) & ~p2_op.replay;
-  assign busy = holding | (count != '0) | p0_replay | p1_replay | (p3_valid & p3_hold);
+  assign p3_stopper = p3_valid & (p3_op.resume | p3_op.flush | p3_op.probe | p3_op.illegal) & ~p3_op.replay
+                    & (p3_op.comm[7:2] == owner[7:2]);
+  assign busy = (holding & ~p3_stopper & ~timeout) | (count != '0) | p0_replay | p1_replay | (p3_valid & p3_hold);
   assign hold_next = p2_data & (((p2_op.comm[7:2] == owner[7:2]) & busy) | (start & (p2_op.comm[7:2] == p3_op.comm[7:2])));
 
   logic p3_data_hold;
@@ -92,7 +106,7 @@ module tmu_resume_hold
   assign owner_resolved = p3_valid & ~p3_hold & (p3_op.comm[7:2] == owner[7:2]);
   assign finish = (owner_resolved & (p3_op.resume | p3_op.flush | referral_valid))
                 | (append & (count == COUNT_WIDTH'(HOLD_LIMIT - 1)))
-                | (timer == '1);
+                | timeout;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -114,6 +128,39 @@ module tmu_resume_hold
       timer <= timer + 1'b1;
     end
   end
+
+  // Waits at the input FIFO (owner_wait), so that the hold keeps none of the
+  // owner's operations that issue behind the event that stops it. While the
+  // hold holds, the owner's operations wait while a RESUME, FLUSH, PROBE or
+  // reserved opcode of the owner is in P0 to P3 and an operation is held or
+  // issued to be held (kept, one flag a stage); with nothing held they go on
+  // behind it and are not held. Once holding has stopped, they wait until the
+  // held operations have issued again and no more can be appended
+  // (settle_wait, one cycle late, which only waits longer).
+  logic p0_stopper;
+  logic [3:1] stopper;
+  logic [3:0] kept;
+  logic settle_wait;
+
+  assign p0_stopper = p0_valid & (p0_op.resume | p0_op.flush | p0_op.probe | p0_op.illegal) & ~p0_op.replay
+                    & (p0_op.comm[7:2] == owner[7:2]);
+  assign kept[0] = p0_valid & (p0_op.arrival | p0_op.post | p0_op.wildcard_post) & ~p0_op.replay
+                 & (p0_op.comm[7:2] == owner[7:2]) & holding & (stopper == '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stopper <= '0;
+      kept[3:1] <= '0;
+      settle_wait <= 1'b0;
+    end else begin
+      stopper <= {stopper[2:1], p0_stopper};
+      kept[3:1] <= kept[2:0];
+      settle_wait <= (count != '0) | append | hold_next | p0_replay | p1_replay;
+    end
+  end
+
+  assign owner_local = owner[7:2];
+  assign owner_wait = holding ? ((p0_stopper | (stopper != '0)) & ((count != '0) | (kept != '0))) : settle_wait;
 
   // buffer, in the communicator's order
   always_ff @(posedge clk) begin

@@ -95,6 +95,8 @@ module tmu_slice
   logic replay_valid;
   slice_op_t replay_op;
   logic replay_issued;
+  logic [5:0] hold_owner;
+  logic hold_owner_wait;
 
   tmu_issue u_issue (
     .clk(clk),
@@ -111,6 +113,8 @@ module tmu_slice
     .replay_valid(replay_valid),
     .replay_op(replay_op),
     .replay_issued(replay_issued),
+    .hold_owner(hold_owner),
+    .hold_owner_wait(hold_owner_wait),
     .credits_available(credits_available),
     .issue(issue),
     .wildcard_held(wildcard_held),
@@ -318,7 +322,8 @@ module tmu_slice
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .p0_replay(p0_valid & p0_op.replay),
+    .p0_valid(p0_valid),
+    .p0_op(p0_op),
     .p1_replay(p1_valid & p1_op.replay),
     .p2_valid(p2_valid),
     .p2_op(p2_op),
@@ -330,7 +335,9 @@ module tmu_slice
     .p3_hold(p3_hold),
     .replay_valid(replay_valid),
     .replay_op(replay_op),
-    .replay_issued(replay_issued)
+    .replay_issued(replay_issued),
+    .owner_local(hold_owner),
+    .owner_wait(hold_owner_wait)
   );
 
   // P4 record and output registers

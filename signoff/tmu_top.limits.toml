@@ -71,7 +71,8 @@ max = 14
 figure = "bench_bucket_interval_cycles"
 max = 2
 
-# the outline of four slices at 53% around the spine, from the first full pass
+# the outline of four slices at 53% around the spine, from the first full pass,
+# grown with the slice's outline for the resume hold (about 108,100 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 98700.0
+max = 110000.0

@@ -104,6 +104,11 @@ module tmu_tb;
   int window_commands;
   bit record_accepts;
   int accept_cycles [$];
+  int latency_comm = -1;
+  int latency_accept [int];
+  int latency_count;
+  int latency_worst;
+  int latency_from;
   bit previous_rst_n;
   bit previous_res_valid;
   bit previous_res_ready;
@@ -540,8 +545,20 @@ module tmu_tb;
     if (!packet_allowed(comm))
       return 1'b0;
     if (hold_holding[slice])
-      return hold_ops[slice].size() <= HOLD_LIMIT - 4 && cycle - hold_started[slice] <= 600;
+      return hold_ops[slice].size() <= HOLD_LIMIT - 4 && cycle - hold_started[slice] <= 600
+             && (hold_owner[slice] == int'(comm) || !packet_waiting(8'(hold_owner[slice])));
     return !hold_window[slice];
+  endfunction
+
+  // a configuration packet of comm waiting to be sent, or on the port: it may end comm's hold before a packet
+  // generated now arrives
+  function automatic bit packet_waiting(logic [7:0] comm);
+    if (cmd_valid && cmd_data[11:4] == comm && cmd_data[3:0] != OPCODE_POST)
+      return 1'b1;
+    foreach (command_items[i])
+      if (command_items[i].data[11:4] == comm && command_items[i].data[3:0] != OPCODE_POST)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // new operations of a slice wait while its window is open, so that the slice drains
@@ -690,12 +707,16 @@ module tmu_tb;
       command_accepts++;
       last_command_accept = cycle;
       note_command(cmd_data);
+      if (int'(cmd_data[11:4]) == latency_comm && cmd_data[3:0] == OPCODE_POST)
+        latency_accept[int'(cmd_data[25:12])] = cycle;
     end
     if (rst_n && header_fire) begin
       accept(header_op(hdr_data));
       header_accepts++;
       last_header_accept = cycle;
       note_header(hdr_data);
+      if (int'(hdr_data[53:46]) == latency_comm)
+        latency_accept[int'(hdr_data[13:0])] = cycle;
     end
     if (reset_edge && reset_checks)
       lost_operations += int'(command_fire) + int'(header_fire);
@@ -714,6 +735,17 @@ module tmu_tb;
     if ((rst_n || (reset_edge && reset_checks)) && result_fire) begin
       observe_result(res_data);
       result_transfers++;
+      if (int'(res_data[35:28]) == latency_comm && latency_accept.exists(int'(res_data[13:0]))
+          && latency_accept.exists(int'(res_data[27:14]))) begin
+        int later;
+        later = latency_accept[int'(res_data[13:0])] > latency_accept[int'(res_data[27:14])]
+              ? latency_accept[int'(res_data[13:0])] : latency_accept[int'(res_data[27:14])];
+        if (later >= latency_from) begin
+          latency_count++;
+          if (cycle - later > latency_worst)
+            latency_worst = cycle - later;
+        end
+      end
       last_result_transfer = cycle;
       reset_edge_results += int'(reset_edge);
     end
@@ -2641,7 +2673,72 @@ module tmu_tb;
       wait_replayed(rate_comms[s]);
   endtask
 
+  // After the owner's RESUME the owner's operations keep coming in matching pairs a few cycles apart. With nothing
+  // held, each pair's later operation gives its result at the idle latency; with held_pairs pairs held between the
+  // probe's referral and the RESUME, every pair that starts 200 cycles after the RESUME does, once the queue that
+  // formed behind the replays has drained. A PROBE of another
+  // communicator of the slice 400 cycles after the RESUME then starts the hold, so that its resume is accepted with
+  // one of its headers in between. header_first: a header and 2 cycles later the post that matches it; else the
+  // post first. lag: cycles from the RESUME to the first pair after it.
+  task automatic hold_owner_stream(logic [7:0] owner, logic [7:0] other, bit header_first, int lag, int spacing,
+                                   int held_pairs);
+    logic [7:0] sequence_value;
+    int accepted;
+    int base;
+    int resume_at;
+    int started;
+    enter_firmware(owner);
+    enter_firmware(other);
+    probe(owner, sequence_value);
+    wait_drained();
+    started = holds_started;
+    accepted = resumes_accepted;
+    latency_accept.delete();
+    latency_comm = int'(owner);
+    latency_count = 0;
+    latency_worst = 0;
+    base = cycle + 4;
+    resume_at = base + spacing * held_pairs;
+    latency_from = held_pairs == 0 ? 0 : resume_at + 200;
+    send_command_at(resume_command(owner, sequence_value), resume_at);
+    for (int k = 0; k < 120; k++) begin
+      logic [15:0] source;
+      logic [15:0] tag;
+      int at;
+      source = 16'(k % 4);
+      tag = 16'(16'h0F00 + k);
+      at = base + (k < held_pairs ? 0 : lag) + spacing * k;
+      if (header_first) begin
+        send_header_at(header_record(owner, source, tag, 14'(16'h2000 + k)), at);
+        send_command_at(post_command(owner, source, tag, 14'(16'h1000 + k), 1'b0), at + 2);
+      end else begin
+        send_command_at(post_command(owner, source, tag, 14'(16'h1000 + k), 1'b0), at);
+        send_header_at(header_record(owner, source, tag, 14'(16'h2000 + k)), at + 2);
+      end
+    end
+    arm_answer(other, 0);
+    send_command_at(command_record(OPCODE_PROBE, other), resume_at + 400);
+    send_header_at(header_record(other, 16'h0003, 16'h0F80, 14'h0F80), resume_at + 403);
+    wait_drained();
+    latency_comm = -1;
+    $display("owner stream (%s first, %0d pairs held, lag %0d, a pair every %0d cycles): %0d results timed (%s), latest %0d cycles, %0d holds started",
+             header_first ? "header" : "post", held_pairs, lag, spacing, latency_count,
+             held_pairs == 0 ? "every pair" : "pairs from 200 cycles after the RESUME", latency_worst, holds_started - started);
+    if (latency_count == 0 || latency_worst != IDLE_LATENCY)
+      fail($sformatf("owner stream: %0d results timed, latest %0d cycles after the later operation of its pair, the specification's is %0d",
+                     latency_count, latency_worst, IDLE_LATENCY));
+    if (resumes_accepted != accepted + 2 || firmware_mode[other] || firmware_mode[owner])
+      fail($sformatf("owner stream: the resumes of communicators %0d and %0d were not both accepted", owner, other));
+    clear_comm(other);
+    wait_drained();
+  endtask
+
   task automatic resume_cases();
+    hold_owner_stream(comm_in_slice(2, 62), comm_in_slice(2, 63), 1'b1, 1, 4, 0);
+    hold_owner_stream(comm_in_slice(2, 62), comm_in_slice(2, 63), 1'b0, 1, 4, 0);
+    hold_owner_stream(comm_in_slice(2, 62), comm_in_slice(2, 63), 1'b0, 80, 4, 0);
+    hold_owner_stream(comm_in_slice(1, 62), comm_in_slice(1, 63), 1'b1, 1, 6, 0);
+    hold_owner_stream(comm_in_slice(3, 62), comm_in_slice(3, 63), 1'b1, 1, 4, 6);
     for (int s = 0; s < 4; s++)
       hold_refused(comm_in_slice(s, 45));
     for (int kind = 0; kind < 3; kind++)

@@ -70,6 +70,7 @@ package tmu_tb_model;
   localparam int HOLD_CYCLES = 1024;
   localparam int HOLD_MARGIN = 16;
   localparam int HOLD_QUIET = 64;
+  localparam int HOLD_BEHIND = 8;
   localparam int FLUSH_PASS_CYCLES = 2 * (9 * SLOTS + 1);
 
   localparam int END_RESUME = 0;
@@ -86,11 +87,15 @@ package tmu_tb_model;
   // After a hold ends, its replays and any operation of its last owner that was held behind them may still be in the
   // slice, and a probe of another communicator may then find the hold busy or idle. The bench keeps such probes, and
   // the last owner's packets, out of this window. It closes after HOLD_QUIET cycles with nothing of the slice
-  // outstanding, or, while the output streams flow, once the replays must have issued.
+  // outstanding, or, while the output streams flow and the other slices have little outstanding, once the replays
+  // must have issued. Only operations of the last
+  // owner accepted within HOLD_BEHIND cycles of the end can have issued before the slice saw the end, and so be held
+  // behind the replays; later ones pass the hold and do not keep the window open.
   bit hold_window [4];
   bit hold_pending [4];
   int hold_previous [4];
   int hold_busy_until [4];
+  int hold_ended [4];
   bit hold_flowing [4];
   int hold_quiet [4];
 
@@ -745,6 +750,7 @@ package tmu_tb_model;
     hold_window[slice] = 1'b1;
     hold_pending[slice] = held.size() != 0;
     hold_previous[slice] = comm;
+    hold_ended[slice] = cycle;
     hold_flowing[slice] = 1'b1;
     hold_quiet[slice] = 0;
     foreach (held[i])
@@ -762,8 +768,14 @@ package tmu_tb_model;
         end_hold(s, END_TIMEOUT);
       if (hold_window[s]) begin
         int waiting;
+        int others;
         waiting = outstanding_in(s);
-        if (!flowing || waiting > 6)
+        others = 0;
+        for (int o = 0; o < 4; o++)
+          if (o != s)
+            others += outstanding_in(o);
+        // the slice's own operations leave at one a cycle; those of the other slices share the output streams
+        if (!flowing || others > 6)
           hold_flowing[s] = 1'b0;
         hold_quiet[s] = waiting == 0 ? hold_quiet[s] + 1 : 0;
         void'(hold_replaying(s));
@@ -810,7 +822,7 @@ package tmu_tb_model;
       return;
     end
 
-    if (hold_window[slice] && hold_previous[slice] == comm && data_op(op)) begin
+    if (hold_window[slice] && hold_previous[slice] == comm && data_op(op) && cycle - hold_ended[slice] <= HOLD_BEHIND) begin
       hold_pending[slice] = 1'b1;
       hold_quiet[slice] = 0;
       if (hold_busy_until[slice] < cycle + 6)
