@@ -4,7 +4,8 @@ Moncalieri-TMU design review
 The plan was reviewed before any design work, against the requirements alone,
 by working concrete cases through it. A second review of the plan found five
 more cases. A case found after release 1.1, in which a communicator under
-continuous traffic cannot resume, is in the third table with its fix. Each row below gives the failing case, its severity, the fix that
+continuous traffic cannot resume, is in the third table with its fix, and so
+is a case of the hold itself found after that fix. Each row below gives the failing case, its severity, the fix that
 the Moncalieri-TMU specification or the Moncalieri-TMU interface now gives, and
 the test or run that covers it.
 Bench runs are named by their plusargs. The pipeline and message models are the
@@ -197,8 +198,27 @@ Resume under continuous traffic
        cycles (Moncalieri-TMU specification, Resume hold). Stalling the ports
        instead would deadlock, because the ``RESUME`` comes behind the
        communicator's own posts. The hold costs 1,175 um2 of cells a slice,
-       which takes the slice and top outlines over their area goals (same
-       section).
+       which sets the slice and top outlines (same section).
      - message model (with and without the hold under continuous traffic),
        ``+test=firmware`` (the case above, the four communicators at full
        load, and each way the hold ends), the reference model's cases
+   * - Communicator C of slice 2 resumes with nothing held and then takes a
+       header and its matching post every 4 cycles. The header right behind
+       the ``RESUME`` is appended to the hold although it follows the
+       ``RESUME``, and each appended operation's replay catches the owner's
+       next operation, because the input FIFO stops one cycle after an
+       append: C's later results come up to 19 cycles after their
+       operations instead of 12, and the hold never becomes idle, so communicator D of the same slice,
+       probed 400 cycles later with one header between its ``PROBE`` and
+       ``RESUME``, is refused and flushed.
+     - high
+     - The owner's operations that follow the event that stops the hold do
+       not pass through the buffer: they wait at the head of the input FIFO
+       while such a packet is in P0 to P3 with operations held, and after
+       the stop until the held operations have issued again; with nothing
+       held they follow at once and are not held (Moncalieri-TMU
+       specification, Resume hold). Only a stop by the limit, the time-out or
+       a referred restore can still hold up to four of them.
+     - ``+test=firmware`` (hold_owner_stream: C's pairs 4 and 6 cycles apart,
+       header or post first, with nothing or six pairs held, and D's resume
+       400 cycles later)

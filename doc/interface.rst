@@ -520,8 +520,13 @@ later operations, configuration packets included, by the checks of Operations
 in the mode that the communicator has at that time. After an accepted ``RESUME`` they are matched or
 stored. Otherwise they are referred (``FIRMWARE_MODE``) after the referral of
 the event that stopped the hold, and may come between the entries of a flush
-that it started. The hold is idle again once every held operation has been
-handled. A ``PROBE`` while the hold is not idle, and a ``PROBE`` in hardware
+that it started. The owner's operations that follow a ``RESUME``, ``FLUSH``,
+``PROBE`` or reserved opcode that stops the hold are not held: with operations
+held they wait until those have been handled, and with nothing held they are
+handled at once. Only when the hold stops by its limit, its time-out or a
+referred restore can up to four of the owner's operations that follow that
+event be held as well, behind the others. The hold is idle again once every
+held operation has been handled. A ``PROBE`` while the hold is not idle, and a ``PROBE`` in hardware
 mode or with a flush pending, start no hold, and that communicator resumes only
 if none of its operations is referred between its probe and its resume. With
 the hold, a resume is accepted at the first attempt when at most 35 arrivals
@@ -560,7 +565,9 @@ at the twelfth rising edge after the one that accepted the header. A post that
 matches an unexpected message gives its result, and a referred operation its
 referral, at the twelfth rising edge after the one that accepted it. An
 operation kept by a resume hold gives its result or referral after the hold
-stops holding. Operations
+stops holding, and an operation of the hold's owner that follows the event that
+stops it waits until the held operations have been handled; with nothing held
+it keeps these latencies. Operations
 on one bucket issue at most once every two cycles. Other operations of a slice
 issue once a cycle.
 

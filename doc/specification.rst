@@ -173,17 +173,35 @@ the ``RESUME``. The hold keeps them in a buffer of 40 entries instead, in their
 order, until the ``RESUME``. The hold decision for the operation in P3 is made in
 P2 and registered, so that resolve sees one flop, and a held operation reaches
 resolve and the per-communicator registers as not valid but still returns both
-of its output credits. Once holding stops, the held operations issue again with
-the priority after flush passes, through the same interlock as any other
-operation, and the input FIFO waits until every one of them has issued. An
-operation of the owner that reaches P3 while a replay issued after it is still
-in P0 or P1 is appended to the buffer, so the owner's order is kept. A
-configuration packet of the owner passes while the hold holds, so that the
-restores and the ``RESUME`` reach resolve. Once holding has stopped, one that
-reaches P3 while held operations remain, or while a replay is in P0 to P2, is
-appended too. That decision is made in P3 from registers alone, because the
-packet that stops the hold may be in P3 when the next one is in P2. Entries
-keep the opcode, so a replayed packet is decoded as at issue.
+of its output credits. Once holding stops, the held operations issue again with the priority after
+flush passes, through the same interlock as any other operation, and the
+input FIFO waits until every one of them has issued. A configuration packet of
+the owner passes while the hold holds, so that the restores and the ``RESUME``
+reach resolve.
+
+The owner's operations that follow the event that stops the hold do not pass
+through the buffer. While the hold holds with operations held, or issued to be
+held, the owner's operations wait at the head of the input FIFO while a
+``RESUME``, ``FLUSH``, ``PROBE`` or reserved opcode of the owner is in P0 to P3,
+since each of these stops the hold. With nothing held they follow it at once,
+and one that reaches P2 while that packet is in P3 is not held. Once holding
+has stopped, the owner's operations wait at the head of the FIFO until the held
+ones have issued again and none can still be appended; the wait is taken from a
+register, one cycle after that point. So the hold is idle once the operations
+that it kept have been handled, and the owner's later operations give their
+results at the latency of the interface (Moncalieri-TMU interface, Latency and
+rate). The FIFO is in order, so the other communicators' operations behind a
+waiting one wait too, for the replays and at most four cycles more.
+
+The FIFO cannot see the hold's limit, its time-out or a referred restore
+coming, so the owner's operations that issued before such a stop reaches P3,
+at most four, are held as well, behind the held ones and in order: an arrival
+or post that reaches P2 while held operations remain, or while a replay issued
+after it is in P0 or P1, and a configuration packet that reaches P3 while held
+operations remain or a replay is in P0 to P2. The packet's decision is made in
+P3 from registers alone, because the packet that stops the hold may be in P3
+when the next one is in P2. Entries keep the opcode, so a replayed packet is
+decoded as at issue.
 
 The buffer must take every operation of the communicator that reaches P3
 between the ``PROBE`` and the ``RESUME``. With every slice in firmware mode the
@@ -198,18 +216,21 @@ then, so 40 entries never overflow. With 16 entries and a stop at 12 every
 first attempt of that case was refused, and two of the four communicators were
 still in firmware mode after 56 attempts in 8,000 cycles. Holding also stops 1,024 cycles after the ``PROBE``, so that a
 ``PROBE`` that firmware sends only to mark the referral stream delays the
-communicator's operations by at most that long. The hold adds 3,030
-flip-flops to the slice (73 bits an entry and the control, 11,999 scan
-flip-flops in all against 8,969 in release 1.1) and 40 clock gates.
+communicator's operations by at most that long. The hold adds 3,037
+flip-flops to the slice (73 bits an entry and the control, 12,006 scan
+flip-flops in all against 8,969 in release 1.1) and 40 clock gates (synthesis
+of ``resume_hold_fourth``).
 
-The hold also sets the slice's outline. Its synthesized cell area is
-6,202 um2 against 5,027 um2 without it, so at the required starting
-utilization of 53% the slice die is 121.446 x 182.250 um (22,133 um2), over
-the 20,000 um2 goal of the slice's sign-off limits, and the top die, by the
-top floorplan's rules, about 286.7 x 377.1 um (about 108,100 um2, not yet
-built), over its 98,700 um2 goal. In the old outline (58.5% at the
-floorplan) global routing overflowed M6 over the bank columns (runs
-``resume_hold_second`` and ``resume_hold_first``, outline trial).
+The hold also sets the slice's outline. The slice's cell area at the
+floorplan is 6,226 um2 with the hold against 5,027 um2 without it (7340027),
+so at the required starting utilization of 53% the slice die is 121.554 x
+182.520 um (22,186 um2, floorplan of ``resume_hold_fourth``), under the
+22,500 um2 goal of the slice's sign-off limits. The top die, by the top
+floorplan's rules around that outline, is about 287 x 378 um (about
+108,300 um2, an estimate that no run has built yet), under its 110,000 um2
+goal. In the outline without the hold's area (58.5% at the floorplan) global
+routing overflowed M6 over the bank columns (runs ``resume_hold_second`` and
+``resume_hold_first``, outline trial).
 
 Spine
 -----

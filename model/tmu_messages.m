@@ -882,8 +882,8 @@ begin
 end;
 
 -- host and network
--- An operation that reaches the slice during a replay is appended to the hold and comes out
--- after the replay, so here it waits instead. Firmware's packets wait in the same way.
+-- An operation that comes after the hold has stopped waits at the slice's input until the held
+-- operations have been handled, and so it does here. Firmware's packets wait in the same way.
 
 ruleset s: Source do
   rule "host posts a receive"

@@ -2734,11 +2734,14 @@ module tmu_tb;
   endtask
 
   task automatic resume_cases();
+    // slice 0 holds the instance that the slice's mutants are drawn from
     hold_owner_stream(comm_in_slice(2, 62), comm_in_slice(2, 63), 1'b1, 1, 4, 0);
-    hold_owner_stream(comm_in_slice(2, 62), comm_in_slice(2, 63), 1'b0, 1, 4, 0);
-    hold_owner_stream(comm_in_slice(2, 62), comm_in_slice(2, 63), 1'b0, 80, 4, 0);
-    hold_owner_stream(comm_in_slice(1, 62), comm_in_slice(1, 63), 1'b1, 1, 6, 0);
-    hold_owner_stream(comm_in_slice(3, 62), comm_in_slice(3, 63), 1'b1, 1, 4, 6);
+    hold_owner_stream(comm_in_slice(0, 62), comm_in_slice(0, 63), 1'b0, 1, 4, 0);
+    hold_owner_stream(comm_in_slice(0, 62), comm_in_slice(0, 63), 1'b0, 80, 4, 0);
+    hold_owner_stream(comm_in_slice(0, 62), comm_in_slice(0, 63), 1'b1, 1, 6, 0);
+    hold_owner_stream(comm_in_slice(0, 42), comm_in_slice(0, 43), 1'b1, 1, 4, 6);
+    hold_owner_stream(comm_in_slice(0, 42), comm_in_slice(0, 43), 1'b1, 0, 4, 1);
+    hold_owner_stream(comm_in_slice(0, 42), comm_in_slice(0, 43), 1'b0, 0, 4, 1);
     for (int s = 0; s < 4; s++)
       hold_refused(comm_in_slice(s, 45));
     for (int kind = 0; kind < 3; kind++)
