@@ -458,3 +458,21 @@ run did not reach the stage that gives the figure.
      - 0 (global route)
      - 0 (route stage's router); 5 markers after the timing ECO's first reroute
      - die 121.446 x 182.250 um (22,133 um2, goal 20,000); 466 cells new or resized in the timing ECO
+   * - ``resume_hold_owner_function`` (``runs/resume_hold.rst``)
+     - ``tmu_top``, ``tmu_slice``
+     - ``bash .ci/run`` on a clean clone of dcb2b76 (7f7d4ed's hold), empty HOME, status 0 in 47 min: ``tmu_top`` bench 12 of 12, lines 100% and branches 99.4%, mutants 27 of 30 and control 19 of 20 (survivors 7, 17, 21, 106); ``tmu_slice`` bench 12 of 12, lines 100% and branches 99.2%, mutants 28 of 30 and control 19 of 20 (survivors 19, 26, 107)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``resume_hold_fourth`` (``runs/resume_hold.rst``)
+     - ``tmu_slice``
+     - ``make signoff`` at 7f7d4ed in a clone whose build folder did not exist before; in the timing ECO stage at the stop; no later stage ran
+     - +94.2 (tree), +47.6 (global route after repair), -16.6 (routed, flow extraction)
+     - -141.2 (routed)
+     - +0.2 (tree, FF), -0.9 (global route, FF), -13.6 (routed, FF)
+     - 0 (global route)
+     - -
+     - 12,006 scan flops, cells 6,225.8 um2, die 121.554 x 182.520 um (22,186 um2, goal 22,500); ``runs/slice_resume_hold_routed.png``

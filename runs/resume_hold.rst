@@ -292,12 +292,103 @@ was the last that the log, written in blocks, had shown; the router's last
 lines read 11,395 and then 839 violations of a later pass. Each attempt
 computes pin access again (about 10 minutes) before it routes. No stage after the timing ECO ran, so the slice has no slew, final,
 view or whole sign-off run, and the top has no stage with the hold; the
-routed figures above are the flow's, not sign-off's. The routed slice, as
-``scripts/draw_layout.tcl`` draws the route stage's database, is
-``runs/slice_resume_hold_routed.png``.
+routed figures above are the flow's, not sign-off's. Its routed slice was
+drawn by ``scripts/draw_layout.tcl`` into ``runs/slice_resume_hold_routed.png``
+(b7cbdb4), which now holds the fourth run's.
 
 The slice's die, 121.446 x 182.250 um (22,133 um2), is over the
 20,000 um2 goal of the slice's sign-off limits (the outline at the required
 53% starting utilization), and the top die, by the top floorplan's rules
 about 286.7 x 377.1 um, over its 98,700 um2 goal; both are listed in
 ``signoff/pending``.
+
+The locked limits now set the die-area goals for the outline with the hold:
+22,500 um2 for the slice and 110,000 um2 for the top, still at 53%.
+
+The owner's later operations (7f7d4ed)
+--------------------------------------
+
+A communicator C that resumed with nothing held and then took a header and
+its matching post every 4 cycles kept the hold busy: the owner's operation in
+P2 while its ``RESUME`` was in P3 was held, since ``busy`` included
+``holding``, and appended; the input FIFO stops one cycle after an append,
+so each appended operation's replay caught the owner's next one. The case
+``hold_owner_stream`` of ``+test=firmware`` runs such streams (a pair every
+4 or 6 cycles, the header or the post first, with nothing, one pair or six
+pairs held before the ``RESUME``) and then probes communicator D of the same
+slice 400 cycles after C's ``RESUME``, with one header of D between D's
+``PROBE`` and ``RESUME``. On the dev bench (Verilator 5.046, the bench of
+7f7d4ed on the RTL of df4f3c9, ca5a55a's hold) it failed:
+C's results came up to 19 cycles after the later operation of each pair,
+D's header was referred (``FIRMWARE_MODE``), D's ``RESUME`` refused and D
+flushed. With 7f7d4ed every result of C comes at 12 cycles (pairs that
+start 200 cycles after a ``RESUME`` with pairs held, once the queue behind
+the replays has drained) and both resumes are accepted.
+
+7f7d4ed keeps the owner's operations that follow the event that stops the
+hold out of the buffer: one that reaches P2 behind the owner's ``RESUME``,
+``FLUSH``, ``PROBE`` or reserved opcode in P3, or at the time-out, is held
+only behind held operations; the input FIFO keeps the owner's operations
+back while such a packet is in P0 to P3 with operations held, and after
+holding stops until the held ones have issued again (Moncalieri-TMU
+specification, Resume hold). It adds 7 flip-flops to the slice.
+
+Function runs (``resume_hold_owner_function``, ``bash .ci/run`` on a clean
+clone of dcb2b76 with an empty HOME, status 0 in 47 min, beside the layout
+run below):
+
+==========================  ==================================  ==================================
+check                       ``tmu_top``                         ``tmu_slice``
+==========================  ==================================  ==================================
+bench                       12 of 12 runs pass                  12 of 12 runs pass
+coverage                    lines 100%, branches 99.4%          lines 100%, branches 99.2%
+mutants                     27 of 30; survivors 7, 17, 21       28 of 30; survivors 19, 26
+control mutants             19 of 20; survivor 106              19 of 20; survivor 107
+==========================  ==================================  ==================================
+
+Slice survivors 19 (``p1_replay`` stuck at 0 in ``busy``) and 26 (the owner
+compare of ``owner_hold`` stuck at 0, so the FIFO never keeps the owner
+back) are in the new logic. On the dev bench the mutant of 26, made by hand
+in all four slices, passes every owner-stream case: without the wait, the
+owner's operations behind the stop pass through the buffer at about the same
+latency, and none of the cases met the replay-catches-the-next-operation
+chain that the wait prevents. The mutant of 19 passes too. A first version
+of the cases ran in slices 1 to 3 only and let survive top mutant 100
+(``p3_stopper``'s opcode terms stuck at 0 in ``u_slice0``); dcb2b76 runs
+them in slice 0 and the CI run caught it. A stream of a pair every 3 cycles
+is not used: pairs of one bucket issue 2 cycles apart, so the queue that
+forms behind the replays drains no faster than it fills, and its results
+stayed 18 to 23 cycles late with or without the wait.
+
+The fourth run: layout at 7f7d4ed
+---------------------------------
+
+``resume_hold_fourth`` is one ``make signoff`` in a clone (/var/cache/tmu-r22)
+of 7f7d4ed whose build folder did not exist before, started at 16:39 on 28
+December, with the CI run above beside it from 18:30 to 19:17.
+
+=====================================  ===================================
+figure (slow corner for setup)         ``resume_hold_fourth``
+=====================================  ===================================
+synthesis                              12,006 scan flip-flops, 40 ICGx5
+                                       and 130 ICGx1
+floorplan                              cells 6,225.8 um2, die 121.554 x
+                                       182.520 um (22,186 um2), 52.9%
+clock tree                             +99.6 ps before repair, +94.2 ps
+                                       after, hold +0.2 ps at FF
+global route                           0 congested regions; +2.4 ps before
+                                       repair, +47.6 ps after, hold -0.9 ps
+                                       at FF
+detailed route                         1 h 38 min at 8 threads (the CI run
+                                       beside it), 23.2 GB peak
+routed, flow's extraction              setup -16.6 ps (total -141.2 ps),
+                                       hold -13.6 ps at FF, +6.9 ps at SS
+=====================================  ===================================
+
+The routed worst path runs from ``u_forward.write_queue[0]`` to
+``u_match.p3_wildcard_counter[6]``, the forwarding path across the macro
+field, as in the third run. The timing ECO stage, which repairs setup and
+hold on the routed database, had started at the stop; no later stage, whole
+sign-off run or top stage ran. The routed slice, as
+``scripts/draw_layout.tcl`` draws this run's route stage database, is
+``runs/slice_resume_hold_routed.png`` (the third run's picture before).

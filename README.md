@@ -17,34 +17,32 @@ The routed slice of the same run is in `runs/slice_release_1_1.png`.
 ## Status
 
 **The RTL after release 1.1 has no signed-off layout yet.** The slice now
-has a resume hold (70ca8e0, and ca5a55a for configuration packets behind it),
-so that a communicator in firmware mode can return to hardware matching while
-its traffic continues (Moncalieri-TMU specification, Resume hold;
-`runs/resume_hold.rst`). The hold has 40 entries of 73 bits and adds 3,030
-flip-flops and 40 clock gates to each slice (`resume_hold_second`, ca5a55a). On this RTL both configurations
-pass `lock`, `design`, `bench`, `coverage` and `mutants`
-(`resume_hold_function`, 642effa), and the message and pipeline models and
-the reference model's cases pass. Its layout (`resume_hold_third`, one
-`make signoff` at 2a0b260 with 46fe2ac's timing ECO stage, in a clone):
-the slice routed with setup -7.9 ps at SS on the flow's extraction (one
-endpoint, hold +1.5 ps at FF), and its timing ECO stage, which no longer
-removes buffers (46fe2ac: that removal stopped `resume_hold_first` at
-70ca8e0 with GRT-0703), repaired it to +20.6 ps on extracted and estimated
-parasitics and hold +10.0 ps at FF. At the stop the timing ECO
-stage was still rerouting (its second round or later, after DRT-1231
-twice), so no later stage, whole sign-off run or top stage with the hold
-has run (`runs/resume_hold.rst`; the routed slice is
-`runs/slice_resume_hold_routed.png`). No level with the hold is
-signed off. The hold also grows the slice's synthesized cell area from 5,027
-um2 (7340027, the RTL before the hold, `runs/resume_hold.rst`) to 6,202 um2 (`resume_hold_second`, ca5a55a),
-so at the required 53% starting utilization the slice die is
-121.446 x 182.250 um (22,133 um2, the floorplan of `resume_hold_second`,
-kept by `resume_hold_third`), over the 20,000 um2 goal of the slice's
-limits, and the top die, estimated by the top floorplan's rules and not
-built by any run, about 108,100 um2, over its 98,700 um2 goal.
-`signoff/pending` lists, and this README holds open: setup of `tmu_slice`
-and `tmu_slice_eco`, the die area goal of all four configurations, and the
-`levels` check of `tmu_top` and `tmu_top_eco`, which waits on the slice.
+has a resume hold (70ca8e0; ca5a55a for configuration packets behind it;
+7f7d4ed, which keeps the owner's operations after the event that stops the
+hold out of the hold's buffer), so that a communicator in firmware mode can
+return to hardware matching while its traffic continues, and another
+communicator of the slice can use the hold once the held operations have
+been handled (Moncalieri-TMU specification, Resume hold;
+`runs/resume_hold.rst`). The hold has 40 entries of 73 bits and adds 3,037
+flip-flops and 40 clock gates to each slice (`resume_hold_fourth`, 7f7d4ed).
+On this RTL both configurations pass `lock` (work tree), `design`, `bench`,
+`coverage` and `mutants` (`resume_hold_owner_function`, CI at dcb2b76).
+Its layout (`resume_hold_fourth`, one `make signoff` at 7f7d4ed in a clone):
+the slice routed with setup -16.6 ps at SS on the flow's extraction (total
+-141.2 ps) and hold -13.6 ps at FF; at the stop its timing ECO stage, which
+repairs both on the routed database, had started, so no later stage, whole
+sign-off run or top stage with the hold has run (the routed slice is
+`runs/slice_resume_hold_routed.png`). The previous layout of the hold
+(`resume_hold_third`, ca5a55a's RTL) routed at -7.9 ps and its timing ECO
+repaired it to +20.6 ps before that run stopped. No level with the hold is
+signed off. At the required 53% starting utilization the slice die is
+121.554 x 182.520 um (22,186 um2, floorplan of `resume_hold_fourth`), under
+the 22,500 um2 goal of the slice's limits; the top die, estimated by the top
+floorplan's rules and not built by any run, is about 108,300 um2, under its
+110,000 um2 goal. `signoff/pending` lists, and this README holds open: setup
+of `tmu_slice` and `tmu_slice_eco`, the die area goal of all four
+configurations (until a signed-off layout meets it), and the `levels` check
+of `tmu_top` and `tmu_top_eco`, which waits on the slice.
 The last signed-off design is
 release 1.1 below, whose layout has no hold.
 
@@ -87,12 +85,18 @@ stage after another, by the stage times of `runs/release.rst`).
 
 Listed weaknesses and items not done:
 
-- the slice with the resume hold has no whole sign-off run. Its die is
-  over the slice's and the top's area goals (above); a trial in the old
-  outline overflowed M6 at global route (`resume_hold_first`, outline
-  trial, 70ca8e0; `runs/resume_hold.rst`). The
-  routed worst path, from the forwarding history to a P3 posted counter,
-  crosses the macro field (`resume_hold_third`, 2a0b260 with 46fe2ac);
+- the slice with the resume hold has no whole sign-off run; a trial in
+  the outline without the hold's area overflowed M6 at global route
+  (`resume_hold_first`, outline trial, 70ca8e0; `runs/resume_hold.rst`).
+  The routed worst path, from the forwarding registers to a P3 counter,
+  crosses the macro field (`resume_hold_third` and `resume_hold_fourth`);
+- slice mutants 19 (`p1_replay` stuck at 0 in the hold's `busy`) and 26
+  (the FIFO never keeps the hold's owner back) survive the mutants check
+  (`resume_hold_owner_function`). No bench case shows either at the ports:
+  without the wait the owner's operations behind the stop pass through the
+  hold's buffer at about the same latency, and no case met the chain of
+  replays that the wait prevents (`runs/resume_hold.rst`, The owner's later
+  operations);
 - the pipeline model has no hold, so the hold decisions, the replay's issue
   priority and the buffer's bound rest on the bench and on the RTL's
   assertions `a_hold_overflow`, `a_held_record` and `a_interlock`. The bench
@@ -104,8 +108,14 @@ Listed weaknesses and items not done:
   routed check (FLW 59) has not run, and the distance between registers
   across a slice port is not measured on release 1.1's own layout
   (`runs/slice_port_clocks.rst`);
-- slice mutant 108 (in the replay's interlock, the wildcard pass term of
-  the operation ahead of the replay inverted) survives the mutants check. It
+- top mutant 7 (bit 65, a queue bit, of entry 7 of slice 3's hold buffer
+  stuck at 0) survives the mutants check (`resume_hold_owner_function`).
+  By reasoning, not traced in a run, it shows only in the referral record of
+  an operation replayed from that entry with that bit set, which no case of
+  slice 3 gives;
+- slice mutant 107 (108 at 642effa; in the replay's interlock, the wildcard
+  pass term of the operation ahead of the replay inverted) survives the
+  mutants check. It
   breaks the interlock, and the RTL's `a_interlock` fires on it in
   `+test=firmware`, but by reasoning, not by proof, the replay that it lets
   through follows a pass of its own communicator's flush, so it is referred
@@ -205,10 +215,12 @@ cycles was refused every resume. Its first sign-off bench run failed again
 (a flush overtook a held header), which ca5a55a mends by holding the owner's
 configuration packets behind the held operations once the hold has stopped.
 A later RTL change needs a reason from a report, a review or a failing test.
-On the RTL with the hold the bench gives 800 M/s, 12 cycles and 2 cycles for
-the first three rows below and resumes each communicator of its
-four-communicator case at the first attempt (`resume_hold_function`,
-642effa). The table below gives release 1.1's figures, measured on its RTL
+The third, 7f7d4ed, came from a failing test too: once a communicator had
+resumed, a steady stream of its operations kept the hold busy, so every
+other communicator of its slice was refused. On the RTL with the hold the
+bench gives 800 M/s, 12 cycles and 2 cycles for the first three rows below
+and resumes each communicator of its four-communicator case at the first
+attempt (`resume_hold_owner_function`, CI at dcb2b76). The table below gives release 1.1's figures, measured on its RTL
 and layout.
 
 | target (specification) | limit | measured | run | commit |
@@ -266,7 +278,7 @@ over the slice's bank set and pipeline registers. On the RTL with the hold the
 check draws them as 17, 21 and 106, and the proofs pass again on it
 (`make mutant-proofs` at ca5a55a). Top mutant 92 (a replayed restore's
 bucket term in the replay's interlock) is caught by the two-restore case of
-`+test=firmware` since 642effa, and slice mutant 108 is listed above. A proof of 105 over the
+`+test=firmware` since 642effa, and slice mutant 107 is listed above. A proof of 105 over the
 whole slice also passed, but its observable variant timed out, so only the cut
 proof counts. On the late change's copy of the sources, the top's mutants check
 (`make eco-function`) drew survivor 101 as well (the P2 valid of
