@@ -226,7 +226,7 @@ floorplan is 6,226 um2 with the hold against 5,027 um2 without it (7340027),
 so at the required starting utilization of 53% the slice die is 121.554 x
 182.520 um (22,186 um2, floorplan of ``resume_hold_fourth``), under the
 22,500 um2 goal of the slice's sign-off limits. The top die, by the top
-floorplan's rules around that outline, is about 287 x 378 um (about
+floorplan's rules around that outline, is about 286.9 x 377.6 um (about
 108,300 um2, an estimate that no run has built yet), under its 110,000 um2
 goal. In the outline without the hold's area (58.5% at the floorplan) global
 routing overflowed M6 over the bank columns (runs ``resume_hold_second`` and

@@ -469,10 +469,10 @@ run did not reach the stage that gives the figure.
      - -
    * - ``resume_hold_fourth`` (``runs/resume_hold.rst``)
      - ``tmu_slice``
-     - ``make signoff`` at 7f7d4ed in a clone whose build folder did not exist before; in the timing ECO stage at the stop; no later stage ran
-     - +94.2 (tree), +47.6 (global route after repair), -16.6 (routed, flow extraction)
+     - ``make signoff`` at 7f7d4ed in a clone whose build folder did not exist before; in the timing ECO stage's reroute at the stop; no later stage ran
+     - +94.2 (tree), +47.6 (global route after repair), -16.6 (routed, flow extraction), +27.7 (timing ECO's repair, extracted and estimated)
      - -141.2 (routed)
-     - +0.2 (tree, FF), -0.9 (global route, FF), -13.6 (routed, FF)
+     - +0.2 (tree, FF), -0.9 (global route, FF), -13.6 (routed, FF), +10.0 (timing ECO's repair, FF)
      - 0 (global route)
      - -
      - 12,006 scan flops, cells 6,225.8 um2, die 121.554 x 182.520 um (22,186 um2, goal 22,500); ``runs/slice_resume_hold_routed.png``

@@ -383,12 +383,15 @@ detailed route                         1 h 38 min at 8 threads (the CI run
                                        beside it), 23.2 GB peak
 routed, flow's extraction              setup -16.6 ps (total -141.2 ps),
                                        hold -13.6 ps at FF, +6.9 ps at SS
+timing ECO, repaired on extracted      setup +27.7 ps, hold +10.0 ps at FF,
+and estimated parasitics               0 slew and capacitance violations;
+                                       19 clock leaves split
 =====================================  ===================================
 
 The routed worst path runs from ``u_forward.write_queue[0]`` to
 ``u_match.p3_wildcard_counter[6]``, the forwarding path across the macro
-field, as in the third run. The timing ECO stage, which repairs setup and
-hold on the routed database, had started at the stop; no later stage, whole
-sign-off run or top stage ran. The routed slice, as
+field, as in the third run. The timing ECO stage repaired setup and hold
+on the routed database (table) and was rerouting at the stop; no later
+stage, whole sign-off run or top stage ran. The routed slice, as
 ``scripts/draw_layout.tcl`` draws this run's route stage database, is
 ``runs/slice_resume_hold_routed.png`` (the third run's picture before).

@@ -29,8 +29,9 @@ On this RTL both configurations pass `lock` (work tree), `design`, `bench`,
 `coverage` and `mutants` (`resume_hold_owner_function`, CI at dcb2b76).
 Its layout (`resume_hold_fourth`, one `make signoff` at 7f7d4ed in a clone):
 the slice routed with setup -16.6 ps at SS on the flow's extraction (total
--141.2 ps) and hold -13.6 ps at FF; at the stop its timing ECO stage, which
-repairs both on the routed database, had started, so no later stage, whole
+-141.2 ps) and hold -13.6 ps at FF; its timing ECO stage repaired them to
++27.7 ps and +10.0 ps at FF on extracted and estimated parasitics and was
+rerouting at the stop, so no later stage, whole
 sign-off run or top stage with the hold has run (the routed slice is
 `runs/slice_resume_hold_routed.png`). The previous layout of the hold
 (`resume_hold_third`, ca5a55a's RTL) routed at -7.9 ps and its timing ECO
