@@ -277,7 +277,8 @@ the command port stuck at 1) over the spine, 20 only under the interface's rule
 that a reset is held for two edges, and 105 (the posted read enable stuck at 1)
 over the slice's bank set and pipeline registers. On the RTL with the hold the
 check draws them as 17, 21 and 106, and the proofs pass again on it
-(`make mutant-proofs` at ca5a55a). Top mutant 92 (a replayed restore's
+(`make mutant-proofs` at ca5a55a, and at 8afc2bf on 7f7d4ed's RTL, where
+`posted_mask`'s observable variant took about 26 minutes). Top mutant 92 (a replayed restore's
 bucket term in the replay's interlock) is caught by the two-restore case of
 `+test=firmware` since 642effa, and slice mutant 107 is listed above. A proof of 105 over the
 whole slice also passed, but its observable variant timed out, so only the cut
