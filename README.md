@@ -37,7 +37,7 @@ sign-off run or top stage with the hold has run (the routed slice is
 (`resume_hold_third`, ca5a55a's RTL) routed at -7.9 ps and its timing ECO
 repaired it to +20.6 ps before that run stopped. No level with the hold is
 signed off. At the required 53% starting utilization the slice die is
-121.554 x 182.520 um (22,186 um2, floorplan of `resume_hold_fourth`), under
+121.554 x 182.520 um (22,186 um2, floorplan of `resume_hold_fourth`, 7f7d4ed), under
 the 22,500 um2 goal of the slice's limits; the top die, estimated by the top
 floorplan's rules and not built by any run, is about 108,300 um2, under its
 110,000 um2 goal. `signoff/pending` lists, and this README holds open: setup
@@ -90,10 +90,10 @@ Listed weaknesses and items not done:
   the outline without the hold's area overflowed M6 at global route
   (`resume_hold_first`, outline trial, 70ca8e0; `runs/resume_hold.rst`).
   The routed worst path, from the forwarding registers to a P3 counter,
-  crosses the macro field (`resume_hold_third` and `resume_hold_fourth`);
+  crosses the macro field (`resume_hold_third`, ca5a55a's RTL, and `resume_hold_fourth`, 7f7d4ed);
 - slice mutants 19 (`p1_replay` stuck at 0 in the hold's `busy`) and 26
   (the FIFO never keeps the hold's owner back) survive the mutants check
-  (`resume_hold_owner_function`). No bench case shows either at the ports:
+  (`resume_hold_owner_function`, CI at dcb2b76). No bench case shows either at the ports:
   without the wait the owner's operations behind the stop pass through the
   hold's buffer at about the same latency, and no case met the chain of
   replays that the wait prevents (`runs/resume_hold.rst`, The owner's later
@@ -110,7 +110,7 @@ Listed weaknesses and items not done:
   across a slice port is not measured on release 1.1's own layout
   (`runs/slice_port_clocks.rst`);
 - top mutant 7 (bit 65, a queue bit, of entry 7 of slice 3's hold buffer
-  stuck at 0) survives the mutants check (`resume_hold_owner_function`).
+  stuck at 0) survives the mutants check (`resume_hold_owner_function`, CI at dcb2b76).
   By reasoning, not traced in a run, it shows only in the referral record of
   an operation replayed from that entry with that bit set, which no case of
   slice 3 gives;
