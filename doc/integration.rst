@@ -504,9 +504,10 @@ Rebuilding
 ----------
 
 Each level is built stage by stage, a database for each stage, and a stage is
-redone only when the content of its inputs or its settings change. Both
-levels' flows run at 8 threads and the late change's stages at 4; a stage
-repeats byte for byte at its thread count (the release run's routed slice
+redone only when the content of its inputs or its settings change. The
+slice's stages from the clock tree to its views run at 12 threads, its
+earlier stages and the top's flow at 8, and the late change's stages at 4;
+a stage repeats byte for byte at its thread count (the release run's routed slice
 equals that of the first release 1.1 run at 753fec9, and its timing ECO
 database that of a scratch run of the same scripts).
 

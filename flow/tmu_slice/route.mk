@@ -1,5 +1,8 @@
-ROUTE_OPENROAD = $(FLOW_OPENROAD)
-ROUTE_SETTINGS = $(FLOW_STAGE_SETTINGS)
+# The stages from the clock tree on run one at a time, with nothing beside
+# them but the early syntheses, so they take 12 of the machine's 15 cores.
+ROUTE_THREADS := 12
+ROUTE_OPENROAD = openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit
+ROUTE_SETTINGS = $(ROUTE_THREADS) $(shell openroad -version)
 ROUTE_SDC = constraints/tmu_slice_func.sdc /opt/signoff/sdc.tcl
 SLICE_VIEWS := $(SLICE_BUILD)/views
 
