@@ -75,6 +75,33 @@ foreach inst [$block getInsts] {
 repair_timing -setup -setup_margin 30 -repair_tns 100 -sequence vt_swap
 utl::info FLW 141 "setup swaps: [summary]"
 
+# The resizer's swap may take another cell of the same function and
+# footprint class (HB4xp67_ASAP7_75t_R to BUFx4_ASAP7_75t_SL at a78c2c4),
+# whose outline or pins differ from the routed cell's. Such a swap becomes
+# the routed cell in the flavour that the resizer chose.
+set restemmed 0
+foreach cell [get_cells *] {
+  set inst [sta::sta_to_db_inst $cell]
+  set old [dict get $masters [$inst getName]]
+  set new [$inst getMaster]
+  if {$old eq $new} {
+    continue
+  }
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$old getName] -> old_stem] ||
+      ![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$new getName] -> new_stem flavour]} {
+    utl::error FLW 175 "[$inst getName]: [$old getName] to [$new getName] is no threshold-voltage swap"
+  }
+  if {$old_stem ne $new_stem} {
+    set twin [[ord::get_db] findMaster ${old_stem}$flavour]
+    if {$twin eq "NULL"} {
+      utl::error FLW 175 "[$inst getName]: no ${old_stem}$flavour for the resizer's [$new getName]"
+    }
+    replace_cell $cell [$twin getName]
+    incr restemmed
+  }
+}
+utl::info FLW 176 "$restemmed setup swaps put back on the routed cell, in the flavour chosen: [summary]"
+
 # slew: the driver of each net over its limit takes the fastest flavour
 proc fastest {master} {
   if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem flavour]} {
