@@ -395,3 +395,59 @@ on the routed database (table) and was rerouting at the stop; no later
 stage, whole sign-off run or top stage ran. The routed slice, as
 ``scripts/draw_layout.tcl`` draws this run's route stage database, is
 ``runs/slice_resume_hold_routed.png`` (the third run's picture before).
+
+The fifth run: layout at a78c2c4 and 3152614
+--------------------------------------------
+
+``resume_hold_fifth`` is one ``make signoff`` in a clone (/var/cache/tmu-r23)
+whose build folder did not exist before, started at 21:51 on 28 December at
+a78c2c4 (7f7d4ed's RTL; the slice's stages from the clock tree on at 12
+threads) and started again at 02:29 on 29 December at 3152614, after its
+threshold-voltage stage had stopped (below); the stages before it were kept
+by their input hashes. Nothing else ran in the clone.
+
+=====================================  ===================================
+figure (slow corner for setup)         ``resume_hold_fifth``
+=====================================  ===================================
+synthesis to global route              as ``resume_hold_fourth``: the same
+                                       outline (22,186 um2), tree +94.2 ps,
+                                       global route +47.6 ps after repair,
+                                       hold -0.9 ps at FF
+detailed route                         1 h 10 min at 12 threads, 24.2 GB
+                                       peak; routed setup -16.6 ps (total
+                                       -141.2 ps), hold -13.6 ps at FF, the
+                                       fourth run's figures
+timing ECO                             339 cells new or resized, 19 clock
+                                       leaves split, 56,045 nets routed
+                                       again (42 min), 0 router markers;
+                                       setup -0.9 ps (total -1.7 ps), hold
+                                       -28.2 ps at FF on its extraction
+slew stage                             139 cells new or resized (hold to
+                                       +10.0 ps at FF); DRT-1231 on a scan
+                                       flop's D pin, so 3,646 nets on the D
+                                       pins of every SDFHx1 lost their
+                                       wires; three routes left 14, 4 and 3
+                                       router markers (FLW 168, a warning);
+                                       setup -63.3 ps, hold +9.3 ps at FF,
+                                       8 slew violations
+threshold voltage                      47 swaps, setup +34.0 ps, hold
+                                       +9.3 ps at FF, 6 slew violations
+                                       (the ECO's extraction); 56,890 nets
+                                       keep their wires
+=====================================  ===================================
+
+At a78c2c4 the threshold-voltage stage chose one swap of the resizer's that
+changed the cell, not only its flavour (``hold18361``, HB4xp67_ASAP7_75t_R to
+BUFx4_ASAP7_75t_SL), and ``vt_apply.tcl`` stopped on it with FLW 145 (outline
+or pin shapes differ). 3152614 puts such a swap back on the routed cell in
+the flavour chosen (FLW 176: 1 swap, HB4xp67_ASAP7_75t_SL, with the same
+slack); the stage then applied 47 swaps.
+
+The three markers left by the slew stage (``eco_slew_drc.rpt``) lie at the
+west pin edges of two banks: two metal spacing markers and a short between
+VSS and ``net6581`` on M4 at (51.32, 106.66) um, where that net (the
+forwarding buffer ``place6582`` to ``wdata_in[33]`` of the posted-queue banks
+of queues 7 and 3) enters bank 7. The timing ECO's route before it had no
+marker; the net lost its wires with the D-pin nets of the slew stage. The
+stage only warns on markers that remain, and the GDS, views and whole run
+went on.

@@ -195,21 +195,41 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
+#
+# The nets to route get the timing ECO's guide treatment (flow/tmu_slice/
+# guides.tcl): those whose M4 and M5 guides meet only inside a bank macro,
+# and the nets at and beside an earlier run's markers, get guides one
+# global-routing cell wider. Without it, the three runs of a78c2c4's stage
+# kept a short between VSS and net6581 on M4 at bank 7's west edge, where
+# that net enters the posted-queue macro's wdata_in[33].
+source flow/tmu_slice/guides.tcl
+set marked {}
 proc guide_unrouted {} {
-  global block output_db
+  global block output_db marked
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $output_db\_congestion.rpt
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       $net clearGuides
     }
   }
+  set hemmed [hemmed_nets]
+  set widened [widen_guides $hemmed]
+  set others {}
+  foreach net $marked {
+    if {$net ni $hemmed && [llength [$net getGuides]] > 0} {
+      lappend others $net
+    }
+  }
+  incr widened [widen_guides $others]
+  utl::info FLW 177 "[llength $hemmed] nets meet M5 only inside a bank macro, [llength $others] more at earlier markers; $widened of their guides widened"
 }
 
 # The router can stop with DRT-1231 on a pin that it finds without access
 # point; as in the timing ECO and the late change, the net on that pin of
 # every cell of the same type then loses its wires, and it runs again, at
-# most four times. Markers left after a run take the wires off their nets
-# once more, up to three runs.
+# most four times. Markers left after a run take the wires off the nets at
+# and beside them once more, up to three runs; markers after the third stop
+# the stage.
 set seen [dict create]
 set runs 0
 for {set attempt 1} {$attempt <= 8} {incr attempt} {
@@ -263,18 +283,21 @@ for {set attempt 1} {$attempt <= 8} {incr attempt} {
     break
   }
   if {$runs == 3} {
-    utl::warn FLW 168 "$markers router markers after three runs, see $output_db\_slew_drc.rpt"
-    break
+    # the last route of the slice: a marker left here is a short or a
+    # spacing error in the GDS
+    utl::error FLW 168 "$markers router markers after three runs, see $output_db\_slew_drc.rpt"
   }
   set lost 0
-  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+  foreach net [marker_nets $output_db\_slew_drc.rpt] {
+    if {$net ni $marked} {
+      lappend marked $net
+    }
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr lost
     }
   }
-  utl::warn FLW 169 "run $runs: $markers markers, $lost nets lose their wires"
+  utl::warn FLW 169 "run $runs: $markers markers, $lost nets at and beside them lose their wires"
 }
 if {$attempt > 8} {
   utl::error FLW 170 "detailed route did not end in eight attempts"
