@@ -476,3 +476,21 @@ run did not reach the stage that gives the figure.
      - 0 (global route)
      - -
      - 12,006 scan flops, cells 6,225.8 um2, die 121.554 x 182.520 um (22,186 um2, goal 22,500); ``runs/slice_resume_hold_routed.png``
+   * - ``resume_hold_fifth`` (``runs/resume_hold.rst``)
+     - ``tmu_slice``
+     - ``make signoff`` at a78c2c4, again at 3152614 from its threshold-voltage stage, in a clone whose build folder did not exist before; slice to GDS and views; whole run: ``lvs`` failed (1 short, VSS to net6581, left by the slew stage's three routes), eight checks passed, the rest not ended when recorded
+     - -16.6 (routed, flow extraction), -0.9 (after the timing ECO's route), -63.3 (after the slew stage), +34.0 (after the threshold-voltage swaps; sign-off's extraction, ``func``)
+     - -141.2 (routed), -1.7 (timing ECO)
+     - -13.6 (routed, FF), -28.2 (timing ECO, FF), +9.3 (after the slew stage and in sign-off, FF)
+     - 0 (global route)
+     - 3 router markers (slew stage), 1 short (``lvs``)
+     - die 121.554 x 182.520 um (22,186 um2); detailed route 1 h 10 min at 12 threads
+   * - ``resume_hold_fifth``, top
+     - ``tmu_top``
+     - tree stage on the slice views of ``resume_hold_fifth``; stopped with FLW 44
+     - +28.0 (tree, placement parasitics)
+     - 0 (tree)
+     - +3.4 (tree, FF)
+     - -
+     - -
+     - registers across a slice port 33.8 ps apart at SS (u_slice0, ``ref_data[73]``), over 30 ps; spine registers within 24.7 ps of the slice's mean

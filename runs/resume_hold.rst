@@ -451,3 +451,43 @@ of queues 7 and 3) enters bank 7. The timing ECO's route before it had no
 marker; the net lost its wires with the D-pin nets of the slew stage. The
 stage only warns on markers that remain, and the GDS, views and whole run
 went on.
+
+The slice's whole run (``signoff run signoff/tmu_slice.toml --record -j 3``,
+from 02:34 on that layout) had passed ``size``, ``placement``,
+``structure``, ``design``, ``grid``, ``crossings``, ``rtl`` and ``equiv`` by
+02:57 and failed ``lvs``::
+
+   FAIL  lvs          6 of 7 items passed, 242 s
+           fail shorts: 1 shorts: VSS to net6581
+
+Its timing reports at that time read setup +34.0 ps at SS in ``func``
+(``u_forward.history_queue[3]`` to ``u_match.p3_unexpected_handle[11]``) and
+hold +16.9 ps at SS and +9.3 ps at FF, on sign-off's own extraction; the
+run's other checks had not ended when this record was written.
+
+The top's stages ran on this slice's views. ``slice_clock.tcl`` put the
+slice's port registers -21.0 to +29.3 ps from the slice's mean at SS
+(-15.7 to +29.6 ps at FF; the rebuild of release 1.1's slice in
+``slice_port_clocks`` read -14.5 to +8.7 ps), the latest being ``u_forward.write_row[10]`` behind
+``scan_in[0]``. The tree stage delayed 58 of 76 balance points by 71
+stages, repaired to setup +28.0 ps at SS and hold +3.4 ps at FF on placement
+parasitics, and stopped on the check of the slice ports::
+
+   [INFO FLW-0043] after the tree: spine registers within 24.7 ps of their slice's mean, registers at a slice port within 33.8 ps of each other
+   [ERROR FLW-0044] after the tree: slice interface registers 24.7 ps from their slice's mean and 33.8 ps apart across a port, over 30 ps
+   slow u_slice0  ... registers apart by 33.8 ps at ref_data[73], u_output.referral_data[73]$_DFFE_PP_ at 733.8 ps and g_lane\[0\].u_referral_buffer.g_entry\[6\].data\[73\]$_DFF_P_ at 767.6 ps
+   slow u_slice3  ... registers apart by 31.2 ps at res_valid, g_lane\[3\].u_result_buffer.count\[3\]$_SDFF_PN0_ at 765.6 ps and u_output.res_valid$_SDFF_PN0_ at 796.7 ps
+
+The other two slices were within 29.6 ps at SS, and all four within 27.5 ps
+at FF. The check failed on a real layout as it must; the balancing of the
+spine's referral and result buffers against a slice whose port registers
+spread over 50 ps has not been mended, and no top stage after the tree ran.
+The late change's slice stage was ended at 02:56 unfinished, since it
+builds on this slice.
+
+At 02:56 a second clone (/var/cache/tmu-r24) at 34aa6bf, whose slice
+stages up to the route were copied from this run's build folder (their
+input hashes equal), started ``make signoff`` again from the timing ECO
+stage, which the slew stage's new guides and the shared
+``flow/tmu_slice/guides.tcl`` change. It had not passed the timing ECO
+stage when this record was written.

@@ -27,21 +27,26 @@ been handled (Moncalieri-TMU specification, Resume hold;
 flip-flops and 40 clock gates to each slice (`resume_hold_fourth`, 7f7d4ed).
 On this RTL both configurations pass `lock` (work tree), `design`, `bench`,
 `coverage` and `mutants` (`resume_hold_owner_function`, CI at dcb2b76).
-Its layout (`resume_hold_fourth`, one `make signoff` at 7f7d4ed in a clone):
-the slice routed with setup -16.6 ps at SS on the flow's extraction (total
--141.2 ps) and hold -13.6 ps at FF; its timing ECO stage repaired them to
-+27.7 ps and +10.0 ps at FF on extracted and estimated parasitics and was
-rerouting at the stop, so no later stage, whole
-sign-off run or top stage with the hold has run (the routed slice is
-`runs/slice_resume_hold_routed.png`). The previous layout of the hold
-(`resume_hold_third`, ca5a55a's RTL) routed at -7.9 ps and its timing ECO
-repaired it to +20.6 ps before that run stopped. No level with the hold is
+Its latest layout (`resume_hold_fifth`, `make signoff` at a78c2c4 and
+3152614 in a clone) reached GDS and views: setup +34.0 ps at SS and hold
++9.3 ps at FF on sign-off's own extraction, but the slew stage's three
+routes left three router markers, and the whole run's `lvs` check failed on
+one of them, a short between VSS and a bank's write data net at the bank's
+west edge. Since 34aa6bf the slew stage routes with the timing ECO's wider
+guides at the bank edges and stops on markers that remain; that stage has
+not yet run to its end. On that slice's views the top's tree stage stopped
+with FLW 44: registers across a slice port 33.8 ps apart at SS (over
+30 ps), since the slice's port registers now spread from -21.0 to +29.3 ps
+around its mean; no top stage after the tree has run. The routed slice of
+the previous run is `runs/slice_resume_hold_routed.png` (`resume_hold_fourth`,
+7f7d4ed). No level with the hold is
 signed off. At the required 53% starting utilization the slice die is
 121.554 x 182.520 um (22,186 um2, floorplan of `resume_hold_fourth`, 7f7d4ed), under
 the 22,500 um2 goal of the slice's limits; the top die, estimated by the top
 floorplan's rules and not built by any run, is about 108,300 um2, under its
 110,000 um2 goal. `signoff/pending` lists, and this README holds open: setup
-of `tmu_slice` and `tmu_slice_eco`, the die area goal of all four
+of `tmu_slice` and `tmu_slice_eco`, the short that `lvs` found in the
+latest slice layout, the die area goal of all four
 configurations (until a signed-off layout meets it), and the `levels` check
 of `tmu_top` and `tmu_top_eco`, which waits on the slice.
 The last signed-off design is
@@ -105,10 +110,14 @@ Listed weaknesses and items not done:
   Yosys's reading of the RTL, which leaves them out;
 - the top's stages since f970c17 (slice port registers balanced and
   checked register to register) have run only to the tree and global
-  route, on a rebuild of release 1.1's RTL (`slice_port_clocks`); the
-  routed check (FLW 59) has not run, and the distance between registers
-  across a slice port is not measured on release 1.1's own layout
-  (`runs/slice_port_clocks.rst`);
+  route, on a rebuild of release 1.1's RTL (`slice_port_clocks`), and to
+  the tree on the slice with the resume hold, where the check failed:
+  33.8 ps between the registers at `u_slice0`'s `ref_data[73]` at SS, 31.2 ps
+  at `u_slice3`'s `res_valid` (`resume_hold_fifth`, a78c2c4's flow). The
+  balancing has not been mended for a slice whose port registers spread
+  over 50 ps; the routed check (FLW 59) has not run, and the distance
+  between registers across a slice port is not measured on release 1.1's
+  own layout (`runs/slice_port_clocks.rst`);
 - top mutant 7 (bit 65, a queue bit, of entry 7 of slice 3's hold buffer
   stuck at 0) survives the mutants check (`resume_hold_owner_function`, CI at dcb2b76).
   By reasoning, not traced in a run, it shows only in the referral record of
