@@ -479,7 +479,22 @@ parasitics, and stopped on the check of the slice ports::
    slow u_slice3  ... registers apart by 31.2 ps at res_valid, g_lane\[3\].u_result_buffer.count\[3\]$_SDFF_PN0_ at 765.6 ps and u_output.res_valid$_SDFF_PN0_ at 796.7 ps
 
 The other two slices were within 29.6 ps at SS, and all four within 27.5 ps
-at FF. The check failed on a real layout as it must; the balancing of the
+at FF. The tree stage was run once more in a scratch folder on the same
+placed top and views, at 3 threads, with the same report written right after
+the balancing of the slice ports (a line added to that copy of ``cts.tcl``
+only). It ended with the same figures as the run's, and after the balancing
+it read::
+
+   [INFO FLW-0043] after balancing: spine registers within 26.4 ps of their slice's mean, registers at a slice port within 29.8 ps of each other
+   slow u_slice0  ... registers apart by 22.8 ps at ref_data[7], ... g_lane\[0\].u_referral_buffer.g_entry\[6\].data\[7\]$_DFF_P_ at 755.1 ps
+   slow u_slice3  ... registers apart by 29.8 ps at res_valid, ...
+
+So the balancing itself left 0.2 ps of the 30 ps at ``u_slice3``'s
+``res_valid``, and the steps after it (the delay stages of the top's own
+port registers, timing repair with 1,433 hold buffers, and legalisation)
+moved the referral buffer entry 6 of lane 0 about 12.5 ps later, to 33.8 ps
+from ``u_output.referral_data[73]``. Which of those steps moved it was not
+traced. The check failed on a real layout as it must; the balancing of the
 spine's referral and result buffers against a slice whose port registers
 spread over 50 ps has not been mended, and no top stage after the tree ran.
 The late change's slice stage was ended at 02:56 unfinished, since it
@@ -489,5 +504,7 @@ At 02:56 a second clone (/var/cache/tmu-r24) at 34aa6bf, whose slice
 stages up to the route were copied from this run's build folder (their
 input hashes equal), started ``make signoff`` again from the timing ECO
 stage, which the slew stage's new guides and the shared
-``flow/tmu_slice/guides.tcl`` change. It had not passed the timing ECO
-stage when this record was written.
+``flow/tmu_slice/guides.tcl`` change. Its timing ECO widened the same guides
+(53 nets, 1,494 guides) and took the wires off the same 56,045 nets as the
+first clone's, and it was in that stage's detailed route when this record
+was written.
