@@ -35,7 +35,8 @@ worst_slack -max
 # of one interface up to 50 ps apart. The spine registers at each slice's
 # ports, through logic too, are balanced here at both corners to the slice's
 # mean register arrival and to every slice register that they meet across a
-# port, which the slice's views put up to 15 ps from that mean. Each slice
+# port, which the slice's views put -21.0 to +29.3 ps from that mean at SS
+# (run resume_hold_fifth). Each slice
 # clock pin takes BUFx12 stages while a stage brings the furthest of the
 # slice's spine registers nearer to those. Then a branch whose registers are
 # still over 12 ps early takes stages of its own, at its clock gate or,
