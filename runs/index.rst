@@ -478,7 +478,7 @@ run did not reach the stage that gives the figure.
      - 12,006 scan flops, cells 6,225.8 um2, die 121.554 x 182.520 um (22,186 um2, goal 22,500); ``runs/slice_resume_hold_routed.png``
    * - ``resume_hold_fifth`` (``runs/resume_hold.rst``)
      - ``tmu_slice``
-     - ``make signoff`` at a78c2c4, again at 3152614 from its threshold-voltage stage, in a clone whose build folder did not exist before; slice to GDS and views; whole run: ``lvs`` failed (1 short, VSS to net6581, left by the slew stage's three routes), eight checks passed, the rest not ended when recorded
+     - ``make signoff`` at a78c2c4, again at 3152614 from its threshold-voltage stage, in a clone whose build folder did not exist before; slice to GDS and views; whole run: ``lvs`` failed (1 short, VSS to net6581, left by the slew stage's three routes) and ``electrical`` (6 pins over the slew limit at SS), ``slack`` and eleven other checks passed, the rest not ended when recorded
      - -16.6 (routed, flow extraction), -0.9 (after the timing ECO's route), -63.3 (after the slew stage), +34.0 (after the threshold-voltage swaps; sign-off's extraction, ``func``)
      - -141.2 (routed), -1.7 (timing ECO)
      - -13.6 (routed, FF), -28.2 (timing ECO, FF), +9.3 (after the slew stage and in sign-off, FF)

@@ -462,8 +462,19 @@ from 02:34 on that layout) had passed ``size``, ``placement``,
 
 Its timing reports at that time read setup +34.0 ps at SS in ``func``
 (``u_forward.history_queue[3]`` to ``u_match.p3_unexpected_handle[11]``) and
-hold +16.9 ps at SS and +9.3 ps at FF, on sign-off's own extraction; the
-run's other checks had not ended when this record was written.
+hold +16.9 ps at SS and +9.3 ps at FF, on sign-off's own extraction. By
+03:34 ``corners``, ``parasitics`` and ``power`` had passed too; ``slack``
+passed every item of timing (36 of 37, the one left being the pending
+row ``tmu_slice:slack:*``, under which nothing failed), and ``electrical``
+failed on slew::
+
+   FAIL  electrical   7 of 13 items passed, 3557 s
+           fail slew/func/SS: 6 pins over; worst place6463/A 0.3872 ns (at most 0.32), place6464/A 0.3628 ns (at most 0.32)
+           fail slew/func/FF: 1 pins over; worst place6463/A 0.3429 ns (at most 0.32)
+
+the six pins that the threshold-voltage stage had left over the limit. The
+run's other checks (``drc``, ``routing`` and the rest) had not ended when
+this record was written.
 
 The top's stages ran on this slice's views. ``slice_clock.tcl`` put the
 slice's port registers -21.0 to +29.3 ps from the slice's mean at SS

@@ -29,7 +29,8 @@ On this RTL both configurations pass `lock` (work tree), `design`, `bench`,
 `coverage` and `mutants` (`resume_hold_owner_function`, CI at dcb2b76).
 Its latest layout (`resume_hold_fifth`, `make signoff` at a78c2c4 and
 3152614 in a clone) reached GDS and views: setup +34.0 ps at SS and hold
-+9.3 ps at FF on sign-off's own extraction, but the slew stage's three
++9.3 ps at FF on sign-off's own extraction (its whole run's `slack`
+check passed), with six pins over the slew limit, and the slew stage's three
 routes left three router markers, and the whole run's `lvs` check failed on
 one of them, a short between VSS and a bank's write data net at the bank's
 west edge. Since 34aa6bf the slew stage routes with the timing ECO's wider
@@ -44,9 +45,10 @@ signed off. At the required 53% starting utilization the slice die is
 121.554 x 182.520 um (22,186 um2, floorplan of `resume_hold_fourth`, 7f7d4ed), under
 the 22,500 um2 goal of the slice's limits; the top die, estimated by the top
 floorplan's rules and not built by any run, is about 108,300 um2, under its
-110,000 um2 goal. `signoff/pending` lists, and this README holds open: setup
-of `tmu_slice` and `tmu_slice_eco`, the short that `lvs` found in the
-latest slice layout, the die area goal of all four
+110,000 um2 goal. `signoff/pending` lists, and this README holds open: the
+short that `lvs` found and the six pins over the slew limit that
+`electrical` found in the latest slice layout (its `slack` passed), setup
+of `tmu_slice_eco`, the die area goal of all four
 configurations (until a signed-off layout meets it), and the `levels` check
 of `tmu_top` and `tmu_top_eco`, which waits on the slice.
 The last signed-off design is
