@@ -301,7 +301,14 @@ the outside delay. The arrivals below are measured from the ``clk`` pin with
 
 The top's own port registers take delay stages at the tree stage when they
 are more than 20 ps before the slices' mean (commit cae0b3d): the release
-run's tree gave them 32 stages. The route stage removes the last delay stage of a spine balance point that
+run's tree gave them 32 stages. The tree stage legalises the tree and each
+round of delay stages before it measures them, takes a stage for a spine
+balance point only where it leaves the point nearer to its slice once routed
+(routing brings the slice registers up to 11 ps earlier), and gives the
+early registers of a point left whole stages of their own at their clock
+pins. On a placed top and slice views of a trial (``top_tree_trials`` in
+``runs/index.rst``) this held the registers across the slice ports within
+26.1 ps after the balancing and 25.8 ps after the tree stage's repair. The route stage removes the last delay stage of a spine balance point that
 global routing reads more than 25 ps after its slice's mean (commit 893ce61).
 Without it, two single-register balance points ended 37.0 and 39.2 ps late
 after routing. Hold across the slice edges passes in flat timing by +23.3 ps

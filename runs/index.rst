@@ -494,3 +494,12 @@ run did not reach the stage that gives the figure.
      - -
      - -
      - registers across a slice port 33.8 ps apart at SS (u_slice0, ``ref_data[73]``), over 30 ps; spine registers within 24.7 ps of the slice's mean
+   * - ``top_tree_trials`` (``runs/resume_hold.rst``)
+     - ``tmu_top``
+     - tree stage in scratch folders on views of ``resume_hold_sixth``'s timing ECO database, four scripts
+     - +8.2 (committed script, placement parasitics), +9.4 (control)
+     - 0
+     - +9.8 (committed script, FF), +8.9 (control, FF)
+     - -
+     - -
+     - registers across a slice port 25.8 ps apart at SS with the committed script (26.1 ps after the balancing), 25.9 ps with b08d799's; 49.4 and 57.4 ps with two scripts not kept

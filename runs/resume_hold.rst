@@ -519,3 +519,60 @@ stage, which the slew stage's new guides and the shared
 (53 nets, 1,494 guides) and took the wires off the same 56,045 nets as the
 first clone's, and it was in that stage's detailed route when this record
 was written.
+
+After that record, the fifth run's tree stage was run once more in a scratch
+folder with a report after each of its steps (same placed top and views,
+3 threads). It read 29.8 ps across the slice ports after the balancing,
+after the top port register stages and after the hold repair, and 33.8 ps
+after the legalisation (``detailed_placement``) at the end of the stage,
+which moved the delay stages and tree buffers that the balancing had
+measured where they were inserted, over cells. That folder was on a cache
+that did not survive to the next session; these four figures were copied
+from its log at the time and nothing else of it remains.
+
+Top tree trials
+---------------
+
+``top_tree_trials`` ran the top's tree stage in scratch folders, 3 threads
+(2 for the control), on the sixth run's slice (below): slice views written by
+``flow/tmu_slice/views.tcl`` from that run's timing ECO database (its
+``eco.odb`` of 16:27 on 29 December, before the slew stage), the top
+synthesized by that run, and a top floorplan and placement made on earlier
+views of the same slice (written from its tree database with placement
+estimates in place of the SPEF, in a scratch copy of the views script).
+``slice_clock.tcl`` put the slice's port registers -22.9 to +28.8 ps from its
+mean at SS (-16.8 to +29.1 ps at FF), the spread of the fifth run. Figures
+are register to register across a slice port at SS, the largest of the four
+slices:
+
+============================================  ==============  =============
+tree stage script                             after the       after the tree
+                                              balancing       stage (FLW 44)
+============================================  ==============  =============
+b08d799 (control)                             not reported    25.9 ps, passed
+legalised rounds, register stages, no stage   not reported    49.4 ps, FLW 44
+that leaves a register over 19 ps late
+as above, slice clock pins counting a         57.4 ps         57.4 ps, FLW 44
+branch at several slices uncapped
+legalised rounds, register stages, stages     26.1 ps         25.8 ps, passed
+judged by their routed distance (committed)
+============================================  ==============  =============
+
+In the second trial ``u_slice1`` took one more clock pin stage than the
+others (8 against 6 and 7), and the spine's reset register, which meets all
+four slices, was left 49.4 ps before ``u_slice1``'s ``reset_n``: the stage
+that would have brought it to 27.4 ps was refused because it left the
+register 23.2 ps after ``u_slice0``'s mean. The third trial kept the clock pins
+of two slices from their stages for the sake of that register, and their
+other spine registers came 36.3 ps late. The committed rule takes a stage
+where it brings the branch or register nearer once routed, counting a
+register after its slice 11 ps later; it gave 53 of 76 points 70 stages and
+19 register stages, and the steps after the balancing (top port register
+stages, hold repair, legalisation) moved the figure by -0.3 ps (+4.0 ps in
+the fifth run's tree stage). A first trial of the second row's script on the
+earlier views (port registers -17.8 to +22.2 ps from the mean) read 29.6 ps,
+at ``u_slice3``'s ``rst_n``. On this trial's
+placement the control passed as well, so the trial shows that the committed
+script holds the bound here, not that it does better than the control on
+this input; the fifth run's top, on which the control failed, was not kept.
+No top route ran on any trial.

@@ -21,6 +21,15 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
+# The tree builder leaves its buffers where it puts them, and every delay
+# stage below is put at the mean of its loads, over cells. In run
+# resume_hold_fifth the balancing read 29.8 ps across the slice ports, the
+# hold repair left it so, and the one legalisation at the end of this stage
+# took it to 33.8 ps (over the 30 ps of FLW 44, at u_slice0's ref_data[73]).
+# The tree and each round of stages are therefore legalised before they are
+# measured.
+detailed_placement
+
 # port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc constraints/tmu_top_func.sdc
@@ -45,6 +54,17 @@ worst_slack -max
 # spine registers that it exchanges data with. The 12 ps leave room for
 # routing, after which the slice clock pins arrived 3 to 11 ps earlier than
 # on placement parasitics.
+#
+# A branch's stage moves all its registers, and the slice registers that a
+# branch's registers meet can lie far apart (-21.0 to +29.3 ps from the
+# slice's mean at SS in run resume_hold_fifth), so that one stage can bring
+# one register in and take another over 30 ps late. A branch takes a stage
+# only where the stage leaves it nearer once routed, when routing brings the
+# slice registers up to 11 ps earlier (above), so that a register after its
+# slice's mean or a slice register that it meets counts 11 ps later. The
+# registers of a branch left whole that are still over 12 ps early take
+# stages of their own under the same rule, one at their clock pins for each
+# leaf net.
 proc balance_point {register} {
   global block
   set iterm [[$block findInst $register] findITerm CLK]
@@ -83,6 +103,15 @@ proc point_range {members references} {
   return $range
 }
 
+# the largest distance after some more stages once routed, when routing
+# brings the slice registers up to 11 ps earlier
+proc routed_distance {range stages} {
+  global stage_delay
+  lassign $range slow_low slow_high fast_low fast_high
+  set late [expr {max($slow_high + $stages * [dict get $stage_delay slow], $fast_high + $stages * [dict get $stage_delay fast])}]
+  return [expr {max($late + 11.0, [distance $range $stages])}]
+}
+
 # the largest distance after some more stages
 proc distance {range stages {early_limit 1e9}} {
   global stage_delay
@@ -102,6 +131,7 @@ foreach inst $slices {
 set partners [partner_offsets $slices]
 set stage_delay {slow 22.0 fast 13.0}
 set tolerance 12.0
+set member_stages 0
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set pin_stages {}
@@ -149,6 +179,7 @@ for {set round 0} {$round < 16} {incr round} {
     dict set pin_stages $slice [incr stage]
   }
   if {[dict size $before]} {
+    detailed_placement
     estimate_parasitics -placement
     worst_slack -max
     foreach corner {slow fast} {
@@ -163,9 +194,12 @@ for {set round 0} {$round < 16} {incr round} {
 
   # then the early branches
   set added 0
+  set staged {}
   dict for {point members} $points {
     set range [dict get $ranges $point]
-    if {[distance $range 0] <= $tolerance || [distance $range 1] >= [distance $range 0] - 0.5} continue
+    if {[distance $range 0] <= $tolerance || [distance $range 1] >= [distance $range 0] - 0.5
+        || [routed_distance $range 1] >= [routed_distance $range 0] - 0.5} continue
+    dict set staged $point 1
     lassign $point kind name
     if {$kind eq "gate"} {
       set pins [list [sta::find_pin $name/CLK]]
@@ -190,7 +224,40 @@ for {set round 0} {$round < 16} {incr round} {
       -buffer_name clock_balance_${index}_$stage -net_name clock_balance_${index}_$stage
     incr added
   }
+
+  # and the early registers of the branches left whole
+  set leaves {}
+  dict for {point members} $points {
+    if {[dict exists $staged $point] || [distance [dict get $ranges $point] 0] <= $tolerance} continue
+    # a register at two slices is one member for each
+    set by_register {}
+    foreach member $members {
+      dict lappend by_register [lindex $member 0] $member
+    }
+    dict for {register own} $by_register {
+      set range [point_range $own $references]
+      if {[distance $range 0] <= $tolerance || [distance $range 1] >= [distance $range 0] - 0.5
+          || [routed_distance $range 1] >= [routed_distance $range 0] - 0.5} continue
+      dict lappend leaves [[[[$block findInst $register] findITerm CLK] getNet] getName] $register
+    }
+  }
+  dict for {net registers} $leaves {
+    set xs {}
+    set ys {}
+    foreach register $registers {
+      lassign [[$block findInst $register] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap register $registers {sta::find_pin $register/CLK}] \
+      -location [list $x $y] -buffer_name clock_balance_member_$member_stages -net_name clock_balance_member_$member_stages
+    incr member_stages
+    incr added
+  }
   if {!$added} break
+  detailed_placement
   estimate_parasitics -placement
   worst_slack -max
 }
@@ -201,7 +268,13 @@ set count 0
 dict for {point stages} $point_stages {
   incr count $stages
 }
-utl::info FLW 49 "[dict size $points] balance points, [dict size $point_stages] of them delayed by $count stages in all"
+utl::info FLW 49 "[dict size $points] balance points, [dict size $point_stages] of them delayed by $count stages in all, and $member_stages stages at the registers of branches left whole"
+
+# the slice ports right after the balancing, for comparison with the figures
+# after the repair below
+set balancing [open $build/cts_balancing.rpt w]
+check_interfaces $slices $balancing "after the balancing" 181
+close $balancing
 
 # top port registers
 # Sign-off holds the registers at the top's own ports within 62.5 ps of the
@@ -296,6 +369,7 @@ for {set round 0} {$round < 4} {incr round} {
       -location [list $x $y] -buffer_name clock_port_balance_$port_stages -net_name clock_port_balance_$port_stages
     incr port_stages
   }
+  detailed_placement
   estimate_parasitics -placement
   worst_slack -max
 }
