@@ -36,6 +36,16 @@ suppress_message STA 1212
 # delay cell in front of its pin. A database with no slew or capacitance
 # violation, at least 8 ps of hold and at least 16 ps from the ports is kept
 # as it is.
+#
+# The stage runs up to three times, each a session of its own on the one
+# before (flow/tmu_slice/route.mk), since the route of a session takes the
+# wires off more nets than its repair changed (the D- or SI-pin nets of a
+# cell type after DRT-1231, the nets at markers), and their new routes can go
+# over the slew limit: in run resume_hold_sixth one session left 53 slew
+# violations. A second repair and route in the same session stopped the
+# router there with a connectivity break on the input port net op_valid and
+# a segmentation fault. A session that finds nothing to repair keeps the
+# database as it is.
 
 # slow and fast corners, the banks' typical view in both
 define_corners slow fast
@@ -108,243 +118,218 @@ if {[violations] eq {0 0} && [slack fast min] >= $hold_floor && [slack slow min]
   exit
 }
 
-# Passes
-# The repair reads a changed net on its placement until the net is routed
-# and extracted again, and the route of a pass takes the wires off more nets
-# than the repair changed (the D-pin nets of a cell type after DRT-1231, the
-# nets at markers). In run resume_hold_fifth one pass of repair and route
-# left 8 slew violations on its own extraction, and the whole run's
-# electrical check found 6 pins over 320 ps at SS (worst 387.2 ps). A pass
-# that leaves a slew or capacitance violation, hold under the floor or a
-# port endpoint under its margin is followed by another on its extraction,
-# up to three passes; what the third leaves is reported.
-define_process_corner -ext_model_index 0 X
-set marked {}
-set mends 0
-set spef $input_db.spef
-for {set pass 1} {$pass <= 3} {incr pass} {
-  if {$pass > 1} {
-    set port_pins [port_hold_pins]
-    if {[violations] eq {0 0} && [slack fast min] >= $hold_floor && [slack slow min] >= $hold_floor
-        && [llength $port_pins] == 0} {
-      break
-    }
-    utl::warn FLW 178 "pass $pass: [summary], [llength $port_pins] port endpoints under $port_margin ps"
-  }
-  # repair on the extracted wires
-  # A net that the repair changes is estimated from its placement until it is
-  # extracted again; every other net keeps its extraction.
-  remove_fillers
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 10 -cap_margin 10
-  set_case_analysis 0 [get_ports scan_en]
-  if {[slack fast min] < $hold_floor || [slack slow min] < $hold_floor} {
-    set_clock_uncertainty -hold 28 $bank_clock_pins
-    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-    repair_timing -hold -hold_margin 10
-    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-    unset_clock_uncertainty -hold $bank_clock_pins
-  }
-  set port_pins [port_hold_pins]
-  if {[llength $port_pins]} {
-    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-    foreach pin $port_pins {
-      set name port_hold[incr mends]
-      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name $name -net_name $name
-    }
-    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-      read_spef -corner $corner $spef
-    }
-    utl::info FLW 174 "hold from the input ports: [llength $port_pins] endpoints under $port_margin ps took a delay cell each"
-  }
-  utl::info FLW 162 "repaired, on extracted and estimated parasitics: [summary]"
-
-  # legalize new and resized cells only
-  set changed [dict create]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } else {
-      dict set changed $name $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  set touched [dict create]
-  dict for {name inst} $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  utl::info FLW 163 "[dict size $changed] cells new or resized, [dict size $touched] nets lose their wires"
-
-  # route the nets without wires
-  # As in the late change: the global router gives every net new guides, and
-  # the detailed router lays track assignments over every net that has guides,
-  # so the nets that keep their wires lose their guides first. Each run of the
-  # detailed router below follows a global route of its own, since a run that
-  # stops takes the wires off more nets.
-  set_global_routing_layer_adjustment M2-M4 0.25
-  set_global_routing_layer_adjustment M5-M6 0.0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-    }
-  }
-  #
-  # The nets to route get the timing ECO's guide treatment (flow/tmu_slice/
-  # guides.tcl): those whose M4 and M5 guides meet only inside a bank macro,
-  # and the nets at and beside an earlier run's markers, get guides one
-  # global-routing cell wider. Without it, the three runs of a78c2c4's stage
-  # kept a short between VSS and net6581 on M4 at bank 7's west edge, where
-  # that net enters the posted-queue macro's wdata_in[33].
-  source flow/tmu_slice/guides.tcl
-  proc guide_unrouted {} {
-    global block output_db marked
-    global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $output_db\_congestion.rpt
-    foreach net [$block getNets] {
-      if {[$net getWire] ne "NULL"} {
-        $net clearGuides
-      }
-    }
-    set hemmed [hemmed_nets]
-    set widened [widen_guides $hemmed]
-    set others {}
-    foreach net $marked {
-      if {$net ni $hemmed && [llength [$net getGuides]] > 0} {
-        lappend others $net
-      }
-    }
-    incr widened [widen_guides $others]
-    utl::info FLW 177 "[llength $hemmed] nets meet M5 only inside a bank macro, [llength $others] more at earlier markers; $widened of their guides widened"
-  }
-
-  # The router can stop with DRT-1231 on a pin that it finds without access
-  # point; as in the timing ECO and the late change, the net on that pin of
-  # every cell of the same type then loses its wires, and it runs again, at
-  # most four times. Markers left after a run take the wires off the nets at
-  # and beside them once more, up to three runs; markers after the third stop
-  # the stage.
-  set seen [dict create]
-  set runs 0
-  for {set attempt 1} {$attempt <= 8} {incr attempt} {
-    guide_unrouted
-    if {$attempt > 1} {
-      pin_access
-    }
-    set text ""
-    set command [list detailed_route -output_drc $output_db\_slew_drc.rpt -verbose 1 -droute_end_iter 10]
-    if {[catch {tee -variable text $command} message]} {
-      if {$message ne "DRT-1231"} {
-        utl::error FLW 164 "detailed route stopped ($message) on attempt $attempt"
-      }
-      set found 0
-      foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        if {[dict exists $seen $pin]} {
-          continue
-        }
-        dict set seen $pin 1
-        set cut [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-        if {$inst eq "NULL"} {
-          utl::error FLW 165 "no cell of the pin $pin without access point"
-        }
-        set term [string range $pin [expr {$cut + 1}] end]
-        set master [$inst getMaster]
-        set lost 0
-        foreach other [$block getInsts] {
-          if {[$other getMaster] eq $master} {
-            set net [[$other findITerm $term] getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-              odb::dbWire_destroy [$net getWire]
-              incr lost
-            }
-          }
-        }
-        utl::warn FLW 166 "attempt $attempt: pin $pin has no access point; $lost nets on $term of every [$master getName] lose their wires"
-        incr found
-      }
-      if {$found == 0} {
-        utl::error FLW 167 "DRT-1231 on attempt $attempt names no new pin"
-      }
-      continue
-    }
-    incr runs
-    set channel [open $output_db\_slew_drc.rpt]
-    set report [read $channel]
-    close $channel
-    set markers [regexp -all {violation type} $report]
-    if {$markers == 0} {
-      break
-    }
-    if {$runs == 3} {
-      # the last route of the slice: a marker left here is a short or a
-      # spacing error in the GDS
-      utl::error FLW 168 "$markers router markers after three runs, see $output_db\_slew_drc.rpt"
-    }
-    set lost 0
-    foreach net [marker_nets $output_db\_slew_drc.rpt] {
-      if {$net ni $marked} {
-        lappend marked $net
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr lost
-      }
-    }
-    utl::warn FLW 169 "run $runs: $markers markers, $lost nets at and beside them lose their wires"
-  }
-  if {$attempt > 8} {
-    utl::error FLW 170 "detailed route did not end in eight attempts"
-  }
-
-  # fill
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  global_connect
-  check_placement -verbose
-  foreach net {VDD VSS} {
-    check_power_grid -net $net
-  }
-  write_db $output_db.odb
-
-  # timing on extracted parasitics
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $output_db.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $output_db.spef
-  }
-  utl::info FLW 171 "after pass $pass of the slew repair: [summary]"
-  set spef $output_db.spef
+# repair on the extracted wires
+# A net that the repair changes is estimated from its placement until it is
+# extracted again; every other net keeps its extraction.
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $input_db.spef
+}
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+if {[slack fast min] < $hold_floor || [slack slow min] < $hold_floor} {
+  set_clock_uncertainty -hold 28 $bank_clock_pins
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin 10
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  unset_clock_uncertainty -hold $bank_clock_pins
 }
 set port_pins [port_hold_pins]
-if {[violations] ne {0 0} || [slack fast min] < $hold_floor || [slack slow min] < $hold_floor
-    || [llength $port_pins] > 0} {
-  utl::warn FLW 179 "after three passes: [summary], [llength $port_pins] port endpoints under $port_margin ps"
+if {[llength $port_pins]} {
+  set mends 0
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  foreach pin $port_pins {
+    # names stay unique over the stage's sessions
+    while {[$block findInst port_hold[incr mends]] ne "NULL"} {}
+    set name port_hold$mends
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name $name -net_name $name
+  }
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $input_db.spef
+  }
+  utl::info FLW 174 "hold from the input ports: [llength $port_pins] endpoints under $port_margin ps took a delay cell each"
 }
+utl::info FLW 162 "repaired, on extracted and estimated parasitics: [summary]"
+
+# legalize new and resized cells only
+set changed [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    dict set changed $name $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set touched [dict create]
+dict for {name inst} $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 163 "[dict size $changed] cells new or resized, [dict size $touched] nets lose their wires"
+
+# route the nets without wires
+# As in the late change: the global router gives every net new guides, and
+# the detailed router lays track assignments over every net that has guides,
+# so the nets that keep their wires lose their guides first. Each run of the
+# detailed router below follows a global route of its own, since a run that
+# stops takes the wires off more nets.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M6 0.0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+#
+# The nets to route get the timing ECO's guide treatment (flow/tmu_slice/
+# guides.tcl): those whose M4 and M5 guides meet only inside a bank macro,
+# and the nets at and beside an earlier run's markers, get guides one
+# global-routing cell wider. Without it, the three runs of a78c2c4's stage
+# kept a short between VSS and net6581 on M4 at bank 7's west edge, where
+# that net enters the posted-queue macro's wdata_in[33].
+source flow/tmu_slice/guides.tcl
+set marked {}
+proc guide_unrouted {} {
+  global block output_db marked
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $output_db\_congestion.rpt
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
+  set hemmed [hemmed_nets]
+  set widened [widen_guides $hemmed]
+  set others {}
+  foreach net $marked {
+    if {$net ni $hemmed && [llength [$net getGuides]] > 0} {
+      lappend others $net
+    }
+  }
+  incr widened [widen_guides $others]
+  utl::info FLW 177 "[llength $hemmed] nets meet M5 only inside a bank macro, [llength $others] more at earlier markers; $widened of their guides widened"
+}
+
+# The router can stop with DRT-1231 on a pin that it finds without access
+# point; as in the timing ECO and the late change, the net on that pin of
+# every cell of the same type then loses its wires, and it runs again, at
+# most four times. Markers left after a run take the wires off the nets at
+# and beside them once more, up to three runs; markers after the third stop
+# the stage.
+set seen [dict create]
+set runs 0
+for {set attempt 1} {$attempt <= 8} {incr attempt} {
+  guide_unrouted
+  if {$attempt > 1} {
+    pin_access
+  }
+  set text ""
+  set command [list detailed_route -output_drc $output_db\_slew_drc.rpt -verbose 1 -droute_end_iter 10]
+  if {[catch {tee -variable text $command} message]} {
+    if {$message ne "DRT-1231"} {
+      utl::error FLW 164 "detailed route stopped ($message) on attempt $attempt"
+    }
+    set found 0
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      if {[dict exists $seen $pin]} {
+        continue
+      }
+      dict set seen $pin 1
+      set cut [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 165 "no cell of the pin $pin without access point"
+      }
+      set term [string range $pin [expr {$cut + 1}] end]
+      set master [$inst getMaster]
+      set lost 0
+      foreach other [$block getInsts] {
+        if {[$other getMaster] eq $master} {
+          set net [[$other findITerm $term] getNet]
+          if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr lost
+          }
+        }
+      }
+      utl::warn FLW 166 "attempt $attempt: pin $pin has no access point; $lost nets on $term of every [$master getName] lose their wires"
+      incr found
+    }
+    if {$found == 0} {
+      utl::error FLW 167 "DRT-1231 on attempt $attempt names no new pin"
+    }
+    continue
+  }
+  incr runs
+  set channel [open $output_db\_slew_drc.rpt]
+  set report [read $channel]
+  close $channel
+  set markers [regexp -all {violation type} $report]
+  if {$markers == 0} {
+    break
+  }
+  if {$runs == 3} {
+    # the last route of the slice: a marker left here is a short or a
+    # spacing error in the GDS
+    utl::error FLW 168 "$markers router markers after three runs, see $output_db\_slew_drc.rpt"
+  }
+  set lost 0
+  foreach net [marker_nets $output_db\_slew_drc.rpt] {
+    if {$net ni $marked} {
+      lappend marked $net
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr lost
+    }
+  }
+  utl::warn FLW 169 "run $runs: $markers markers, $lost nets at and beside them lose their wires"
+}
+if {$attempt > 8} {
+  utl::error FLW 170 "detailed route did not end in eight attempts"
+}
+
+# fill
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+write_db $output_db.odb
+
+# timing on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $output_db.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $output_db.spef
+}
+utl::info FLW 171 "after the slew repair: [summary]"

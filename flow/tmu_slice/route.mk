@@ -32,12 +32,14 @@ slice-route: $(SLICE_BUILD)/route.odb
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/route.hash
 	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/route.log flow/tmu_slice/route.tcl || { rm -f $@; exit 1; }
 
-# timing repair on the routed database, then, in a session of its own, slew
+# timing repair on the routed database, then, in up to three sessions of their own, slew
 # repair on its extracted wires
 slice-eco: $(SLICE_BUILD)/eco.odb
 $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.hash
 	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/eco.log flow/tmu_slice/eco.tcl || { rm -f $@; exit 1; }
 	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/eco_slew.log flow/tmu_slice/eco_slew.tcl || { rm -f $@; exit 1; }
+	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/eco_slew_2.log flow/tmu_slice/eco_slew.tcl || { rm -f $@; exit 1; }
+	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/eco_slew_3.log flow/tmu_slice/eco_slew.tcl || { rm -f $@; exit 1; }
 
 # faster threshold voltages on the worst paths, on the ECO's extraction; no
 # wire changes
