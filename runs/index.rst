@@ -494,6 +494,15 @@ run did not reach the stage that gives the figure.
      - -
      - -
      - registers across a slice port 33.8 ps apart at SS (u_slice0, ``ref_data[73]``), over 30 ps; spine registers within 24.7 ps of the slice's mean
+   * - ``resume_hold_sixth`` (``runs/resume_hold.rst``)
+     - ``tmu_slice``
+     - ``make signoff`` at b08d799 with 519e2ef and 64e4b2a pulled in, in a clone whose build folder did not exist before; stopped in the slew stage: the second pass crashed the router in its session (connectivity break, segmentation fault), and the second session, run by hand on the first pass's database, stopped with FLW 168 on one router marker at bank 7's west edge
+     - +94.2 (tree), +47.6 (global route after repair), -16.6 (routed, flow extraction), -0.9 (after the timing ECO's route), -5.9 (slew stage, first pass)
+     - -141.2 (routed), -1.7 (timing ECO)
+     - -13.6 (routed, FF), -28.2 (timing ECO, FF), +7.6 (slew stage, first pass, FF)
+     - 0 (global route)
+     - 0 markers after the slew stage's first pass; 1 marker after each of the second session's three routes (FLW 168)
+     - 53 slew violations after the first pass (its extraction), 9 after the second session's repair on estimates; detailed route 34 min at 12 threads
    * - ``top_tree_trials`` (``runs/resume_hold.rst``)
      - ``tmu_top``
      - tree stage in scratch folders on views of ``resume_hold_sixth``'s timing ECO database, four scripts

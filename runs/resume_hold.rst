@@ -576,3 +576,81 @@ placement the control passed as well, so the trial shows that the committed
 script holds the bound here, not that it does better than the control on
 this input; the fifth run's top, on which the control failed, was not kept.
 No top route ran on any trial.
+
+The sixth run: layout at b08d799 and later flow commits
+-------------------------------------------------------
+
+``resume_hold_sixth`` is ``make signoff`` in a clone (/var/cache/tmu-r25)
+whose build folder did not exist before, started at 14:44 on 29 December at
+b08d799 (7f7d4ed's RTL, the slew stage of 34aa6bf). Flow commits were pulled
+into the clone before the stages that they change ran: 519e2ef at 15:02
+(slew repair passes), 6397ecd at 17:47 (the top's tree stage) and 64e4b2a at
+18:27 (below). Nothing else ran in the clone.
+
+=====================================  ===================================
+figure (slow corner for setup)         ``resume_hold_sixth``
+=====================================  ===================================
+synthesis to global route              as ``resume_hold_fourth`` and
+                                       ``resume_hold_fifth``: tree +94.2 ps,
+                                       global route +47.6 ps after repair,
+                                       hold -0.9 ps at FF; the tree stage
+                                       ended at 14:54
+detailed route                         34 min at 12 threads (nothing else
+                                       ran), 24.2 GB peak; routed setup
+                                       -16.6 ps (total -141.2 ps), hold
+                                       -13.6 ps at FF, as before
+timing ECO                             as ``resume_hold_fifth``: 339 cells,
+                                       19 clock leaves split, 53 nets'
+                                       guides widened (1,494 guides),
+                                       56,045 nets routed again, setup
+                                       -0.9 ps, hold -28.2 ps at FF; ended
+                                       16:27
+slew stage, first pass                 139 cells new or resized; DRT-1231
+                                       on ``history_row[156]/D`` (3,646
+                                       D-pin nets lose their wires), then
+                                       on ``p3_posted_row[100]/SI`` (11,942
+                                       SI-pin nets); first route 13
+                                       markers, second 0; setup -5.9 ps,
+                                       hold +7.6 ps at FF, 53 slew
+                                       violations (worst 612.5 ps at
+                                       ``u_bank_set.unexpected_capture[233]/D``)
+=====================================  ===================================
+
+The wider guides of 34aa6bf left no marker after the slew stage's second
+route (three markers were left in the fifth run). The reroute of 15,588 D-
+and SI-pin nets after the two DRT-1231 stops took many of them over the slew
+limit: 53 violations on the stage's own extraction, against 8 in the fifth
+run, where only the 3,646 D-pin nets were rerouted. The second pass of
+519e2ef repaired them to 9 on placement estimates (42 cells, 102 nets), and
+its route stopped at DRT-1231 on ``p3_unexpected_row[141]/SI`` (12,027
+SI-pin nets), and then in the detailed route with
+``checkConnectivity break, net op_valid`` and a segmentation fault at 17:59;
+the recipe removed ``eco.odb`` and ``make`` stopped. A second repair and
+route in one session had stopped the router in the same way in release
+1.1's first run (the header of ``flow/tmu_slice/eco_slew.tcl``), so 64e4b2a
+runs each pass as a session of its own on the one before. The first pass's
+database and extraction had been copied at 17:50 (for a slew report) and
+were put back as ``eco.odb`` and ``eco.spef``; the second session started on
+them at 18:27, by hand with the stage's command line, since ``make`` would
+have run the timing ECO again.
+
+The second session read the first pass's 53 violations, repaired them to 9
+on placement estimates (42 cells new or resized, 102 nets lose their wires;
+setup -5.9 ps, hold +10.0 ps at FF), hit DRT-1231 on
+``p3_unexpected_row[141]/SI`` again (12,027 SI-pin nets lose their wires) and
+then routed without a crash. Its three routes each left one marker, all
+metal spacing on M4 at the west edge of bank 7's unexpected-queue macro
+(the second at (51.30, 44.21) um on ``_00042_``, the third at (51.30,
+45.36) um on ``_32102_``), and the stage stopped at 19:24 with FLW 168, as
+34aa6bf has it do. No later slice stage, no top stage and no whole run ran.
+The first pass's first route had left 13 markers, most of them on M4 at the
+edges of the macros of banks 7, 6 and 3 (among them ``net6583`` at bank 7's
+west edge beside the fifth run's short), two on M2 and one on M5; the timing
+ECO's own route had left none.
+
+What the run shows: the wider guides take the markers of a first route to
+none, but each DRT-1231 reroutes thousands of scan and data nets, which go
+over the slew limit and come back to the bank edges; the stage's layout of
+the hold has therefore not been finished at any commit since 34aa6bf. The
+cause of the lost access points (on flops that the stage did not move) was
+not traced.

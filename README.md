@@ -27,27 +27,30 @@ been handled (Moncalieri-TMU specification, Resume hold;
 flip-flops and 40 clock gates to each slice (`resume_hold_fourth`, 7f7d4ed).
 On this RTL both configurations pass `lock` (work tree), `design`, `bench`,
 `coverage` and `mutants` (`resume_hold_owner_function`, CI at dcb2b76).
-Its latest layout (`resume_hold_fifth`, `make signoff` at a78c2c4 and
-3152614 in a clone) reached GDS and views: setup +34.0 ps at SS and hold
-+9.3 ps at FF on sign-off's own extraction (its whole run's `slack`
-check passed), with six pins over the slew limit, and the slew stage's three
-routes left three router markers, and the whole run's `lvs` check failed on
-one of them, a short between VSS and a bank's write data net at the bank's
-west edge. Since 34aa6bf the slew stage routes with the timing ECO's wider
-guides at the bank edges and stops on markers that remain; that stage has
-not yet run to its end. On that slice's views the top's tree stage stopped
-with FLW 44: registers across a slice port 33.8 ps apart at SS (over
-30 ps), since the slice's port registers now spread from -21.0 to +29.3 ps
-around its mean; no top stage after the tree has run. The routed slice of
-the previous run is `runs/slice_resume_hold_routed.png` (`resume_hold_fourth`,
-7f7d4ed). No level with the hold is
+Its last layout that reached GDS and views (`resume_hold_fifth`, `make
+signoff` at a78c2c4 and 3152614 in a clone) had setup +34.0 ps at SS and
+hold +9.3 ps at FF on sign-off's own extraction (its whole run's `slack`
+check passed), six pins over the slew limit, and one short between VSS and
+a bank's write data net at the bank's west edge, which the whole run's `lvs`
+check failed on. The next layout (`resume_hold_sixth`, `make signoff` at
+b08d799 with later flow commits, in a clone) repeated it to the timing ECO
+and stopped in the slew stage: its first pass left no router marker but 53
+slew violations, after DRT-1231 had taken the wires off 15,588 D- and SI-pin
+nets; its second session (64e4b2a) stopped on one router marker at bank 7's
+west edge (FLW 168). On the fifth run's slice views the top's tree stage
+stopped with FLW 44 (33.8 ps across a slice port at SS, over 30 ps); since 6397ecd it holds 25.8 ps on trial views of the sixth run's
+slice (`top_tree_trials`), but no top stage has run in `make signoff`
+since. The routed slice in
+`runs/slice_resume_hold_routed.png` is that of `resume_hold_fourth`
+(7f7d4ed). No level with the hold is
 signed off. At the required 53% starting utilization the slice die is
 121.554 x 182.520 um (22,186 um2, floorplan of `resume_hold_fourth`, 7f7d4ed), under
 the 22,500 um2 goal of the slice's limits; the top die, estimated by the top
 floorplan's rules and not built by any run, is about 108,300 um2, under its
 110,000 um2 goal. `signoff/pending` lists, and this README holds open: the
 short that `lvs` found and the six pins over the slew limit that
-`electrical` found in the latest slice layout (its `slack` passed), setup
+`electrical` found in the last slice layout with a whole run
+(`resume_hold_fifth`; its `slack` passed), setup
 of `tmu_slice_eco`, the die area goal of all four
 configurations (until a signed-off layout meets it), and the `levels` check
 of `tmu_top` and `tmu_top_eco`, which waits on the slice.
@@ -114,12 +117,24 @@ Listed weaknesses and items not done:
   checked register to register) have run only to the tree and global
   route, on a rebuild of release 1.1's RTL (`slice_port_clocks`), and to
   the tree on the slice with the resume hold, where the check failed:
-  33.8 ps between the registers at `u_slice0`'s `ref_data[73]` at SS, 31.2 ps
-  at `u_slice3`'s `res_valid` (`resume_hold_fifth`, a78c2c4's flow). The
-  balancing has not been mended for a slice whose port registers spread
-  over 50 ps; the routed check (FLW 59) has not run, and the distance
-  between registers across a slice port is not measured on release 1.1's
-  own layout (`runs/slice_port_clocks.rst`);
+  33.8 ps between the registers at `u_slice0`'s `ref_data[73]` at SS
+  (`resume_hold_fifth`, a78c2c4's flow), after the legalisation at the end
+  of the tree stage had taken it from 29.8 ps. Since 6397ecd the tree stage
+  legalises before it measures and takes a stage only where it leaves the
+  registers nearer once routed; on trial views of `resume_hold_sixth`'s
+  slice it read 25.8 ps, where b08d799's script read 25.9 ps on the same
+  placement (`top_tree_trials`), so the trial does not show the new script
+  doing better on that input. The routed check (FLW 59) has not run, and
+  the distance between registers across a slice port is not measured on
+  release 1.1's own layout (`runs/slice_port_clocks.rst`);
+- the slice's slew stage with the hold has not run to its end since
+  34aa6bf. When the router stops with DRT-1231, the stage takes the wires
+  off the nets on that pin of every cell of the type, and in
+  `resume_hold_sixth` it rerouted 3,646 D-pin and 11,942 SI-pin nets in its
+  first pass, which left 53 slew violations, and 12,027 SI-pin nets in its
+  second session, whose routes each left one marker at bank 7's west edge.
+  Why flops that the stage did not move lose their access points was not
+  traced;
 - top mutant 7 (bit 65, a queue bit, of entry 7 of slice 3's hold buffer
   stuck at 0) survives the mutants check (`resume_hold_owner_function`, CI at dcb2b76).
   By reasoning, not traced in a run, it shows only in the referral record of
