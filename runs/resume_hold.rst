@@ -651,6 +651,15 @@ ECO's own route had left none.
 What the run shows: the wider guides take the markers of a first route to
 none, but each DRT-1231 reroutes thousands of scan and data nets, which go
 over the slew limit and come back to the bank edges; the stage's layout of
-the hold has therefore not been finished at any commit since 34aa6bf. The
-cause of the lost access points (on flops that the stage did not move) was
-not traced.
+the hold has therefore not been finished at any commit since 34aa6bf.
+
+The cells within 3 um of the first pass's two flops without access points
+were listed on the timing ECO's database and on the first pass's (a scratch
+``openroad`` script over both): the stage did not move either flop, and it
+placed new hold delay cells (HB4xp67_ASAP7_75t_R) in the rows just above and
+below them, three beside ``history_row[156]`` (``hold18681``,
+``hold18690``, ``hold18693``) and one beside ``p3_posted_row[100]``
+(``hold18654``); no other cell near them changed. That these cells take the
+flops' access points is likely but not shown; the second session's flop
+(``p3_unexpected_row[141]``) was not looked at, since that session wrote no
+database.

@@ -133,8 +133,10 @@ Listed weaknesses and items not done:
   `resume_hold_sixth` it rerouted 3,646 D-pin and 11,942 SI-pin nets in its
   first pass, which left 53 slew violations, and 12,027 SI-pin nets in its
   second session, whose routes each left one marker at bank 7's west edge.
-  Why flops that the stage did not move lose their access points was not
-  traced;
+  The stage did not move the flops that lost their access points, and it
+  placed its new hold delay cells in the rows just beside both of the first
+  pass's (`runs/resume_hold.rst`, The sixth run); that these cells take the
+  access points is likely, not shown;
 - top mutant 7 (bit 65, a queue bit, of entry 7 of slice 3's hold buffer
   stuck at 0) survives the mutants check (`resume_hold_owner_function`, CI at dcb2b76).
   By reasoning, not traced in a run, it shows only in the referral record of
