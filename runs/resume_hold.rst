@@ -575,7 +575,10 @@ at ``u_slice3``'s ``rst_n``. On this trial's
 placement the control passed as well, so the trial shows that the committed
 script holds the bound here, not that it does better than the control on
 this input; the fifth run's top, on which the control failed, was not kept.
-No top route ran on any trial.
+No top route ran on any trial. The trials' placed top (four slice
+abstracts of the hold's outline around the placed spine, with the reserved
+M6 bands) is ``runs/top_tree_trials_place.png``, written by
+``flow/tmu_top/place.tcl``.
 
 The sixth run: layout at b08d799 and later flow commits
 -------------------------------------------------------

@@ -33,14 +33,14 @@ hold +9.3 ps at FF on sign-off's own extraction (its whole run's `slack`
 check passed), six pins over the slew limit, and one short between VSS and
 a bank's write data net at the bank's west edge, which the whole run's `lvs`
 check failed on. The next layout (`resume_hold_sixth`, `make signoff` at
-b08d799 with later flow commits, in a clone) repeated it to the timing ECO
+b08d799 with 519e2ef's slew stage, in a clone) repeated it to the timing ECO
 and stopped in the slew stage: its first pass left no router marker but 53
 slew violations, after DRT-1231 had taken the wires off 15,588 D- and SI-pin
 nets; its second session (64e4b2a) stopped on one router marker at bank 7's
 west edge (FLW 168). On the fifth run's slice views the top's tree stage
 stopped with FLW 44 (33.8 ps across a slice port at SS, over 30 ps); since 6397ecd it holds 25.8 ps on trial views of the sixth run's
 slice (`top_tree_trials`), but no top stage has run in `make signoff`
-since. The routed slice in
+since; its placed top is `runs/top_tree_trials_place.png`. The routed slice in
 `runs/slice_resume_hold_routed.png` is that of `resume_hold_fourth`
 (7f7d4ed). No level with the hold is
 signed off. At the required 53% starting utilization the slice die is
@@ -130,7 +130,7 @@ Listed weaknesses and items not done:
 - the slice's slew stage with the hold has not run to its end since
   34aa6bf. When the router stops with DRT-1231, the stage takes the wires
   off the nets on that pin of every cell of the type, and in
-  `resume_hold_sixth` it rerouted 3,646 D-pin and 11,942 SI-pin nets in its
+  `resume_hold_sixth` (b08d799's flow with 519e2ef and 64e4b2a) it rerouted 3,646 D-pin and 11,942 SI-pin nets in its
   first pass, which left 53 slew violations, and 12,027 SI-pin nets in its
   second session, whose routes each left one marker at bank 7's west edge.
   The stage did not move the flops that lost their access points, and it
