@@ -55,9 +55,9 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 if {[slack slow max] >= 0 && [slack fast min] >= 0 && [slack slow min] >= 0
     && [violations] eq {0 0} && $slow_clock_pins == 0} {
-  file copy -force build/tmu_slice/route.spef build/tmu_slice/eco.spef
+  file copy -force build/tmu_slice/route.spef build/tmu_slice/timing_eco.spef
   file copy -force build/tmu_slice/route_timing.rpt build/tmu_slice/eco_timing.rpt
-  write_db build/tmu_slice/eco.odb
+  write_db build/tmu_slice/timing_eco.odb
   utl::info FLW 72 [format "nothing to repair, routed database kept: setup %.1f ps, total %.1f ps at slow, hold %.1f ps at fast, %.1f ps at slow, slew and capacitance violations %s" \
     [slack slow max] [negative_slack slow max] [slack fast min] [slack slow min] [violations]]
   exit
@@ -404,14 +404,14 @@ check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
-write_db build/tmu_slice/eco.odb
+write_db build/tmu_slice/timing_eco.odb
 
 # timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/tmu_slice/eco.spef
+write_spef build/tmu_slice/timing_eco.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner build/tmu_slice/eco.spef
+  read_spef -corner $corner build/tmu_slice/timing_eco.spef
 }
 set report [open build/tmu_slice/eco_timing.rpt w]
 foreach {corner delay} {slow max fast min slow min} {

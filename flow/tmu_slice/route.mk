@@ -12,8 +12,10 @@ $(eval $(call flow_hash,$(SLICE_BUILD)/cts.hash,$(SLICE_BUILD)/place.odb \
 	flow/tmu_slice/cts.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
 $(eval $(call flow_hash,$(SLICE_BUILD)/route.hash,$(SLICE_BUILD)/cts.odb \
 	flow/tmu_slice/route.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
-$(eval $(call flow_hash,$(SLICE_BUILD)/eco.hash,$(SLICE_BUILD)/route.odb \
-	flow/tmu_slice/eco.tcl flow/tmu_slice/eco_slew.tcl flow/tmu_slice/guides.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
+$(eval $(call flow_hash,$(SLICE_BUILD)/timing_eco.hash,$(SLICE_BUILD)/route.odb \
+	flow/tmu_slice/eco.tcl flow/tmu_slice/guides.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
+$(eval $(call flow_hash,$(SLICE_BUILD)/eco.hash,$(SLICE_BUILD)/timing_eco.odb $(SLICE_BUILD)/timing_eco.spef \
+	flow/tmu_slice/eco_slew.tcl flow/tmu_slice/guides.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
 $(eval $(call flow_hash,$(SLICE_BUILD)/vt.hash,$(SLICE_BUILD)/eco.odb $(SLICE_BUILD)/eco.spef \
 	flow/tmu_slice/vt_swap.tcl flow/tmu_slice/vt_apply.tcl flow/tmu_slice/vt_shapes.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
 SLICE_FINISH_DB ?= $(SLICE_BUILD)/vt.odb
@@ -32,14 +34,21 @@ slice-route: $(SLICE_BUILD)/route.odb
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/route.hash
 	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/route.log flow/tmu_slice/route.tcl || { rm -f $@; exit 1; }
 
-# timing repair on the routed database, then, in up to three sessions of their own, slew
-# repair on its extracted wires
+# timing repair on the routed database
 slice-eco: $(SLICE_BUILD)/eco.odb
-$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.hash
+$(SLICE_BUILD)/timing_eco.spef: $(SLICE_BUILD)/timing_eco.odb
+$(SLICE_BUILD)/timing_eco.odb: $(SLICE_BUILD)/timing_eco.hash
 	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/eco.log flow/tmu_slice/eco.tcl || { rm -f $@; exit 1; }
-	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/eco_slew.log flow/tmu_slice/eco_slew.tcl || { rm -f $@; exit 1; }
-	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/eco_slew_2.log flow/tmu_slice/eco_slew.tcl || { rm -f $@; exit 1; }
-	$(ROUTE_OPENROAD) -log $(SLICE_BUILD)/eco_slew_3.log flow/tmu_slice/eco_slew.tcl || { rm -f $@; exit 1; }
+
+# slew and hold repair on the timing repair's extracted wires, in up to three
+# sessions of their own, each on the one before
+SLEW_SESSION = SLEW_INPUT=$(SLICE_BUILD)/$(1) SLEW_OUTPUT=$(SLICE_BUILD)/eco $(ROUTE_OPENROAD) \
+	-log $(SLICE_BUILD)/$(2).log flow/tmu_slice/eco_slew.tcl || { rm -f $@; exit 1; }
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.hash
+	rm -f $@ $(SLICE_BUILD)/eco.spef
+	$(call SLEW_SESSION,timing_eco,eco_slew)
+	$(call SLEW_SESSION,eco,eco_slew_2)
+	$(call SLEW_SESSION,eco,eco_slew_3)
 
 # faster threshold voltages on the worst paths, on the ECO's extraction; no
 # wire changes

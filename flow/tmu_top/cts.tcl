@@ -21,13 +21,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
-# The tree builder leaves its buffers where it puts them, and every delay
-# stage below is put at the mean of its loads, over cells. In run
-# resume_hold_fifth the balancing read 29.8 ps across the slice ports, the
-# hold repair left it so, and the one legalisation at the end of this stage
-# took it to 33.8 ps (over the 30 ps of FLW 44, at u_slice0's ref_data[73]).
-# The tree and each round of stages are therefore legalised before they are
-# measured.
+# The tree builder leaves its buffers where it puts them, and the later
+# legalisation can move them by several picoseconds of arrival, so the tree
+# and each round of delay stages below are legalised before they are measured.
 detailed_placement
 
 # port budgets from the built tree
@@ -39,32 +35,22 @@ worst_slack -max
 
 # slice interfaces
 # The tree builder balances the spine registers to a slice's clock pin plus
-# the view's max clock tree path, the slice's latest register, about 100 ps
-# after the slice's mean at the slow corner, and it leaves the gated branches
-# of one interface up to 50 ps apart. The spine registers at each slice's
-# ports, through logic too, are balanced here at both corners to the slice's
-# mean register arrival and to every slice register that they meet across a
-# port, which the slice's views put -21.0 to +29.3 ps from that mean at SS
-# (run resume_hold_fifth). Each slice
-# clock pin takes BUFx12 stages while a stage brings the furthest of the
-# slice's spine registers nearer to those. Then a branch whose registers are
-# still over 12 ps early takes stages of its own, at its clock gate or,
-# ungated, at its registers' clock pins. Every stage adds delay, so the
-# branches are moved as few as possible, since each one moves away from the
-# spine registers that it exchanges data with. The 12 ps leave room for
-# routing, after which the slice clock pins arrived 3 to 11 ps earlier than
-# on placement parasitics.
+# the view's max clock tree path (the slice's latest register), and it leaves
+# the gated branches of one interface far apart. The spine registers at each
+# slice's ports are balanced here at both corners to the slice's mean register
+# arrival and to every slice register that they meet across a port: each
+# slice clock pin takes BUFx12 stages while a stage brings the furthest of the
+# slice's spine registers nearer, then a branch whose registers are still over
+# 12 ps early takes stages of its own, at its clock gate or at its registers'
+# clock pins. The 12 ps leave room for routing, which brings the slice clock
+# pins a few picoseconds earlier than placement parasitics do.
 #
-# A branch's stage moves all its registers, and the slice registers that a
-# branch's registers meet can lie far apart (-21.0 to +29.3 ps from the
-# slice's mean at SS in run resume_hold_fifth), so that one stage can bring
-# one register in and take another over 30 ps late. A branch takes a stage
-# only where the stage leaves it nearer once routed, when routing brings the
-# slice registers up to 11 ps earlier (above), so that a register after its
-# slice's mean or a slice register that it meets counts 11 ps later. The
-# registers of a branch left whole that are still over 12 ps early take
-# stages of their own under the same rule, one at their clock pins for each
-# leaf net.
+# One stage moves all the registers of a branch, and the slice registers that
+# they meet can lie far apart, so a stage is taken only where it leaves the
+# branch nearer once routed: a register after its slice's mean, or a slice
+# register that it meets, counts 11 ps later. The registers of a branch left
+# whole that are still over 12 ps early take stages at their own clock pins,
+# one for each leaf net, under the same rule.
 proc balance_point {register} {
   global block
   set iterm [[$block findInst $register] findITerm CLK]
@@ -279,14 +265,11 @@ close $balancing
 # top port registers
 # Sign-off holds the registers at the top's own ports within 62.5 ps of the
 # mean clock arrival of all the level's registers, which the slices' registers
-# make. The tree builder leaves the port registers as it places them: the top
-# built on the slice of the threshold-voltage stage (run of commit 6de2657)
-# had them 54.4 to 5.2 ps before the slices' mean after the tree, and 62.4 ps
-# before to 9.9 ps after it once routed, so that its header port registers
-# missed the limit by 0.3 ps at SS. Port registers more than 20 ps before the
-# slices' mean at the slow corner, and not at a slice interface, take a BUFx12
-# stage at their own clock pins, one stage a round and one for each leaf net,
-# while the stage leaves them within 20 ps after that mean.
+# make, and the tree builder leaves the port registers well before that mean.
+# Port registers more than 20 ps before the slices' mean at the slow corner,
+# and not at a slice interface, take a BUFx12 stage at their own clock pins,
+# one stage a round and one for each leaf net, while the stage leaves them
+# within 20 ps after that mean.
 proc top_port_registers {} {
   global block
   set registers {}
