@@ -1,51 +1,24 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 suppress_message STA 1212
 
-# Slew repair on the timing ECO's routed and extracted database
+# Slew and hold repair on the timing ECO's routed and extracted database
 #
-# The timing ECO reads the nets that it changes on placement estimates, and
-# their new global routes can go round a bank column. In release 1.1's first
-# run, a hold buffer on the scan input of u_bank_set.wildcard_capture[252]
-# changed the net of u_match.p3_wildcard_mask[2]; its new route doubled the
-# net's wire capacitance (9.9 to 21.5 fF), and four of its pins read up to
-# 379 ps of slew at SS against the limit of 320 ps (335 ps after the
-# threshold-voltage stage). The same repair inside the ECO's session, after
-# its detailed route, stopped the router: after an incremental global route
-# the second detailed route there found pins not visited and a connectivity
-# break on 2,428 nets, and the session ended without a database. This stage
-# is therefore a session of its own, routed as the late change routes its
-# cells (eco/slice_eco.tcl): the nets over their slew or capacitance limit
-# are repaired on the extracted wires, only the new and resized cells move,
-# the nets of those cells lose their wires, a global route gives guides to
-# the nets without wires only, and the detailed router connects them among
-# the wires that stay.
+# The timing ECO repairs the nets that it changes on placement estimates, and
+# their routes can go round a bank column and over the slew limit; its route
+# of every net can also leave hold under the repair's margin. This stage
+# repairs, on the extracted wires, the nets over their slew or capacitance
+# limit, hold under 8 ps at either corner (to 10 ps), and the endpoints of
+# paths from the input ports under 16 ps, since the port delays count from
+# the register nearest the slice's mean clock arrival, which the flow's and
+# sign-off's extractions can find some 6 ps apart. Only new and resized cells
+# move, their nets lose their wires, and the router connects them among the
+# wires that stay. The stage is a session of its own because a second
+# detailed route in the timing ECO's session stops the router, and a
+# database with nothing to repair is kept as it is.
 #
-# Hold is repaired here too. The timing ECO repairs hold to 10 ps on the
-# route stage's extraction and then routes every net again, which took the
-# worst hold at FF from +10.1 to +3.8 ps in release 1.1's run at 9e4ead0.
-# Below 8 ps at either corner, the endpoints are repaired to 10 ps on the
-# new extraction, which on that database took 26 buffers.
-#
-# Paths from the input ports get 6 ps more. The port delays count from the
-# register that at_mean_arrival finds nearest the slice's mean clock
-# arrival, and the flow's extraction and sign-off's find different ones: in
-# release 1.1's fourth run (c697720) the flow's arrived at 188.8 ps at FF and
-# sign-off's at 182.9 ps, so the path from scan_in[3] to
-# u_comm_state.g_comm[28].register_state[11] read +11.5 ps here and +5.6 ps
-# at sign-off. An endpoint of such a path under 16 ps at either corner gets a
-# delay cell in front of its pin. A database with no slew or capacitance
-# violation, at least 8 ps of hold and at least 16 ps from the ports is kept
-# as it is.
-#
-# The stage runs up to three times, each a session of its own on the one
-# before (flow/tmu_slice/route.mk), since the route of a session takes the
-# wires off more nets than its repair changed (the D- or SI-pin nets of a
-# cell type after DRT-1231, the nets at markers), and their new routes can go
-# over the slew limit: in run resume_hold_sixth one session left 53 slew
-# violations. A second repair and route in the same session stopped the
-# router there with a connectivity break on the input port net op_valid and
-# a segmentation fault. A session that finds nothing to repair keeps the
-# database as it is.
+# flow/tmu_slice/route.mk runs the stage up to three times, each session on
+# the one before, since a session's route can take the wires off more nets
+# than its repair changed and their new routes can go over the slew limit.
 
 # slow and fast corners, the banks' typical view in both
 define_corners slow fast
@@ -194,6 +167,76 @@ dict for {name net} $touched {
 }
 utl::info FLW 163 "[dict size $changed] cells new or resized, [dict size $touched] nets lose their wires"
 
+# wires that end on a pin at the edge of a routing window
+# The detailed router works in windows whose edges lie on the edges of the
+# global-routing cells, and it cuts a wire where the wire crosses one. A wire
+# kept from the timing ECO with a piece that ends on such an edge inside the
+# shape of one of its pins makes the window on that side of the edge take
+# the pin; where every access point of the pin lies on the other side, that
+# window finds none and the router stops (DRT-1231). This happens to the M2
+# pins of the scan flops (D and SI of SDFHx1), 152 nm wide against cells of
+# 570 nm, so these nets lose their wires before the route.
+proc edge_pin_nets {} {
+  global block
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+    # the edges inside pin shapes, by layer
+    set edges {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      foreach pair [$iterm getGeometries] {
+        lassign $pair layer rect
+        if {[$layer getType] ne "ROUTING"} continue
+        set x0 [$rect xMin]
+        set x1 [$rect xMax]
+        set y0 [$rect yMin]
+        set y1 [$rect yMax]
+        set i [expr {[lsearch -integer -sorted -bisect $xs $x0] + 1}]
+        for {} {$i < [llength $xs] && [lindex $xs $i] < $x1} {incr i} {
+          lappend edges [list [$layer getName] x [lindex $xs $i] $y0 $y1]
+        }
+        set i [expr {[lsearch -integer -sorted -bisect $ys $y0] + 1}]
+        for {} {$i < [llength $ys] && [lindex $ys $i] < $y1} {incr i} {
+          lappend edges [list [$layer getName] y [lindex $ys $i] $x0 $x1]
+        }
+      }
+    }
+    if {[llength $edges] == 0} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set found 0
+    while {!$found} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+      lassign [$decoder getPoint] x y
+      set layer [[$decoder getLayer] getName]
+      foreach edge $edges {
+        lassign $edge edge_layer axis at low high
+        if {$edge_layer ne $layer} continue
+        if {($axis eq "x" && $x == $at && $y >= $low && $y <= $high)
+            || ($axis eq "y" && $y == $at && $x >= $low && $x <= $high)} {
+          set found 1
+          break
+        }
+      }
+    }
+    if {$found} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set edge_nets [edge_pin_nets]
+foreach net $edge_nets {
+  odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 178 "[llength $edge_nets] nets end a wire on a pin at the edge of a global-routing cell and lose their wires"
+
 # route the nets without wires
 # As in the late change: the global router gives every net new guides, and
 # the detailed router lays track assignments over every net that has guides,
@@ -211,9 +254,8 @@ foreach net [$block getNets] {
 # The nets to route get the timing ECO's guide treatment (flow/tmu_slice/
 # guides.tcl): those whose M4 and M5 guides meet only inside a bank macro,
 # and the nets at and beside an earlier run's markers, get guides one
-# global-routing cell wider. Without it, the three runs of a78c2c4's stage
-# kept a short between VSS and net6581 on M4 at bank 7's west edge, where
-# that net enters the posted-queue macro's wdata_in[33].
+# global-routing cell wider, since a net that enters a bank pin on M4 inside
+# a one-cell guide can be left shorted to the macro's edge.
 source flow/tmu_slice/guides.tcl
 set marked {}
 proc guide_unrouted {} {
@@ -236,12 +278,11 @@ proc guide_unrouted {} {
   utl::info FLW 177 "[llength $hemmed] nets meet M5 only inside a bank macro, [llength $others] more at earlier markers; $widened of their guides widened"
 }
 
-# The router can stop with DRT-1231 on a pin that it finds without access
-# point; as in the timing ECO and the late change, the net on that pin of
-# every cell of the same type then loses its wires, and it runs again, at
-# most four times. Markers left after a run take the wires off the nets at
-# and beside them once more, up to three runs; markers after the third stop
-# the stage.
+# Should the router still stop with DRT-1231 on a pin that it finds without
+# access point, the net on that pin loses its wires and it runs again, at
+# most seven times more. Markers left after a run take the wires off the nets
+# at and beside them once more, up to three runs; markers after the third
+# stop the stage.
 set seen [dict create]
 set runs 0
 for {set attempt 1} {$attempt <= 8} {incr attempt} {
@@ -267,18 +308,15 @@ for {set attempt 1} {$attempt <= 8} {incr attempt} {
         utl::error FLW 165 "no cell of the pin $pin without access point"
       }
       set term [string range $pin [expr {$cut + 1}] end]
-      set master [$inst getMaster]
-      set lost 0
-      foreach other [$block getInsts] {
-        if {[$other getMaster] eq $master} {
-          set net [[$other findITerm $term] getNet]
-          if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr lost
-          }
-        }
+      set iterm [$inst findITerm $term]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 165 "no net on the pin $pin without access point"
       }
-      utl::warn FLW 166 "attempt $attempt: pin $pin has no access point; $lost nets on $term of every [$master getName] lose their wires"
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::warn FLW 166 "attempt $attempt: pin $pin has no access point; its net [$net getName] loses its wires"
       incr found
     }
     if {$found == 0} {
