@@ -73,7 +73,7 @@ ECO_OPENROAD = openroad -threads $(ECO_THREADS) -no_init -no_splash -exit
 ECO_SETTINGS = $(ECO_THREADS) $(shell openroad -version) $(shell klayout -v)
 
 $(eval $(call flow_hash,$(ECO_SLICE)/eco.hash,$(ECO_FROZEN_SLICE) $(ECO_FROZEN_SPEF) eco/slice_eco.tcl \
-	$(ROUTE_SDC),$$(ECO_SETTINGS)))
+	flow/tmu_slice/pin_edges.tcl $(ROUTE_SDC),$$(ECO_SETTINGS)))
 
 # the synthesized patched slice is what sign-off proves the ECO netlist against
 eco-slice: $(ECO_SLICE)/synth.v $(ECO_SLICE)/final.gds $(foreach corner,ss tt ff,$(ECO_SLICE_VIEWS)/tmu_slice_$(corner).lib)

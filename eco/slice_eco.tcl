@@ -793,10 +793,13 @@ proc move_new_cells {round} {
   return [dict values $nets]
 }
 
-# The router stops with DRT-1231 on a pin that has lost its access points to
-# a new cell beside it, on a net that kept its wires. That net loses its
-# wires too, as do the nets of markers left after a round, and the router
-# runs again.
+# A net whose kept wire ends on one of its pins at the edge of a
+# global-routing cell would stop the router with DRT-1231
+# (flow/tmu_slice/pin_edges.tcl), so it loses its wires before the first
+# round. Should the router still stop with DRT-1231, the net of that pin
+# loses its wires, as do the nets of markers left after a round, and the
+# router runs again.
+source flow/tmu_slice/pin_edges.tcl
 proc route_again {rounds} {
   global block eco rerouted violations
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -815,24 +818,11 @@ proc route_again {rounds} {
       if {[llength $pins] == 0 || $round == $rounds} {
         utl::error FLW 92 "detailed route failed in round $round: $message"
       }
-      # On the routed slice of run 5 each round stopped on a scan-enable pin
-      # of another register (SE of g_comm[33], g_comm[2], g_comm[62]), so the
-      # net of that pin loses its wires together with every net on the same
-      # pin of the same cell type.
       foreach {line pin} $pins {
         set cut [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
         set term [string range $pin [expr {$cut + 1}] end]
-        set master [$inst getMaster]
         lappend nets [[$inst findITerm $term] getNet]
-        foreach other [$block getInsts] {
-          if {[$other getMaster] eq $master} {
-            set net [[$other findITerm $term] getNet]
-            if {$net ne "NULL"} {
-              lappend nets $net
-            }
-          }
-        }
       }
       set nets [lsort -unique $nets]
       utl::warn FLW 93 "round $round: [llength $nets] nets lose their wires for pins without access points"
@@ -861,6 +851,12 @@ proc route_again {rounds} {
   }
 }
 set violations 0
+set edge_nets [edge_pin_nets]
+foreach net $edge_nets {
+  odb::dbWire_destroy [$net getWire]
+  lappend rerouted [$net getName]
+}
+utl::info FLW 182 "[llength $edge_nets] nets end a wire on a pin at the edge of a global-routing cell and lose their wires"
 route_again 3
 if {[check_antennas -report_file $eco/antenna.rpt]} {
   utl::error FLW 104 "the routed ECO breaks antenna rules, see $eco/antenna.rpt"

@@ -15,7 +15,7 @@ $(eval $(call flow_hash,$(SLICE_BUILD)/route.hash,$(SLICE_BUILD)/cts.odb \
 $(eval $(call flow_hash,$(SLICE_BUILD)/timing_eco.hash,$(SLICE_BUILD)/route.odb \
 	flow/tmu_slice/eco.tcl flow/tmu_slice/guides.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
 $(eval $(call flow_hash,$(SLICE_BUILD)/eco.hash,$(SLICE_BUILD)/timing_eco.odb $(SLICE_BUILD)/timing_eco.spef \
-	flow/tmu_slice/eco_slew.tcl flow/tmu_slice/guides.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
+	flow/tmu_slice/eco_slew.tcl flow/tmu_slice/guides.tcl flow/tmu_slice/pin_edges.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
 $(eval $(call flow_hash,$(SLICE_BUILD)/vt.hash,$(SLICE_BUILD)/eco.odb $(SLICE_BUILD)/eco.spef \
 	flow/tmu_slice/vt_swap.tcl flow/tmu_slice/vt_apply.tcl flow/tmu_slice/vt_shapes.tcl $(ROUTE_SDC),$$(ROUTE_SETTINGS)))
 SLICE_FINISH_DB ?= $(SLICE_BUILD)/vt.odb
