@@ -666,3 +666,81 @@ below them, three beside ``history_row[156]`` (``hold18681``,
 flops' access points is likely but not shown; the second session's flop
 (``p3_unexpected_row[141]``) was not looked at, since that session wrote no
 database.
+
+The seventh run: layout at e7c4561 and later flow commits
+---------------------------------------------------------
+
+``resume_hold_seventh`` is ``make signoff`` in a clone (/var/cache/tmu-r26)
+whose build folder did not exist before, started at 00:47 on 30 December at
+a5dd3fe and restarted by hand at e7c4561 (00:58, in the slice's tree stage),
+7e067c5 (02:52) and c786f26 (02:53, in the slew stage); each restart kept
+the stages whose input hashes had not changed. e7c4561 gives the timing ECO
+a database of its own (``timing_eco.odb``), so that the slew stage starts
+from it under a hash of its own. Nothing else ran in the clone except, at
+04:09, ``make build/eco/tmu_slice/final.gds`` (below).
+
+=====================================  ===================================
+figure (slow corner for setup)         ``resume_hold_seventh``
+=====================================  ===================================
+synthesis to timing ECO                as ``resume_hold_sixth``: tree
+                                       +94.2 ps, global route +47.6 ps
+                                       after repair, routed -16.6 ps (total
+                                       -141.2 ps) and hold -13.6 ps at FF;
+                                       timing ECO 339 cells, 56,045 nets
+                                       routed again, setup -0.9 ps, hold
+                                       -28.2 ps at FF (ended 02:25)
+slew stage, first session (c786f26)    139 cells new or resized, 276 nets
+                                       lose their wires; 52 nets whose
+                                       wire ends on a pin at a
+                                       global-routing cell edge lose theirs
+                                       (FLW 178); no DRT-1231; first route
+                                       1 marker (a short on M2 at (39.78,
+                                       163.22) um between ``_08757_`` and
+                                       ``_17169_``), 96 nets at and beside
+                                       it routed again, second route 0;
+                                       setup -1.7 ps, hold +9.9 ps at FF,
+                                       0 slew and 0 capacitance violations
+                                       (its extraction); 02:53 to 03:19
+slew stage, second and third           nothing to repair, database kept
+sessions                               (FLW 161)
+threshold voltage                      22 swaps (1 put back on the routed
+                                       cell), setup +31.9 ps, hold +9.9 ps
+                                       at FF, 0 slew violations; 56,890
+                                       nets keep their wires
+=====================================  ===================================
+
+Why the router stopped with DRT-1231. The slew stage of e7c4561 (the sixth
+run's) ran once in this clone before 7e067c5 was pulled in and stopped at
+``u_forward.history_row[156]/D`` in the first iteration, as in the sixth run
+(log kept outside the clone). On that stage's database, repaired and
+legalised as the stage does and written after ``pin_access`` by a scratch
+copy of the stage, the flop's D pin is an M2 shape from x 43.862 to
+44.014 um at y 156.438 to 156.456 um, and the edge of the global-routing
+cells at x 43.890 um crosses it (cells of 570 nm; it is the 77th edge, and
+77 is 11 x 7, so it is also an edge of the first iteration's routing
+windows, which the router's source makes seven cells wide; the window size
+was not read from this run). The kept wire of its net
+(``u_bank_set.g_queue_bank[2].u_posted.write_data[28]``, from the timing
+ECO's route) runs on M2 from 43.641 to 43.890 um and on to the access point
+at 43.893 um: the router had cut it at the window edge. In the next session
+the window left of the edge finds the wire's end on the pin, takes the pin,
+and finds none of its access points (43.893 um and beyond) inside its box.
+The stage's new cells did not cause it: none lies beside the pin, the first
+cell of the flop's pin-access class (``spare_e1_4_flop1``) has no new cell
+near it, and ``pin_access`` gave every pin of every unchanged cell the same
+preferred access point as the database held (a scratch comparison over all
+190,558 pins). So the record of the sixth run, which pointed at the new hold
+delay cells beside the flop, is replaced by this finding.
+
+7e067c5 finds, before the route, every net whose kept wire has a point on a
+global-routing cell edge inside one of its own pin shapes on that layer, and
+takes its wires off (``flow/tmu_slice/pin_edges.tcl`` since c786f26, which
+the late change uses too). On the timing ECO's database it found 52 nets,
+among them the D net of ``history_row[156]`` and ``_09368_``, the SI net of
+``p3_posted_row[100]``, where the sixth run stopped the second time. A
+DRT-1231 that still comes now takes the wires off that pin's net only, in
+place of the net on the same pin of every cell of the type (3,646 and 11,942
+nets in the sixth run). With it the slew stage routed without a stop and
+left no slew violation, so the reroute of thousands of nets, and with it the
+slew violations and the bank-edge markers of the fifth and sixth runs, is
+gone.
