@@ -744,3 +744,49 @@ nets in the sixth run). With it the slew stage routed without a stop and
 left no slew violation, so the reroute of thousands of nets, and with it the
 slew violations and the bank-edge markers of the fifth and sixth runs, is
 gone.
+
+The top on the seventh run's slice. ``slice_clock.tcl`` put the slice's port
+registers -22.9 to +28.8 ps from its mean at SS (-16.8 to +29.1 ps at FF), as
+in the sixth run. The tree stage (6397ecd's script) gave 55 of 76 balance
+points 82 stages and 22 register stages, and read 25.2 ps across the slice
+ports after the balancing (FLW 181) and after the stage (FLW 43; setup
++11.7 ps at SS, hold +9.8 ps at FF on placement parasitics), so FLW 44
+passed. The route stage read 26.1 ps after global route (FLW 57) and, after
+the detailed route, 32.9 ps on its extraction, and stopped with FLW 59
+(routed setup +48.1 ps at SS, hold +9.6 ps at FF). Largest distance across a
+port at SS, per slice (``route_global_clock.rpt`` and ``route_clock.rpt``):
+
+=========  ==================  ==================  =========================
+slice      global route        routed              routed pair
+=========  ==================  ==================  =========================
+u_slice0   26.1 ps             32.9 ps             ``res_credit``: spine
+                                                   ``g_lane[0].u_result_buffer.credit``
+                                                   741.6 ps, slice
+                                                   ``u_output.result_credits[2]``
+                                                   774.5 ps
+u_slice1   22.1 ps             31.6 ps             ``ref_data[48]``
+u_slice2   20.5 ps             30.4 ps             ``res_valid``
+u_slice3   18.1 ps             16.6 ps             ``ref_data[18]``
+=========  ==================  ==================  =========================
+
+From global route to the routed extraction the slices' mean register
+arrival came 20.1, 37.8, 21.8 and 31.4 ps earlier and the spine registers
+of each slice moved by a different amount (those of ``u_slice0`` 27.0 ps
+earlier, those of ``u_slice1`` 29.3 ps), so that the spread that the tree
+stage leaves (25.2 ps, with 11 ps counted for routing) grows by 5 to 9 ps
+once the clock is routed. The tree stage judges its stages on placement
+parasitics and the route stage on global-route parasitics; neither sees the
+routed clock, and no step after the detailed route brings the registers
+back within the bound. The top was therefore not finished: no top GDS,
+timing ECO, whole run of ``tmu_top`` or ``tmu_top_eco``, flat timing, scan
+shift or four-state simulation ran. The built floorplan is 286.948 x
+377.592 um (108,349 um2).
+
+The late change. ``make signoff`` runs at ``-j 5``, and the late change's
+detailed route (about 21 GB) ran beside the top's (about 17 GB) and the
+slice's whole run; at 03:53 the kernel killed the late change's router for
+memory (``Killed`` in the make log). Its wait for 20 GB of free memory
+(``eco/slice_eco.tcl``) holds only at the start of its route. The late
+change was started again alone at 04:09 (``make
+build/eco/tmu_slice/final.gds``); its check for kept wires on pins at cell
+edges (FLW 182) took the wires off 7 nets.
