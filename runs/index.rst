@@ -512,3 +512,21 @@ run did not reach the stage that gives the figure.
      - -
      - -
      - registers across a slice port 25.8 ps apart at SS with the committed script (26.1 ps after the balancing), 25.9 ps with b08d799's; 49.4 and 57.4 ps with two scripts not kept
+   * - ``resume_hold_seventh`` (``runs/resume_hold.rst``)
+     - ``tmu_slice``
+     - ``make signoff`` at a5dd3fe in a clone whose build folder did not exist before, restarted at e7c4561, 7e067c5 and c786f26 (stages with unchanged inputs kept); whole run of ``tmu_slice`` at c786f26, again at fdd0433 with its three rows out of ``signoff/pending``
+     - +94.2 (tree), +47.6 (global route after repair), -16.6 (routed), -0.9 (timing ECO), -1.7 (slew stage), +31.9 (threshold voltage; sign-off's extraction, whole run)
+     - 0 (threshold voltage)
+     - -28.2 (timing ECO, FF), +9.9 (slew stage, FF; sign-off's extraction, whole run)
+     - 0 (global route)
+     - 0 after the slew stage's second route (1 after its first)
+     - 52 nets with a wire ending on a pin at a global-routing cell edge rerouted, no DRT-1231; 0 slew violations; die 121.554 x 182.520 um (22,186 um2)
+   * - ``resume_hold_seventh``, top
+     - ``tmu_top``
+     - tree and route stages on the seventh run's slice views; route stopped with FLW 59
+     - +11.7 (tree, placement parasitics), +6.1 (global route after repair), +48.1 (routed)
+     - 0
+     - +9.8 (tree, FF), +9.6 (routed, FF)
+     - 0 (global route)
+     - -
+     - registers across a slice port 25.2 ps apart at SS after the tree (FLW 44 passed), 26.1 ps after global route, 32.9 ps routed (u_slice0, ``res_credit``); floorplan 286.948 x 377.592 um (108,349 um2)

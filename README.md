@@ -16,45 +16,41 @@ The routed slice of the same run is in `runs/slice_release_1_1.png`.
 
 ## Status
 
-**The RTL after release 1.1 has no signed-off layout yet.** The slice now
-has a resume hold (70ca8e0; ca5a55a for configuration packets behind it;
-7f7d4ed, which keeps the owner's operations after the event that stops the
-hold out of the hold's buffer), so that a communicator in firmware mode can
-return to hardware matching while its traffic continues, and another
-communicator of the slice can use the hold once the held operations have
-been handled (Moncalieri-TMU specification, Resume hold;
-`runs/resume_hold.rst`). The hold has 40 entries of 73 bits and adds 3,037
-flip-flops and 40 clock gates to each slice (`resume_hold_fourth`, 7f7d4ed).
-On this RTL both configurations pass `lock` (work tree), `design`, `bench`,
-`coverage` and `mutants` (`resume_hold_owner_function`, CI at dcb2b76).
-Its last layout that reached GDS and views (`resume_hold_fifth`, `make
-signoff` at a78c2c4 and 3152614 in a clone) had setup +34.0 ps at SS and
-hold +9.3 ps at FF on sign-off's own extraction (its whole run's `slack`
-check passed), six pins over the slew limit, and one short between VSS and
-a bank's write data net at the bank's west edge, which the whole run's `lvs`
-check failed on. The next layout (`resume_hold_sixth`, `make signoff` at
-b08d799 with 519e2ef's slew stage, in a clone) repeated it to the timing ECO
-and stopped in the slew stage: its first pass left no router marker but 53
-slew violations, after DRT-1231 had taken the wires off 15,588 D- and SI-pin
-nets; its second session (64e4b2a) stopped on one router marker at bank 7's
-west edge (FLW 168). On the fifth run's slice views the top's tree stage
-stopped with FLW 44 (33.8 ps across a slice port at SS, over 30 ps); since 6397ecd it holds 25.8 ps on trial views of the sixth run's
-slice (`top_tree_trials`), but no top stage has run in `make signoff`
-since; its placed top is `runs/top_tree_trials_place.png`. The routed slice in
-`runs/slice_resume_hold_routed.png` is that of `resume_hold_fourth`
-(7f7d4ed). No level with the hold is
-signed off. At the required 53% starting utilization the slice die is
-121.554 x 182.520 um (22,186 um2, floorplan of `resume_hold_fourth`, 7f7d4ed), under
-the 22,500 um2 goal of the slice's limits; the top die, estimated by the top
-floorplan's rules and not built by any run, is about 108,300 um2, under its
-110,000 um2 goal. `signoff/pending` lists, and this README holds open: the
-short that `lvs` found and the six pins over the slew limit that
-`electrical` found in the last slice layout with a whole run
-(`resume_hold_fifth`; its `slack` passed), setup
-of `tmu_slice_eco`, the die area goal of all four
-configurations (until a signed-off layout meets it), and the `levels` check
-of `tmu_top` and `tmu_top_eco`, which waits on the slice.
-The last signed-off design is
+**The slice with the resume hold signs off; the top with it does not
+yet.** The slice now has a resume hold (70ca8e0; ca5a55a for configuration
+packets behind it; 7f7d4ed, which keeps the owner's operations after the
+event that stops the hold out of the hold's buffer), so that a communicator
+in firmware mode can return to hardware matching while its traffic
+continues, and another communicator of the slice can use the hold once the
+held operations have been handled (Moncalieri-TMU specification, Resume
+hold; `runs/resume_hold.rst`). The hold has 40 entries of 73 bits and adds
+3,037 flip-flops and 40 clock gates to each slice (`resume_hold_fourth`,
+7f7d4ed). On this RTL both configurations pass `lock` (work tree),
+`design`, `bench`, `coverage` and `mutants` (`resume_hold_owner_function`,
+CI at dcb2b76; CI again at c786f26).
+
+`resume_hold_seventh` (`make signoff` in a clone whose build folder did not
+exist before, flow of c786f26, `runs/resume_hold.rst`, The seventh run)
+built the slice to GDS and views. Its whole run at fdd0433 ends **SIGNOFF
+PASS tmu_slice** (27 checks passed): setup +31.9 ps at SS, hold +9.9 ps at
+FF on sign-off's extraction, no short, no pin over the slew limit, die
+121.554 x 182.520 um (22,186 um2, under the 22,500 um2 goal). The bank
+clock pins read at most 37.0 ps of slew at TT and every register and bank
+clock pin at most 55.3 ps (`make signoff`'s `clock_slew.done` step,
+`scripts/clock_arrival.tcl` on the whole run's TT extraction, under 60 ps).
+The picture is `runs/slice_resume_hold_seventh.png`. The top's tree stage
+on that slice held the registers across a slice port within 25.2 ps at SS
+(FLW 44 passed), but after the detailed route they were 32.9 ps apart at
+`u_slice0`'s `res_credit`, and the route stage stopped with FLW 59 (over
+30 ps; Moncalieri-TMU specification, Budgets, Ports). So no top with the
+hold has been finished: no `tmu_top` or `tmu_top_eco` whole run, no flat
+timing and no four-state or scan shift simulation of it. The built top
+floorplan is 286.948 x 377.592 um (108,349 um2, under the 110,000 um2 goal).
+The late change on the new slice (`tmu_slice_eco`) was routed with no
+router marker; its whole run had not ended at the stop. `signoff/pending`
+lists, and this README holds open: setup of `tmu_slice_eco` (no whole run),
+the die area goals of `tmu_top` and `tmu_top_eco` (no whole run), and the
+`levels` check of both top configurations. The last signed-off top is
 release 1.1 below, whose layout has no hold.
 
 **Release 1.1 is commit c697720.** Its whole runs sign off every level; the
@@ -113,30 +109,28 @@ Listed weaknesses and items not done:
   assertions `a_hold_overflow`, `a_held_record` and `a_interlock`. The bench
   arms them (Verilator's default), but the mutants check runs the bench on
   Yosys's reading of the RTL, which leaves them out;
-- the top's stages since f970c17 (slice port registers balanced and
-  checked register to register) have run only to the tree and global
-  route, on a rebuild of release 1.1's RTL (`slice_port_clocks`), and to
-  the tree on the slice with the resume hold, where the check failed:
-  33.8 ps between the registers at `u_slice0`'s `ref_data[73]` at SS
-  (`resume_hold_fifth`, a78c2c4's flow), after the legalisation at the end
-  of the tree stage had taken it from 29.8 ps. Since 6397ecd the tree stage
-  legalises before it measures and takes a stage only where it leaves the
-  registers nearer once routed; on trial views of `resume_hold_sixth`'s
-  slice it read 25.8 ps, where b08d799's script read 25.9 ps on the same
-  placement (`top_tree_trials`), so the trial does not show the new script
-  doing better on that input. The routed check (FLW 59) has not run, and
-  the distance between registers across a slice port is not measured on
-  release 1.1's own layout (`runs/slice_port_clocks.rst`);
-- the slice's slew stage with the hold has not run to its end since
-  34aa6bf. When the router stops with DRT-1231, the stage takes the wires
-  off the nets on that pin of every cell of the type, and in
-  `resume_hold_sixth` (b08d799's flow with 519e2ef and 64e4b2a) it rerouted 3,646 D-pin and 11,942 SI-pin nets in its
-  first pass, which left 53 slew violations, and 12,027 SI-pin nets in its
-  second session, whose routes each left one marker at bank 7's west edge.
-  The stage did not move the flops that lost their access points, and it
-  placed its new hold delay cells in the rows just beside both of the first
-  pass's (`runs/resume_hold.rst`, The sixth run); that these cells take the
-  access points is likely, not shown;
+- the registers across a slice port are held within 30 ps at the tree
+  (25.2 ps, FLW 44) but not once the clock is routed: on the slice of
+  `resume_hold_seventh` the top's route read 26.1 ps after global route and
+  32.9 ps after the detailed route (`u_slice0`'s `res_credit`; 31.6 ps at
+  `u_slice1`, 30.4 ps at `u_slice2`) and stopped with FLW 59. The routed
+  clock brings each slice and its spine registers 20 to 38 ps earlier, by
+  amounts that differ by 5 to 9 ps, and no step after the detailed route
+  balances them (`runs/resume_hold.rst`, The seventh run). The distance is
+  not measured on release 1.1's own layout (`runs/slice_port_clocks.rst`);
+- `make signoff` runs its stages side by side (`-j 5`), and in
+  `resume_hold_seventh` the late change's detailed route (about 21 GB), the
+  top's (about 17 GB) and the slice's whole run together went over the
+  machine's 47 GB: the late change was killed and had to be started again
+  by hand. Its wait for 20 GB of free memory holds only when a round of its
+  route starts, and it counts the session's own 20 GB as taken, so in later
+  rounds it waits on the other jobs alone;
+- the slew stage's check for kept wires that end on a pin at a
+  global-routing cell edge (`flow/tmu_slice/pin_edges.tcl`) rests on the
+  router's windows lying on those edges, read from the router's source and
+  from one stop, not from its documentation; a DRT-1231 that it misses takes
+  the wires off that pin's net and the route runs again, at most eight
+  times;
 - top mutant 7 (bit 65, a queue bit, of entry 7 of slice 3's hold buffer
   stuck at 0) survives the mutants check (`resume_hold_owner_function`, CI at dcb2b76).
   By reasoning, not traced in a run, it shows only in the referral record of
@@ -190,7 +184,18 @@ stage of its own (`flow/tmu_slice/eco_slew.tcl`) repairs what the ECO's
 new routes leave over the slew limit; the threshold-voltage stage then
 found nothing to swap. The release's final slice has 267 nets with such
 detours, 71 of them across the columns (`net_detours.py` on the final
-slice of `release_1_1`, c697720).
+slice of `release_1_1`, c697720). The slew stage starts from the timing
+ECO's own database (`timing_eco.odb`, since e7c4561), and before it routes
+it takes the wires off every kept net whose wire ends on one of its pins at
+an edge of the global-routing cells (`flow/tmu_slice/pin_edges.tcl`,
+7e067c5): the router cuts wires at its windows' edges, which lie on those
+edges, and the window that then meets such a pin without any of its access
+points stops with DRT-1231. In `resume_hold_fifth` and `resume_hold_sixth`
+each such stop took the wires off every net on that pin of every cell of
+the type (up to 12,027 nets), whose new routes left slew violations and
+router markers at the bank edges; in `resume_hold_seventh` the check took
+52 nets off, the stage routed without a stop, and the slice's whole run
+found no short and no pin over the slew limit.
 
 How the top closed. The first clean-clone run (`signoff_clean`, first run,
 6de2657) failed the top's port skew by 0.3 ps (62.8 ps): sign-off holds the port registers to the level's mean
