@@ -306,12 +306,17 @@ round of delay stages before it measures them, takes a stage for a spine
 balance point only where it leaves the point nearer to its slice once routed
 (routing brings the slice registers up to 11 ps earlier), and gives the
 early registers of a point left whole stages of their own at their clock
-pins. On a placed top and slice views of a trial (``top_tree_trials`` in
-``runs/index.rst``) this held the registers across the slice ports within
-26.1 ps after the balancing and 25.8 ps after the tree stage's repair. The route stage removes the last delay stage of a spine balance point that
-global routing reads more than 25 ps after its slice's mean (commit 893ce61).
-Without it, two single-register balance points ended 37.0 and 39.2 ps late
-after routing. Hold across the slice edges passes in flat timing by +23.3 ps
+pins. On the slice with the resume hold this held the registers across the
+slice ports within 25.2 ps after the tree stage (``resume_hold_seventh`` in
+``runs/index.rst``). The route stage removes the last delay stage of a spine
+balance point that global routing reads more than 25 ps after its slice's
+mean (commit 893ce61). Without it, two single-register balance points ended
+37.0 and 39.2 ps late after routing. On that slice the detailed route still
+took the registers across a port from 26.1 ps (global route) to 32.9 ps,
+over the 30 ps that FLW 59 holds, since the routed clock brings the slices
+and their spine registers earlier by amounts that differ by up to 9 ps; the
+flow has no step after the detailed route that balances them, so no top
+with the hold has been finished. Hold across the slice edges passes in flat timing by +23.3 ps
 at FF and +40.6 ps at SS on the frozen design, and by +23.5 ps at FF and +41.0 ps at SS on
 the changed subsystem (``release_1_1``), since the top's hold repair reads
 the slices' arcs with the early derate described under Hand-off views (+2.0
