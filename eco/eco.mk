@@ -73,7 +73,7 @@ ECO_OPENROAD = openroad -threads $(ECO_THREADS) -no_init -no_splash -exit
 ECO_SETTINGS = $(ECO_THREADS) $(shell openroad -version) $(shell klayout -v)
 
 $(eval $(call flow_hash,$(ECO_SLICE)/eco.hash,$(ECO_FROZEN_SLICE) $(ECO_FROZEN_SPEF) eco/slice_eco.tcl \
-	flow/tmu_slice/pin_edges.tcl $(ROUTE_SDC),$$(ECO_SETTINGS)))
+	flow/tmu_slice/pin_edges.tcl flow/route_lock.tcl $(ROUTE_SDC),$$(ECO_SETTINGS)))
 
 # the synthesized patched slice is what sign-off proves the ECO netlist against
 eco-slice: $(ECO_SLICE)/synth.v $(ECO_SLICE)/final.gds $(foreach corner,ss tt ff,$(ECO_SLICE_VIEWS)/tmu_slice_$(corner).lib)
@@ -130,7 +130,8 @@ $(ECO_SLICE_VIEWS)/tmu_slice.lef: $(ECO_SLICE)/final.gds
 
 $(eval $(call flow_hash,$(ECO_TOP)/parasitics.hash,$(ECO_FROZEN_TOP) eco/top_eco.tcl,$$(ECO_SETTINGS)))
 $(eval $(call flow_hash,$(ECO_TOP)/eco.hash,$(ECO_FROZEN_TOP) $(ECO_TOP_VIEWS) $(ECO_TOP_SLICE_GDS) \
-	eco/top_eco.tcl flow/tmu_top/libraries.tcl $(TOP_SDC),$$(ECO_SETTINGS)))
+	eco/top_eco.tcl flow/tmu_top/libraries.tcl flow/tmu_slice/pin_edges.tcl flow/route_lock.tcl \
+	$(TOP_SDC),$$(ECO_SETTINGS)))
 
 # extraction of the frozen top, in a session that writes no database
 $(ECO_TOP)/frozen.spef: $(ECO_TOP)/parasitics.hash

@@ -628,12 +628,20 @@ foreach net [dict values $touched] {
   }
 }
 set rerouted [dict keys $touched]
-set_routing_layers -signal M2-M6 -clock M4-M6
+# Clocks route on M5 and M6 only, as in the slice's own route stages
+# (flow/tmu_slice/route.tcl): a clock net that loses its wires here and may
+# take M4 runs around the banks' ends. In the seventh run's late change, whose
+# route allowed M4, sign-off read 64.1 ps of slew at TT on the clock pin of
+# reset_n$_DFF_P_ beside the new cells, and 9 clock pins over 60 ps, where
+# the frozen slice has none over 55.3 ps.
+set_routing_layers -signal M2-M6 -clock M5-M6
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M6 0.0
 
-# The detailed router takes 17 to 19 GB on this slice, so on a shared
-# machine it starts only once that much memory is free.
+# The detailed router takes 17 to 21 GB on this slice, so it runs as the
+# only detailed route on the machine (flow/route_lock.tcl) and starts only
+# once that much memory is free.
+source flow/route_lock.tcl
 proc wait_for_memory {gigabytes} {
   while {1} {
     set channel [open /proc/meminfo]
@@ -660,8 +668,10 @@ proc route_unrouted {} {
       $net clearGuides
     }
   }
+  route_lock
   wait_for_memory 20
   detailed_route -output_drc $eco/drc.rpt -verbose 1 -droute_end_iter 10
+  route_unlock
 }
 
 # nets of each router marker and of every cell within 1.5 um of it

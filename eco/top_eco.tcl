@@ -270,8 +270,22 @@ if {$repair} {
     }
   }
 
-  # The top's detailed route takes about 15 GB, so on a shared machine it
-  # starts only once that much memory is free.
+  # A net whose kept wire ends on one of its pins at a routing-window edge
+  # would stop the router with DRT-1231 (flow/tmu_slice/pin_edges.tcl), so it
+  # loses its wires as well.
+  source flow/tmu_slice/pin_edges.tcl
+  foreach net [edge_pin_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched [$net getName] $net
+  }
+
+  # The top's detailed route takes about 15 GB: it runs as the only detailed
+  # route on the machine (flow/route_lock.tcl) and starts only once that much
+  # memory is free.
+  source flow/route_lock.tcl
+  route_lock
   while {1} {
     set channel [open /proc/meminfo]
     regexp {MemAvailable:\s+(\d+) kB} [read $channel] -> available
@@ -330,6 +344,7 @@ if {$repair} {
       lappend rerouted [$net getName]
     }
   }
+  route_unlock
   if {[check_antennas -report_file $eco/antenna.rpt]} {
     utl::error FLW 132 "the routed ECO breaks antenna rules, see $eco/antenna.rpt"
   }

@@ -1,8 +1,9 @@
 # Wires that end on a pin at the edge of a routing window
 #
-# Sourced by the slice's slew stage (flow/tmu_slice/eco_slew.tcl) and by the
-# late change (eco/slice_eco.tcl), which both route new nets among wires that
-# they keep.
+# Sourced by the slice's slew stage (flow/tmu_slice/eco_slew.tcl), the late
+# change (eco/slice_eco.tcl), the top's clock balance stage
+# (flow/tmu_top/balance.tcl) and the top's ECO (eco/top_eco.tcl), which all
+# route new nets among wires that they keep.
 #
 # The detailed router works in windows whose edges lie on the edges of the
 # global-routing cells, and it cuts a wire where the wire crosses one. A wire
@@ -11,8 +12,8 @@
 # the pin; where every access point of the pin lies on the other side, that
 # window finds none and the router stops (DRT-1231). This happens to the M2
 # pins of the scan flops (D and SI of SDFHx1), 152 nm wide against cells of
-# 570 nm. edge_pin_nets returns the nets with such a wire, which the stages
-# take the wires off before they route.
+# 570 nm on the slice. edge_pin_nets returns the nets with such a wire, which
+# the stages take the wires off before they route.
 proc edge_pin_nets {} {
   global block
   set grid [$block getGCellGrid]

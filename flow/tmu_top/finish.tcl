@@ -1,5 +1,5 @@
 source flow/tmu_top/libraries.tcl
-read_db $build/route.odb
+read_db $build/balance.odb
 set block [ord::get_db_block]
 check_slices $block
 

@@ -1,4 +1,5 @@
 source flow/tmu_top/libraries.tcl
+source flow/route_lock.tcl
 read_libraries {slow fast}
 read_db $build/cts.odb
 set ::clock_tree_built 1
@@ -169,7 +170,8 @@ if {$congested > 0 || $setup < -50.0} {
 # the router's own rules.
 check_antennas -report_file $build/route_antenna_global.rpt
 
-# detailed route
+# detailed route, one on the machine at a time (flow/route_lock.tcl)
+route_lock
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
 if {[check_antennas -report_file $build/route_antenna.rpt]} {
   repair_antennas -iterations 5 -ratio_margin 30
@@ -177,6 +179,7 @@ if {[check_antennas -report_file $build/route_antenna.rpt]} {
   pin_access
   detailed_route -output_drc $build/route_drc.rpt -verbose 1
 }
+route_unlock
 
 write_db $build/route_detail.odb
 
@@ -206,7 +209,9 @@ utl::info FLW 54 [format "routed: setup %.1f ps, total %.1f ps at slow, hold %.1
   [slack slow max] [negative_slack slow max] [slack fast min] [slack slow min]]
 report_design_area
 
-# arrivals at the slice interfaces, held to 30 ps as after the tree
+# arrivals at the slice interfaces, before the clock balance stage
+# (flow/tmu_top/balance.tcl) brings them within its target on this
+# extraction and holds them to 30 ps
 set report [open $build/route_clock.rpt w]
-check_interfaces [check_slices $block] $report "routed" 56 59
+check_interfaces [check_slices $block] $report "routed" 56
 close $report

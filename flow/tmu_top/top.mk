@@ -10,7 +10,7 @@ TOP_VIEWS = $(TOP_SLICE_VIEWS)/tmu_slice.lef $(foreach corner,ss tt ff,$(TOP_SLI
 TOP_RUN = TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_GDS=$(TOP_SLICE_GDS) $(TOP_OPENROAD)
 TOP_SLICE_CLOCK = $(TOP_BUILD)/slice_clock.txt $(TOP_BUILD)/slice_ports.txt
 
-.PHONY: top-floorplan top-place top-cts top-route top-final
+.PHONY: top-floorplan top-place top-cts top-route top-balance top-final
 
 $(eval $(call flow_hash,$(TOP_BUILD)/floorplan.hash,$(TOP_BUILD)/synth.v $(TOP_VIEWS) \
 	flow/tmu_top/floorplan.tcl flow/tmu_top/libraries.tcl,$$(TOP_SETTINGS)))
@@ -21,8 +21,11 @@ $(eval $(call flow_hash,$(TOP_BUILD)/slice_clock.hash,$(TOP_VIEWS) $(TOP_SLICE_V
 $(eval $(call flow_hash,$(TOP_BUILD)/cts.hash,$(TOP_BUILD)/place.odb $(TOP_SLICE_CLOCK) $(TOP_VIEWS) \
 	flow/tmu_top/cts.tcl flow/tmu_top/libraries.tcl $(TOP_SDC),$$(TOP_SETTINGS)))
 $(eval $(call flow_hash,$(TOP_BUILD)/route.hash,$(TOP_BUILD)/cts.odb $(TOP_SLICE_CLOCK) $(TOP_VIEWS) \
-	flow/tmu_top/route.tcl flow/tmu_top/libraries.tcl $(TOP_SDC),$$(TOP_SETTINGS)))
-$(eval $(call flow_hash,$(TOP_BUILD)/final.hash,$(TOP_BUILD)/route.odb $(TOP_VIEWS) $(TOP_SLICE_GDS) \
+	flow/tmu_top/route.tcl flow/tmu_top/libraries.tcl flow/route_lock.tcl $(TOP_SDC),$$(TOP_SETTINGS)))
+$(eval $(call flow_hash,$(TOP_BUILD)/balance.hash,$(TOP_BUILD)/route.odb $(TOP_SLICE_CLOCK) $(TOP_VIEWS) \
+	flow/tmu_top/balance.tcl flow/tmu_top/libraries.tcl flow/route_lock.tcl flow/tmu_slice/pin_edges.tcl \
+	$(TOP_SDC),$$(TOP_SETTINGS)))
+$(eval $(call flow_hash,$(TOP_BUILD)/final.hash,$(TOP_BUILD)/balance.odb $(TOP_VIEWS) $(TOP_SLICE_GDS) \
 	flow/tmu_top/finish.tcl flow/tmu_top/libraries.tcl,$$(TOP_SETTINGS) $$(shell klayout -v)))
 
 # floorplan, power grid and scan flops
@@ -51,6 +54,15 @@ top-route: $(TOP_BUILD)/route.odb
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash
 	$(TOP_RUN) -log $(TOP_BUILD)/route.log flow/tmu_top/route.tcl || { rm -f $@; exit 1; }
 
+# clock balance on the routed clock, two rounds, each on the last one's
+# extraction; the second holds the slice ports to 30 ps (FLW 59)
+top-balance: $(TOP_BUILD)/balance.odb
+$(TOP_BUILD)/balance.odb: $(TOP_BUILD)/balance.hash
+	BALANCE_INPUT=route BALANCE_OUTPUT=balance_1 BALANCE_FINAL=0 $(TOP_RUN) -log $(TOP_BUILD)/balance_1.log \
+		flow/tmu_top/balance.tcl || { rm -f $@; exit 1; }
+	BALANCE_INPUT=balance_1 BALANCE_OUTPUT=balance $(TOP_RUN) -log $(TOP_BUILD)/balance.log \
+		flow/tmu_top/balance.tcl || { rm -f $@; exit 1; }
+
 # final database, DEF and GDS
 top-final: $(TOP_BUILD)/final.gds
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.gds
@@ -74,7 +86,8 @@ TOP_ECO_RUN = ECO_FROZEN_TOP=$(TOP_BUILD)/final.odb ECO_SLICE_VIEWS=$(TOP_SLICE_
 
 $(eval $(call flow_hash,$(TOP_ECO)/parasitics.hash,$(TOP_BUILD)/final.odb eco/top_eco.tcl,$$(TOP_SETTINGS)))
 $(eval $(call flow_hash,$(TOP_ECO)/eco.hash,$(TOP_BUILD)/final.odb $(TOP_VIEWS) $(TOP_SLICE_GDS) \
-	eco/top_eco.tcl flow/tmu_top/libraries.tcl $(TOP_SDC),$$(TOP_SETTINGS)))
+	eco/top_eco.tcl flow/tmu_top/libraries.tcl flow/tmu_slice/pin_edges.tcl flow/route_lock.tcl \
+	$(TOP_SDC),$$(TOP_SETTINGS)))
 
 $(TOP_ECO)/frozen.spef: $(TOP_ECO)/parasitics.hash
 	ECO_TOP_STEP=parasitics $(TOP_ECO_RUN) -log $(TOP_ECO)/parasitics.log eco/top_eco.tcl || { rm -f $@; exit 1; }
