@@ -668,10 +668,13 @@ proc route_unrouted {} {
       $net clearGuides
     }
   }
+  # Later rounds reuse the session's memory.
   route_lock
-  wait_for_memory 20
+  if {![info exists ::memory_checked]} {
+    wait_for_memory 20
+    set ::memory_checked 1
+  }
   detailed_route -output_drc $eco/drc.rpt -verbose 1 -droute_end_iter 10
-  route_unlock
 }
 
 # nets of each router marker and of every cell within 1.5 um of it

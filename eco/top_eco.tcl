@@ -344,7 +344,6 @@ if {$repair} {
       lappend rerouted [$net getName]
     }
   }
-  route_unlock
   if {[check_antennas -report_file $eco/antenna.rpt]} {
     utl::error FLW 132 "the routed ECO breaks antenna rules, see $eco/antenna.rpt"
   }

@@ -3,12 +3,13 @@
 # Sourced by the stages whose detailed route can run beside another under
 # make -j: the late change on the slice (eco/slice_eco.tcl), the top's route
 # and clock balance stages and the top's ECO (eco/top_eco.tcl). The router
-# takes 15 to 24 GB on these layouts and grows for minutes after it starts,
-# so a check of free memory at its start lets two routes start together and
-# outgrow the machine, and the kernel then kills one. A stage therefore holds
-# a lock file for the whole of its detailed route, and takes over a lock whose
-# holder no longer runs. The slice's own stages run one after another and do
-# not take it.
+# takes 15 to 24 GB on these layouts, grows for minutes after it starts, and
+# its memory stays with the session after it ends, so a check of free memory
+# at its start lets two routes start together and outgrow the machine, and
+# the kernel then kills one. A stage therefore takes a lock file before its
+# first detailed route and holds it to the end of its session; a stage that
+# waits takes it over once the holder no longer runs. The slice's own stages
+# run one after another and do not take it.
 set route_lock_file /tmp/tmu-detailed-route.lock
 
 proc route_lock {} {
@@ -28,7 +29,7 @@ proc route_lock {} {
     }
     set holder [string trim [read $channel]]
     close $channel
-    # a route that failed inside this session left it
+    # taken earlier in this session
     if {$holder eq [pid]} {
       return
     }
@@ -38,21 +39,9 @@ proc route_lock {} {
       continue
     }
     if {$waited % 10 == 0} {
-      utl::info FLW 184 "waiting for the detailed route of process $holder to end"
+      utl::info FLW 184 "waiting for process $holder, which holds the detailed route lock"
     }
     after 60000
     incr waited
-  }
-}
-
-proc route_unlock {} {
-  global route_lock_file
-  if {[catch {open $route_lock_file} channel]} {
-    return
-  }
-  set holder [string trim [read $channel]]
-  close $channel
-  if {$holder eq [pid]} {
-    file delete $route_lock_file
   }
 }

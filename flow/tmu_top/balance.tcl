@@ -57,6 +57,13 @@ proc timing_summary {} {
     [slack fast min] [slack slow min]]
 }
 
+# a figure at the slice clock pin's slew, from values at two slews
+proc interpolate {values slew} {
+  lassign [lsort -real [dict keys $values]] low high
+  return [expr {[dict get $values $low] + ($slew - $low) / double($high - $low) \
+    * ([dict get $values $high] - [dict get $values $low])}]
+}
+
 # the slice ports, read once
 # For each slice, each port with the spine registers at it and the slice
 # registers behind it with their latencies from the clock pin by slew, as
@@ -74,27 +81,38 @@ foreach inst $slices {
     set port [[$iterm getMTerm] getName]
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || $port in {clk scan_en}} continue
     set spine [pin_registers $iterm]
+    # Of the slice registers at a port only those that are earliest or
+    # latest at some slew of the clock pin from 0 to 80 ps are kept.
     set inner {}
     foreach corner {slow fast} {
-      dict set inner $corner {}
+      set kept {}
       if {[dict exists $latencies $corner $port]} {
-        dict for {register values} [dict get $latencies $corner $port] {
-          dict lappend inner $corner $register $values
+        set entries [dict get $latencies $corner $port]
+        for {set slew 0} {$slew <= 80} {incr slew 10} {
+          set low ""
+          set high ""
+          dict for {register values} $entries {
+            set time [interpolate $values $slew]
+            if {$low eq "" || $time < [lindex $low 0]} {
+              set low [list $time $register]
+            }
+            if {$high eq "" || $time > [lindex $high 0]} {
+              set high [list $time $register]
+            }
+          }
+          foreach extreme [list $low $high] {
+            set register [lindex $extreme 1]
+            dict set kept $register [dict get $entries $register]
+          }
         }
       }
+      dict set inner $corner $kept
     }
     if {[llength $spine]} {
       lappend ports [list $port $spine $inner]
     }
   }
   dict set model $slice $ports
-}
-
-# a figure at the slice clock pin's slew, from values at two slews
-proc interpolate {values slew} {
-  lassign [lsort -real [dict keys $values]] low high
-  return [expr {[dict get $values $low] + ($slew - $low) / double($high - $low) \
-    * ([dict get $values $high] - [dict get $values $low])}]
 }
 
 # Every distance that report_interfaces holds to 30 ps, as a list of
@@ -137,7 +155,7 @@ proc distances {} {
         if {![llength [dict get $inner $corner]]} continue
         set low 1e9
         set high -1e9
-        foreach {register values} [dict get $inner $corner] {
+        dict for {register values} [dict get $inner $corner] {
           set time [expr {$pin + [interpolate $values $slew]}]
           set low [expr {min($low, $time)}]
           set high [expr {max($high, $time)}]
@@ -236,6 +254,9 @@ proc load_slew {inst} {
   return $worst
 }
 
+set report [open $build/${output}_start_clock.rpt w]
+check_interfaces $slices $report "$input" 197
+close $report
 set items [distances]
 set start [score $items]
 utl::info FLW 187 [format "%s: registers at the slice ports at most %.1f ps apart, %.1f ps over %.0f ps in all; %s" \
@@ -419,7 +440,6 @@ if {[dict size $changed]} {
       lappend rerouted [$net getName]
     }
   }
-  route_unlock
   utl::info FLW 194 "[llength [lsort -unique $rerouted]] nets routed again"
 
   # fill as it was, where the resized buffers left it free

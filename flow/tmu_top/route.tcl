@@ -179,7 +179,6 @@ if {[check_antennas -report_file $build/route_antenna.rpt]} {
   pin_access
   detailed_route -output_drc $build/route_drc.rpt -verbose 1
 }
-route_unlock
 
 write_db $build/route_detail.odb
 
