@@ -131,7 +131,7 @@ $(ECO_SLICE_VIEWS)/tmu_slice.lef: $(ECO_SLICE)/final.gds
 $(eval $(call flow_hash,$(ECO_TOP)/parasitics.hash,$(ECO_FROZEN_TOP) eco/top_eco.tcl,$$(ECO_SETTINGS)))
 $(eval $(call flow_hash,$(ECO_TOP)/eco.hash,$(ECO_FROZEN_TOP) $(ECO_TOP_VIEWS) $(ECO_TOP_SLICE_GDS) \
 	eco/top_eco.tcl flow/tmu_top/libraries.tcl flow/tmu_slice/pin_edges.tcl flow/route_lock.tcl \
-	$(TOP_SDC),$$(ECO_SETTINGS)))
+	flow/tmu_top/wires.tcl $(TOP_SDC),$$(ECO_SETTINGS)))
 
 # extraction of the frozen top, in a session that writes no database
 $(ECO_TOP)/frozen.spef: $(ECO_TOP)/parasitics.hash

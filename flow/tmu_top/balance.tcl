@@ -1,6 +1,7 @@
 source flow/tmu_top/libraries.tcl
 source flow/route_lock.tcl
 source flow/tmu_slice/pin_edges.tcl
+source flow/tmu_top/wires.tcl
 
 # Clock balance on the routed clock
 #
@@ -340,9 +341,6 @@ if {[dict size $changed]} {
   dict for {name inst} $changed {
     dict set before $name [$inst getLocation]
   }
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -start_incremental
   dict for {name master} $chosen {
     [$block findInst $name] swapMaster $master
   }
@@ -377,12 +375,21 @@ if {[dict size $changed]} {
   utl::info FLW 190 "[dict size $changed] buffers resized, $moved of them moved, [dict size $touched] nets touched"
 
   # route the touched nets
-  # The detailed router lays track assignments over every net that has
-  # guides, so the nets that keep their wires lose their guides first. A net
-  # whose kept wire ends on one of its pins at a routing-window edge would
-  # stop the router with DRT-1231 (flow/tmu_slice/pin_edges.tcl), so it loses
-  # its wires as well.
-  global_route -end_incremental -congestion_report_file $build/${output}_congestion.rpt
+  # The global router routes every net, since an incremental one started on
+  # a database whose kept nets have no guides gives the changed nets none
+  # (check_wires, flow/tmu_top/wires.tcl). The detailed router lays track
+  # assignments over every net that has guides, so the nets that keep their
+  # wires lose their guides first. A net whose kept wire ends on one of its
+  # pins at a routing-window edge would stop the router with DRT-1231
+  # (flow/tmu_slice/pin_edges.tcl), so it loses its wires as well.
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/${output}_congestion.rpt
   foreach net [edge_pin_nets] {
     dict set touched [$net getName] $net
   }
@@ -440,7 +447,7 @@ if {[dict size $changed]} {
       lappend rerouted [$net getName]
     }
   }
-  utl::info FLW 194 "[llength [lsort -unique $rerouted]] nets routed again"
+  check_wires [lmap name [lsort -unique $rerouted] {$block findNet $name}] 198
 
   # fill as it was, where the resized buffers left it free
   foreach filler $fill {

@@ -24,7 +24,7 @@ $(eval $(call flow_hash,$(TOP_BUILD)/route.hash,$(TOP_BUILD)/cts.odb $(TOP_SLICE
 	flow/tmu_top/route.tcl flow/tmu_top/libraries.tcl flow/route_lock.tcl $(TOP_SDC),$$(TOP_SETTINGS)))
 $(eval $(call flow_hash,$(TOP_BUILD)/balance.hash,$(TOP_BUILD)/route.odb $(TOP_SLICE_CLOCK) $(TOP_VIEWS) \
 	flow/tmu_top/balance.tcl flow/tmu_top/libraries.tcl flow/route_lock.tcl flow/tmu_slice/pin_edges.tcl \
-	$(TOP_SDC),$$(TOP_SETTINGS)))
+	flow/tmu_top/wires.tcl $(TOP_SDC),$$(TOP_SETTINGS)))
 $(eval $(call flow_hash,$(TOP_BUILD)/final.hash,$(TOP_BUILD)/balance.odb $(TOP_VIEWS) $(TOP_SLICE_GDS) \
 	flow/tmu_top/finish.tcl flow/tmu_top/libraries.tcl,$$(TOP_SETTINGS) $$(shell klayout -v)))
 
@@ -87,7 +87,7 @@ TOP_ECO_RUN = ECO_FROZEN_TOP=$(TOP_BUILD)/final.odb ECO_SLICE_VIEWS=$(TOP_SLICE_
 $(eval $(call flow_hash,$(TOP_ECO)/parasitics.hash,$(TOP_BUILD)/final.odb eco/top_eco.tcl,$$(TOP_SETTINGS)))
 $(eval $(call flow_hash,$(TOP_ECO)/eco.hash,$(TOP_BUILD)/final.odb $(TOP_VIEWS) $(TOP_SLICE_GDS) \
 	eco/top_eco.tcl flow/tmu_top/libraries.tcl flow/tmu_slice/pin_edges.tcl flow/route_lock.tcl \
-	$(TOP_SDC),$$(TOP_SETTINGS)))
+	flow/tmu_top/wires.tcl $(TOP_SDC),$$(TOP_SETTINGS)))
 
 $(TOP_ECO)/frozen.spef: $(TOP_ECO)/parasitics.hash
 	ECO_TOP_STEP=parasitics $(TOP_ECO_RUN) -log $(TOP_ECO)/parasitics.log eco/top_eco.tcl || { rm -f $@; exit 1; }
