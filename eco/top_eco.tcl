@@ -135,8 +135,13 @@ if {$repair} {
   # The global router follows every change from here on and routes the
   # changed nets again at the end. Buffers inserted without it open crash in
   # its net callback.
+  # The incremental global router gives a changed net no guides where the
+  # kept nets have none, as on a top whose clock balance stage cleared them,
+  # so such a top is first routed globally whole (flow/tmu_top/wires.tcl).
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
+  source flow/tmu_top/wires.tcl
+  ensure_guides $eco/congestion_full.rpt
   global_route -start_incremental
 
   # repair by buffering
@@ -258,11 +263,7 @@ if {$repair} {
   # route the touched nets
   # The detailed router lays track assignments over every net that has
   # guides, so the nets that keep their wires lose their guides first.
-  # The incremental global router gives a changed net no guides where the
-  # kept nets have none, as on a top whose clock balance stage cleared them
-  # (flow/tmu_top/wires.tcl), so every net is routed globally again.
   global_route -end_incremental -congestion_report_file $eco/congestion.rpt
-  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $eco/congestion.rpt
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -348,7 +349,6 @@ if {$repair} {
       lappend rerouted [$net getName]
     }
   }
-  source flow/tmu_top/wires.tcl
   check_wires [lmap name [lsort -unique $rerouted] {$block findNet $name}] 198
   if {[check_antennas -report_file $eco/antenna.rpt]} {
     utl::error FLW 132 "the routed ECO breaks antenna rules, see $eco/antenna.rpt"

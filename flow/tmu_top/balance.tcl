@@ -21,8 +21,8 @@ source flow/tmu_top/wires.tcl
 #
 # make runs the stage twice: the first round reads route.odb, the second
 # the first round's database, and only the second stops on a distance over
-# 30 ps (FLW 59). A round whose input is already within the target writes
-# its input again unchanged.
+# 30 ps (FLW 59). A round whose input is within 29 ps writes its input again
+# unchanged.
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -32,9 +32,12 @@ proc setting {name default} {
 set input [setting BALANCE_INPUT route]
 set output [setting BALANCE_OUTPUT balance]
 set final_round [expr {[setting BALANCE_FINAL 1] == 1}]
-# The target leaves room for the reroute of the resized buffers' nets.
+# A round changes nothing where its input is within 29 ps, since each
+# reroute moves the distances by a few picoseconds either way: in the eighth
+# run the second round took the first round's 28.3 ps to 26.1 ps on its
+# estimate and to 32.4 ps once routed. Where it acts, it aims at 26 ps.
+set act_above 29.0
 set target 26.0
-set limit 30.0
 
 read_libraries {slow fast}
 read_db $build/$input.odb
@@ -272,7 +275,8 @@ utl::info FLW 187 [format "%s: registers at the slice ports at most %.1f ps apar
 set changed {}
 set current $start
 set steps 0
-for {} {$steps < 60} {incr steps} {
+set acting [expr {[lindex $start 0] > $act_above}]
+for {} {$acting && $steps < 60} {incr steps} {
   if {[lindex $current 0] <= $target} break
   set cells {}
   foreach item [lrange $items 0 3] {
@@ -310,8 +314,12 @@ for {} {$steps < 60} {incr steps} {
   set items [distances]
   set current [score $items]
 }
-utl::info FLW 189 [format "%d buffers resized in %d steps: at most %.1f ps apart on the extraction of %s" \
-  [dict size $changed] $steps [lindex $current 0] $input]
+if {$acting} {
+  utl::info FLW 189 [format "%d buffers resized in %d steps: at most %.1f ps apart on the extraction of %s" \
+    [dict size $changed] $steps [lindex $current 0] $input]
+} else {
+  utl::info FLW 189 [format "%s: at most %.1f ps apart, within %.0f ps, nothing resized" $input [lindex $start 0] $act_above]
+}
 
 # The chosen sizes go back to the routed ones, and are set again with the
 # global router following, which routes the changed nets again.
@@ -341,6 +349,10 @@ if {[dict size $changed]} {
   dict for {name inst} $changed {
     dict set before $name [$inst getLocation]
   }
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  ensure_guides $build/${output}_congestion_full.rpt
+  global_route -start_incremental
   dict for {name master} $chosen {
     [$block findInst $name] swapMaster $master
   }
@@ -375,21 +387,14 @@ if {[dict size $changed]} {
   utl::info FLW 190 "[dict size $changed] buffers resized, $moved of them moved, [dict size $touched] nets touched"
 
   # route the touched nets
-  # The global router routes every net, since an incremental one started on
-  # a database whose kept nets have no guides gives the changed nets none
-  # (check_wires, flow/tmu_top/wires.tcl). The detailed router lays track
-  # assignments over every net that has guides, so the nets that keep their
-  # wires lose their guides first. A net whose kept wire ends on one of its
-  # pins at a routing-window edge would stop the router with DRT-1231
+  # The global router follows the changes incrementally and routes the
+  # changed nets again; on a database without guides it first routes every
+  # net (ensure_guides, flow/tmu_top/wires.tcl). The detailed router lays
+  # track assignments over every net that has guides, so the nets that keep
+  # their wires lose their guides first. A net whose kept wire ends on one of
+  # its pins at a routing-window edge would stop the router with DRT-1231
   # (flow/tmu_slice/pin_edges.tcl), so it loses its wires as well.
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/${output}_congestion.rpt
+  global_route -end_incremental -congestion_report_file $build/${output}_congestion.rpt
   foreach net [edge_pin_nets] {
     dict set touched [$net getName] $net
   }
