@@ -313,10 +313,14 @@ balance point that global routing reads more than 25 ps after its slice's
 mean (commit 893ce61). Without it, two single-register balance points ended
 37.0 and 39.2 ps late after routing. On that slice the detailed route still
 took the registers across a port from 26.1 ps (global route) to 32.9 ps,
-over the 30 ps that FLW 59 holds, since the routed clock brings the slices
-and their spine registers earlier by amounts that differ by up to 9 ps; the
-flow has no step after the detailed route that balances them, so no top
-with the hold has been finished. Hold across the slice edges passes in flat timing by +23.3 ps
+since the routed clock brings the slices and their spine registers earlier
+by amounts that differ by up to 9 ps. The clock balance stage after the
+route (``flow/tmu_top/balance.tcl``) reads the routed top on its extraction
+and resizes, one size at a time, the clock buffers on the paths of the
+registers furthest apart, routes their nets again and measures again, in
+two rounds, each of which acts only on a distance over 29 ps; FLW 59 holds
+the result to 30 ps. In ``resume_hold_eighth`` its first round resized six
+buffers and read 26.8 ps, and the second changed nothing. Hold across the slice edges passes in flat timing by +23.3 ps
 at FF and +40.6 ps at SS on the frozen design, and by +23.5 ps at FF and +41.0 ps at SS on
 the changed subsystem (``release_1_1``), since the top's hold repair reads
 the slices' arcs with the early derate described under Hand-off views (+2.0

@@ -530,3 +530,21 @@ run did not reach the stage that gives the figure.
      - 0 (global route)
      - -
      - registers across a slice port 25.2 ps apart at SS after the tree (FLW 44 passed), 26.1 ps after global route, 32.9 ps routed (u_slice0, ``res_credit``); floorplan 286.948 x 377.592 um (108,349 um2)
+   * - ``resume_hold_eighth`` (``runs/resume_hold.rst``)
+     - ``tmu_slice``
+     - ``make signoff`` at 2f5bcbc in a clone whose build folder did not exist before, restarted at 5a6342e after the slice's tree stage; whole run of ``tmu_slice``
+     - as ``resume_hold_seventh``: +31.9 (threshold voltage; sign-off's extraction, whole run)
+     - 0
+     - +9.9 (FF, whole run)
+     - 0 (global route)
+     - 0
+     - SIGNOFF PASS tmu_slice (27 passed); clock slew step: worst 55.3 ps, bank clock pins at most 37.0 ps; die 22,186 um2
+   * - ``resume_hold_eighth``, late change
+     - ``tmu_slice`` (``tmu_slice_eco``)
+     - late change with clocks on M5 and M6 only (5a6342e); whole run, again with ``signoff/pending`` rows for its setup and ``tmu_top_eco``'s ``levels``
+     - -103.1 (whole run, SS; +270.8 at TT)
+     - -145.2
+     - +8.0 (FF, whole run)
+     - -
+     - 0 (second round)
+     - SIGNOFF OPEN tmu_slice_eco (27 passed, slack open); clocks 55.273 ps at TT (64.148 ps in the seventh run); clock slew step, scan shift and four-state pass; 20 cells added, none moved

@@ -109,22 +109,34 @@ Listed weaknesses and items not done:
   assertions `a_hold_overflow`, `a_held_record` and `a_interlock`. The bench
   arms them (Verilator's default), but the mutants check runs the bench on
   Yosys's reading of the RTL, which leaves them out;
-- the registers across a slice port are held within 30 ps at the tree
-  (25.2 ps, FLW 44) but not once the clock is routed: on the slice of
-  `resume_hold_seventh` the top's route read 26.1 ps after global route and
-  32.9 ps after the detailed route (`u_slice0`'s `res_credit`; 31.6 ps at
-  `u_slice1`, 30.4 ps at `u_slice2`) and stopped with FLW 59. The routed
-  clock brings each slice and its spine registers 20 to 38 ps earlier, by
-  amounts that differ by 5 to 9 ps, and no step after the detailed route
-  balances them (`runs/resume_hold.rst`, The seventh run). The distance is
-  not measured on release 1.1's own layout (`runs/slice_port_clocks.rst`);
-- `make signoff` runs its stages side by side (`-j 5`), and in
-  `resume_hold_seventh` the late change's detailed route (about 21 GB), the
-  top's (about 17 GB) and the slice's whole run together went over the
-  machine's 47 GB: the late change was killed and had to be started again
-  by hand. Its wait for 20 GB of free memory holds only when a round of its
-  route starts, and it counts the session's own 20 GB as taken, so in later
-  rounds it waits on the other jobs alone;
+- the registers across a slice port are held within 30 ps on the routed
+  clock by the top's clock balance stage (`flow/tmu_top/balance.tcl`),
+  which only resizes clock buffers one size at a time on the route stage's
+  extraction: in `resume_hold_eighth` it took them from 32.9 ps to 26.8 ps
+  in its first round (six buffers, 25.9 ps on its estimate). Each reroute of
+  the resized buffers' nets moves the distances by a few picoseconds either
+  way: a second round that acted on 28.3 ps (with a full global route)
+  estimated 26.1 ps and read 32.4 ps routed, so a round now acts only over
+  29 ps. It adds and removes no delay stage, so a distance that sizes and
+  two rounds cannot bring within 30 ps stops it with FLW 59 (Moncalieri-TMU
+  specification, Budgets, Ports). The distance is not measured on release
+  1.1's own layout (`runs/slice_port_clocks.rst`);
+- the late change on the slice with the resume hold misses setup at SS by
+  103.1 ps (`resume_hold_eighth`, whole run of `tmu_slice_eco`, 2 of
+  25,756 endpoints): from the hold's FIFO read pointer `u_fifo.read_pointer[0]`
+  through three buffers of fanout 31 to 73, the bucket logic and the
+  change's three XOR cells in series to the issue clock gates. Not mended;
+  `signoff/pending` lists it, and `tmu_top_eco`'s `levels`, which needs
+  the slice's run to pass;
+- one detailed route runs on the machine at a time (`flow/route_lock.tcl`,
+  since 5a6342e; held to the end of the session since 697cd6b): the late
+  change, the top's route, clock balance and ECO take a lock file in /tmp
+  before their first route, and a stage takes it over once the holder's
+  process id no longer runs. Sign-off runs beside a route are not counted.
+  In `resume_hold_eighth`, with 5a6342e's lock (released after each
+  route), the late change's session kept 20 GB while it waited between its
+  rounds for the top's route (17 GB), and 6 GB of 47 were free; no stage
+  was killed;
 - the slew stage's check for kept wires that end on a pin at a
   global-routing cell edge (`flow/tmu_slice/pin_edges.tcl`) rests on the
   router's windows lying on those edges, read from the router's source and
@@ -377,7 +389,7 @@ b54d4a2 with less beside it).
 | `make handoff` | the hand-off views of the changed subsystem in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of the ECO slice, and GDS, netlist, SPEF and SDC of the ECO top from its whole run, once `scripts/check_run_inputs.py` shows that run read the ECO top's own database |
 | `make eco-sources`, `make eco-function` | the late change's patches applied to a copy of the sources in `build/eco/src`, and the function checks of both ECO levels on it |
 | `make eco-slice`, `make eco-top` | the late change on the frozen routed slice (`eco/slice_eco.tcl`) with its views and the synthesized patched slice that sign-off proves it against, and the frozen top assembled again on them (`eco/top_eco.tcl`) |
-| `make slice-final`, `make top-final` | one level's flow to its final database and GDS, a database after each stage (the slice's includes the timing ECO stage, `make slice-eco`, and the threshold-voltage stage, `make slice-vt`) |
+| `make slice-final`, `make top-final` | one level's flow to its final database and GDS, a database after each stage (the slice's includes the timing ECO stage, `make slice-eco`, and the threshold-voltage stage, `make slice-vt`; the top's the clock balance stage on the routed clock, `make top-balance`) |
 | `make top-timing-eco` | the top's timing ECO on its finished database (`eco/top_eco.tcl` on the slice's own views), whose database, DEF and GDS sign-off takes |
 | `make mutant-proofs` | the proofs that the top's surviving mutants change no port |
 | `make flat` | flat timing across both levels from their sign-off runs (`scripts/flat_timing.tcl`) |
