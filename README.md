@@ -16,9 +16,9 @@ The routed slice of the same run is in `runs/slice_release_1_1.png`.
 
 ## Status
 
-**The slice with the resume hold signs off; the top with it does not
-yet.** The slice now has a resume hold (70ca8e0; ca5a55a for configuration
-packets behind it; 7f7d4ed, which keeps the owner's operations after the
+**The slice with the resume hold signs off; the top with it is built and
+its whole run had not ended at this commit.** The slice now has a resume
+hold (70ca8e0; ca5a55a for configuration packets behind it; 7f7d4ed, which keeps the owner's operations after the
 event that stops the hold out of the hold's buffer), so that a communicator
 in firmware mode can return to hardware matching while its traffic
 continues, and another communicator of the slice can use the hold once the
@@ -29,29 +29,40 @@ hold; `runs/resume_hold.rst`). The hold has 40 entries of 73 bits and adds
 `design`, `bench`, `coverage` and `mutants` (`resume_hold_owner_function`,
 CI at dcb2b76; CI again at c786f26).
 
-`resume_hold_seventh` (`make signoff` in a clone whose build folder did not
-exist before, flow of c786f26, `runs/resume_hold.rst`, The seventh run)
-built the slice to GDS and views. Its whole run at fdd0433 ends **SIGNOFF
-PASS tmu_slice** (27 checks passed): setup +31.9 ps at SS, hold +9.9 ps at
-FF on sign-off's extraction, no short, no pin over the slew limit, die
-121.554 x 182.520 um (22,186 um2, under the 22,500 um2 goal). The bank
-clock pins read at most 37.0 ps of slew at TT and every register and bank
-clock pin at most 55.3 ps (`make signoff`'s `clock_slew.done` step,
-`scripts/clock_arrival.tcl` on the whole run's TT extraction, under 60 ps).
-The picture is `runs/slice_resume_hold_seventh.png`. The top's tree stage
-on that slice held the registers across a slice port within 25.2 ps at SS
-(FLW 44 passed), but after the detailed route they were 32.9 ps apart at
-`u_slice0`'s `res_credit`, and the route stage stopped with FLW 59 (over
-30 ps; Moncalieri-TMU specification, Budgets, Ports). So no top with the
-hold has been finished: no `tmu_top` or `tmu_top_eco` whole run, no flat
-timing and no four-state or scan shift simulation of it. The built top
-floorplan is 286.948 x 377.592 um (108,349 um2, under the 110,000 um2 goal).
-The late change on the new slice (`tmu_slice_eco`) was routed with no
-router marker; its whole run had not ended at the stop. `signoff/pending`
-lists, and this README holds open: setup of `tmu_slice_eco` (no whole run),
-the die area goals of `tmu_top` and `tmu_top_eco` (no whole run), and the
-`levels` check of both top configurations. The last signed-off top is
-release 1.1 below, whose layout has no hold.
+`resume_hold_eighth` (`make signoff` in a clone whose build folder did not
+exist before, flow of 5a6342e with the clock balance stage and the top's
+ECO of e3a03a5, `runs/resume_hold.rst`, The eighth run) built both levels
+again. The slice repeated the seventh run and signs off: **SIGNOFF PASS
+tmu_slice** (27 checks passed), setup +31.9 ps at SS, hold +9.9 ps at FF on
+sign-off's extraction, no short, no pin over the slew limit, die 121.554 x
+182.520 um (22,186 um2, under the 22,500 um2 goal); its bank clock pins
+read at most 37.0 ps of slew at TT and every register and bank clock pin at
+most 55.3 ps (`make signoff`'s `clock_slew.done` step, under 60 ps). The
+picture is `runs/slice_resume_hold_seventh.png`. The top's tree stage held
+the registers across a slice port within 25.2 ps at SS (FLW 44), the
+detailed route took them to 32.9 ps, and the clock balance stage on the
+routed clock (`flow/tmu_top/balance.tcl`) brought them to 26.8 ps by
+resizing six clock buffers, so FLW 59 (30 ps; Moncalieri-TMU
+specification, Budgets, Ports) passed; routed setup +48.1 ps at SS and hold
++9.7 ps at FF, and the top's timing ECO found nothing to repair. The
+picture is `runs/top_resume_hold_eighth.png`. The whole runs of `tmu_top` and `tmu_top_eco` on this layout had passed
+every check that had ended (among them `parasitics`, `slack`,
+`electrical`, `clocks`, `lvs`, `routing`, `power`, `ir`, `bench`,
+`coverage` and `gatesim`) when this commit was written; their `drc`,
+`mutants`, `levels` and `goals` and the flat timing, four-state and scan
+shift steps after them had not ended, so the top with the hold is not yet
+signed off, and the last signed-off top is release 1.1 below, whose layout
+has no hold. The built top is 286.948 x 377.592 um (108,349 um2, under the
+110,000 um2 goal). The late change on this slice misses setup: its whole run ends **SIGNOFF
+OPEN tmu_slice_eco** (27 checks passed; `slack` open: -103.1 ps at SS on
+2 of 25,756 endpoints, from the hold's FIFO read pointer through the
+change's three XOR cells to the issue clock gates). Its clocks pass (worst
+slew 55.3 ps at TT, the seventh run's late change read 64.1 ps before its
+route kept clocks on M5 and M6), and its clock slew step, scan shift and
+four-state simulations pass. `signoff/pending` lists, and this README
+holds open, the late change's setup, `tmu_top_eco`'s `levels`, which needs
+the slice's run to pass, and the die area goal and `levels` of both top
+configurations until their whole runs end.
 
 **Release 1.1 is commit c697720.** Its whole runs sign off every level; the
 `signoff run --release` of `tmu_top` had not ended at the stop (table below). It adds islands
@@ -92,11 +103,12 @@ stage after another, by the stage times of `runs/release.rst`).
 
 Listed weaknesses and items not done:
 
-- the slice with the resume hold has no whole sign-off run; a trial in
-  the outline without the hold's area overflowed M6 at global route
-  (`resume_hold_first`, outline trial, 70ca8e0; `runs/resume_hold.rst`).
-  The routed worst path, from the forwarding registers to a P3 counter,
-  crosses the macro field (`resume_hold_third`, ca5a55a's RTL, and `resume_hold_fourth`, 7f7d4ed);
+- the slice with the resume hold needs a larger outline than the plan's: a
+  trial in the outline without the hold's area overflowed M6 at global
+  route (`resume_hold_first`, outline trial, 70ca8e0; `runs/resume_hold.rst`).
+  The routed worst path before the timing ECO, from the forwarding
+  registers to a P3 counter, crosses the macro field (`resume_hold_third`,
+  ca5a55a's RTL, and `resume_hold_fourth`, 7f7d4ed);
 - slice mutants 19 (`p1_replay` stuck at 0 in the hold's `busy`) and 26
   (the FIFO never keeps the hold's owner back) survive the mutants check
   (`resume_hold_owner_function`, CI at dcb2b76). No bench case shows either at the ports:
