@@ -548,3 +548,12 @@ run did not reach the stage that gives the figure.
      - -
      - 0 (second round)
      - SIGNOFF OPEN tmu_slice_eco (27 passed, slack open); clocks 55.273 ps at TT (64.148 ps in the seventh run); clock slew step, scan shift and four-state pass; 20 cells added, none moved
+   * - ``resume_hold_eighth``, top
+     - ``tmu_top``
+     - tree, route, clock balance (e3a03a5's script), timing ECO (nothing to repair), whole runs of ``tmu_top`` and ``tmu_top_eco``, flat timing
+     - +11.7 (tree), +6.1 (global route after repair), +48.1 (routed, balanced and sign-off's extraction, whole run)
+     - 0
+     - +9.7 (routed, FF), +4.7 (sign-off, FF)
+     - 0 (global route)
+     - 0
+     - SIGNOFF PASS tmu_top (28 passed), SIGNOFF OPEN tmu_top_eco (levels); slice ports 25.2 ps after the tree, 32.9 ps routed, 26.8 ps after the clock balance (FLW 59 passed); die 286.948 x 377.592 um (108,350 um2); flat timing passes on the frozen design, fails ``func`` at SS by 99.0 ps on the changed subsystem

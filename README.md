@@ -16,8 +16,8 @@ The routed slice of the same run is in `runs/slice_release_1_1.png`.
 
 ## Status
 
-**The slice with the resume hold signs off; the top with it is built and
-its whole run had not ended at this commit.** The slice now has a resume
+**The slice and the top with the resume hold sign off; the late change on
+them does not.** The slice now has a resume
 hold (70ca8e0; ca5a55a for configuration packets behind it; 7f7d4ed, which keeps the owner's operations after the
 event that stops the hold out of the hold's buffer), so that a communicator
 in firmware mode can return to hardware matching while its traffic
@@ -30,9 +30,11 @@ hold; `runs/resume_hold.rst`). The hold has 40 entries of 73 bits and adds
 CI at dcb2b76; CI again at c786f26).
 
 `resume_hold_eighth` (`make signoff` in a clone whose build folder did not
-exist before, flow of 5a6342e with the clock balance stage and the top's
-ECO of e3a03a5, `runs/resume_hold.rst`, The eighth run) built both levels
-again. The slice repeated the seventh run and signs off: **SIGNOFF PASS
+exist before, with the flow of 5a6342e, into which the top's clock balance,
+route lock, wire check and ECO scripts of 697cd6b to e3a03a5 were copied
+before their stages ran; `runs/resume_hold.rst`, The eighth run) built both
+levels again. No `make signoff` has run end to end at one commit with these
+scripts. The slice repeated the seventh run and signs off: **SIGNOFF PASS
 tmu_slice** (27 checks passed), setup +31.9 ps at SS, hold +9.9 ps at FF on
 sign-off's extraction, no short, no pin over the slew limit, die 121.554 x
 182.520 um (22,186 um2, under the 22,500 um2 goal); its bank clock pins
@@ -45,24 +47,30 @@ routed clock (`flow/tmu_top/balance.tcl`) brought them to 26.8 ps by
 resizing six clock buffers, so FLW 59 (30 ps; Moncalieri-TMU
 specification, Budgets, Ports) passed; routed setup +48.1 ps at SS and hold
 +9.7 ps at FF, and the top's timing ECO found nothing to repair. The
-picture is `runs/top_resume_hold_eighth.png`. The whole runs of `tmu_top` and `tmu_top_eco` on this layout had passed
-every check that had ended (among them `parasitics`, `slack`,
-`electrical`, `clocks`, `lvs`, `routing`, `power`, `ir`, `bench`,
-`coverage` and `gatesim`) when this commit was written; their `drc`,
-`mutants`, `levels` and `goals` and the flat timing, four-state and scan
-shift steps after them had not ended, so the top with the hold is not yet
-signed off, and the last signed-off top is release 1.1 below, whose layout
-has no hold. The built top is 286.948 x 377.592 um (108,349 um2, under the
-110,000 um2 goal). The late change on this slice misses setup: its whole run ends **SIGNOFF
-OPEN tmu_slice_eco** (27 checks passed; `slack` open: -103.1 ps at SS on
+picture is `runs/top_resume_hold_eighth.png`. Its whole run ends
+**SIGNOFF PASS tmu_top** (28 checks passed): setup +48.1 ps at SS, hold +4.7 ps at FF (from the input `res_ready`), die
+286.948 x 377.592 um (108,350 um2, under the 110,000 um2 goal), every
+register clock pin at most 47.6 ps of slew at TT, `levels` on the slice's
+PASS. Flat timing of both levels passes in `func` and `shift` at SS and FF
+(setup +31.9 ps at SS, hold +9.9 ps at FF; across the slice edges hold
++43.8 ps at SS and +22.5 ps at FF), the four-state simulations of both
+final netlists, the scan shift simulation of the slice's and the top's
+floorplan, spare and SLVT checks pass; the scan shift simulation of the
+top's final netlist (20 chains) had not ended at this commit.
+This is the first top with the hold that signs off; release 1.1 below is
+the last release, and its layout has no hold. The late change on this
+slice misses setup: its whole run ends **SIGNOFF OPEN tmu_slice_eco** (27 checks passed; `slack` open: -103.1 ps at SS on
 2 of 25,756 endpoints, from the hold's FIFO read pointer through the
 change's three XOR cells to the issue clock gates). Its clocks pass (worst
 slew 55.3 ps at TT, the seventh run's late change read 64.1 ps before its
 route kept clocks on M5 and M6), and its clock slew step, scan shift and
-four-state simulations pass. `signoff/pending` lists, and this README
-holds open, the late change's setup, `tmu_top_eco`'s `levels`, which needs
-the slice's run to pass, and the die area goal and `levels` of both top
-configurations until their whole runs end.
+four-state simulations pass. Its top, `tmu_top_eco`, ends **SIGNOFF
+OPEN** (28 checks passed; `levels` open, since the slice's run is not
+PASS), and flat timing of the changed subsystem fails `func` at SS (setup
+-99.0 ps, 8 endpoints, all inside the slice copies) and passes the other
+three.
+`signoff/pending` lists, and this README holds open, the late change's
+setup and `tmu_top_eco`'s `levels`.
 
 **Release 1.1 is commit c697720.** Its whole runs sign off every level; the
 `signoff run --release` of `tmu_top` had not ended at the stop (table below). It adds islands
