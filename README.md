@@ -54,8 +54,8 @@ register clock pin at most 47.6 ps of slew at TT, `levels` on the slice's
 PASS. Flat timing of both levels passes in `func` and `shift` at SS and FF
 (setup +31.9 ps at SS, hold +9.9 ps at FF; across the slice edges hold
 +43.8 ps at SS and +22.5 ps at FF), the four-state simulations of both
-final netlists, the scan shift simulation of the slice's and the top's
-floorplan, spare and SLVT checks pass; the scan shift simulation of the
+final netlists, the scan shift simulation of the slice's final netlist,
+and the top's floorplan, spare and SLVT checks pass; the scan shift simulation of the
 top's final netlist (20 chains) had not ended at this commit.
 This is the first top with the hold that signs off; release 1.1 below is
 the last release, and its layout has no hold. The late change on this
