@@ -53,10 +53,9 @@ picture is `runs/top_resume_hold_eighth.png`. Its whole run ends
 register clock pin at most 47.6 ps of slew at TT, `levels` on the slice's
 PASS. Flat timing of both levels passes in `func` and `shift` at SS and FF
 (setup +31.9 ps at SS, hold +9.9 ps at FF; across the slice edges hold
-+43.8 ps at SS and +22.5 ps at FF), the four-state simulations of both
-final netlists, the scan shift simulation of the slice's final netlist,
-and the top's floorplan, spare and SLVT checks pass; the scan shift simulation of the
-top's final netlist (20 chains) had not ended at this commit.
++43.8 ps at SS and +22.5 ps at FF), and the four-state and scan shift
+simulations of both final netlists (the top's 20 chains with the slice in
+all four copies) and the top's floorplan, spare and SLVT checks pass.
 This is the first top with the hold that signs off; release 1.1 below is
 the last release, and its layout has no hold. The late change on this
 slice misses setup: its whole run ends **SIGNOFF OPEN tmu_slice_eco** (27 checks passed; `slack` open: -103.1 ps at SS on
