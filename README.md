@@ -43,12 +43,13 @@ most 55.3 ps (`make signoff`'s `clock_slew.done` step, under 60 ps). The
 picture is `runs/slice_resume_hold_seventh.png`. The top's tree stage held
 the registers across a slice port within 25.2 ps at SS (FLW 44), the
 detailed route took them to 32.9 ps, and the clock balance stage on the
-routed clock (`flow/tmu_top/balance.tcl`) brought them to 26.8 ps by
-resizing six clock buffers, so FLW 59 (30 ps; Moncalieri-TMU
+routed clock (`flow/tmu_top/balance.tcl`, e3a03a5's script in
+`resume_hold_eighth`) brought them to 26.8 ps by resizing six clock buffers, so FLW 59 (30 ps; Moncalieri-TMU
 specification, Budgets, Ports) passed; routed setup +48.1 ps at SS and hold
 +9.7 ps at FF, and the top's timing ECO found nothing to repair. The
-picture is `runs/top_resume_hold_eighth.png`. Its whole run ends
-**SIGNOFF PASS tmu_top** (28 checks passed): setup +48.1 ps at SS, hold +4.7 ps at FF (from the input `res_ready`), die
+picture is `runs/top_resume_hold_eighth.png`. Its whole run
+(`resume_hold_eighth`, top stages of e3a03a5) ends **SIGNOFF PASS tmu_top**
+(28 checks passed): setup +48.1 ps at SS, hold +4.7 ps at FF (from the input `res_ready`), die
 286.948 x 377.592 um (108,350 um2, under the 110,000 um2 goal), every
 register clock pin at most 47.6 ps of slew at TT, `levels` on the slice's
 PASS. Flat timing of both levels passes in `func` and `shift` at SS and FF
@@ -58,7 +59,8 @@ simulations of both final netlists (the top's 20 chains with the slice in
 all four copies) and the top's floorplan, spare and SLVT checks pass.
 This is the first top with the hold that signs off; release 1.1 below is
 the last release, and its layout has no hold. The late change on this
-slice misses setup: its whole run ends **SIGNOFF OPEN tmu_slice_eco** (27 checks passed; `slack` open: -103.1 ps at SS on
+slice misses setup: its whole run (`resume_hold_eighth`, late change of
+5a6342e) ends **SIGNOFF OPEN tmu_slice_eco** (27 checks passed; `slack` open: -103.1 ps at SS on
 2 of 25,756 endpoints, from the hold's FIFO read pointer through the
 change's three XOR cells to the issue clock gates). Its clocks pass (worst
 slew 55.3 ps at TT, the seventh run's late change read 64.1 ps before its
@@ -131,17 +133,19 @@ Listed weaknesses and items not done:
 - the registers across a slice port are held within 30 ps on the routed
   clock by the top's clock balance stage (`flow/tmu_top/balance.tcl`),
   which only resizes clock buffers one size at a time on the route stage's
-  extraction: in `resume_hold_eighth` it took them from 32.9 ps to 26.8 ps
+  extraction: in `resume_hold_eighth` (e3a03a5's script) it took them from
+  32.9 ps to 26.8 ps
   in its first round (six buffers, 25.9 ps on its estimate). Each reroute of
   the resized buffers' nets moves the distances by a few picoseconds either
-  way: a second round that acted on 28.3 ps (with a full global route)
+  way: a second round that acted on 28.3 ps (with c43dcf5's full global route)
   estimated 26.1 ps and read 32.4 ps routed, so a round now acts only over
   29 ps. It adds and removes no delay stage, so a distance that sizes and
   two rounds cannot bring within 30 ps stops it with FLW 59 (Moncalieri-TMU
   specification, Budgets, Ports). The distance is not measured on release
   1.1's own layout (`runs/slice_port_clocks.rst`);
 - the late change on the slice with the resume hold misses setup at SS by
-  103.1 ps (`resume_hold_eighth`, whole run of `tmu_slice_eco`, 2 of
+  103.1 ps (`resume_hold_eighth`, late change of 5a6342e, whole run of
+  `tmu_slice_eco`, 2 of
   25,756 endpoints): from the hold's FIFO read pointer `u_fifo.read_pointer[0]`
   through three buffers of fanout 31 to 73, the bucket logic and the
   change's three XOR cells in series to the issue clock gates. Not mended;
